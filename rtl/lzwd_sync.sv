@@ -1,0 +1,25 @@
+// ============================================================================
+// lzwd_sync.sv  Two-flop level synchronizer
+// ============================================================================
+
+// The stages have no reset. Every reset is held long enough for the source
+// value to pass both stages before the receiving side leaves reset.
+module lzwd_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= async_in;
+    stage2 <= stage1;
+  end
+
+  assign sync_out = stage2;
+
+endmodule

@@ -1,0 +1,97 @@
+# Kiviuq-LZWD sign-off limits, from the block's requirements
+
+kind = "block"
+kit  = "asap7"
+
+# Planned size is 48,000 cells; the ceiling is twice that
+cells = 96000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# Power for the static drop: each dictionary macro at 3.5 mW, each stack macro at 2.5 mW
+[power.macro_mw]
+fakeram7_2048x39 = 3.5
+fakeram_256x128  = 2.5
+
+# Clocks, by mode
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func"]
+period_ns      = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = ["fab_clk"]
+modes          = ["func"]
+period_ns      = 1.876
+uncertainty_ns = [0.008, 0.055]
+
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = ["fab_clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.055]
+
+# Input stream, fabric clock: the DMA is across the die
+[[timing.port]]
+name      = ["s_axis_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.90]
+output_ns = [0.0, 0.90]
+
+# Output stream, fabric clock: the image pipeline is adjacent
+[[timing.port]]
+name      = ["m_axis_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+# Idle and done sideband, core clock
+[[timing.port]]
+name      = ["sb_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.47]
+
+# Other ports (scan) in functional mode
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# Every port in scan shift
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# Drivers and loads at every port
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Throughput, from the testbench's FIGURE lines
+[[goal]]
+figure = "bench_bytes_per_cycle"
+min    = 1.0
+
+[[goal]]
+figure = "bench_four_stream_bytes_per_cycle"
+min    = 1.0
+
+[[goal]]
+figure = "bench_lone_bytes_per_cycle"
+min    = 0.25
