@@ -148,6 +148,11 @@ early_change      width of the next code
 With early change on, the width becomes 10 bits when ``N`` reaches 511, 11
 at 1023 and 12 at 2047. With it off, at 512, 1024 and 2048.
 
+With ``lsb_first`` low each code is taken most significant bit first, from the
+most significant free bit of each byte (TIFF). With it high each code is taken
+least significant bit first, from the least significant free bit of each
+byte.
+
 4.2 Entries
 -----------
 
@@ -174,9 +179,14 @@ E4    A string walk exceeds 3,838 dictionary reads (a corrupted dictionary).
 ====  =======================================================================
 
 After E1, E2 or E4 the rest of the stream's packet, up to and including the
-beat with TLAST, is dropped. After E3 nothing is dropped, since the TLAST
-beat has already been taken, and the next beat starts a new job. The other
-streams are not affected.
+beat with TLAST, is dropped. Every complete code before TLAST is decoded, and
+bits at the end of the packet that are fewer than the code width are ignored.
+E3 is raised when TLAST is reached with no EOI, also for a packet of one beat
+with TKEEP all low. After E3 nothing is dropped, since the TLAST beat has
+already been taken, and the next data beat starts a new job. The other
+streams are not affected. E4 is a backstop against a corrupted dictionary and
+cannot be reached through the ports while E1 and E2 are enforced, because the
+longest string takes 3,838 reads.
 
 4.4 End of a job
 ----------------
@@ -229,27 +239,33 @@ sees the room flags fall.
 ``sb_done[s]`` is high for one ``core_clk`` cycle for each job of stream
 ``s``, after the job's last output beat (the one with TLAST) has been
 accepted at ``m_axis``. ``sb_error[s]`` is high in the same cycle when that
-job ended in error, and is otherwise low. The pulse comes a few core cycles
-after the acceptance, because the event is brought back across the clock
-crossing. Pulses of one stream come in the order of its jobs.
+job ended in error, and is otherwise low. The pulse follows the acceptance
+within the crossing latency given in the Kiviuq-LZWD Specification, section 7,
+because the event is brought back across the clock crossing. Pulses of one
+stream come in the order of its jobs.
 
 6.2 Idle
 --------
 
 ``sb_idle`` is high when the block holds no accepted input beat, no
 undelivered output beat and no job whose done pulse is still to come. It
-falls within a few core cycles after a beat is accepted at ``s_axis``, and
-rises only after the last output beat has been accepted at ``m_axis`` and its
-``sb_done`` pulse has been given.
+falls within the crossing latency of the Kiviuq-LZWD Specification, section 7,
+after a beat is accepted at ``s_axis``, and rises only after the last output
+beat has been accepted at ``m_axis`` and its ``sb_done`` pulse has been given.
+It is low while either reset is asserted.
 
 6.3 Input enable
 ----------------
 
-``sb_enable`` gates input acceptance. While it is low, ``s_axis_tready`` and
-every ``s_axis_room`` flag are low. After either reset, input stays disabled
-until ``sb_enable`` has been seen low and then high, so the controller can
-make sure that the fabric is ready before the first beat is accepted. Beats
-already accepted are decoded and delivered whatever ``sb_enable`` does.
+``sb_enable`` gates input acceptance. It is sampled on ``core_clk`` and
+carried to ``fab_clk`` through a synchronizer, so ``s_axis_tready`` and every
+``s_axis_room`` flag follow it within the latency given in the Kiviuq-LZWD
+Specification, section 7. Beats accepted in that time are decoded as usual.
+After either reset, input stays disabled until ``sb_enable`` has been seen
+low and then high, so the controller can make sure that the fabric is ready
+before the first beat is accepted. Beats already accepted are decoded and
+delivered whatever ``sb_enable`` does. ``sb_done`` and ``sb_error`` are low
+while either reset is asserted.
 
 7 Resets
 ========
@@ -267,8 +283,8 @@ on any edge while the logic behind it is in reset.
 7.2 Minimum length
 ------------------
 
-Each reset must be held low for at least 8 ns (4 cycles of ``fab_clk`` and 6
-of ``core_clk``). This covers the two-flop reset synchronizers and one clock
+Each reset must be held low for at least 8 ns (4.3 cycles of ``fab_clk`` and
+6.8 of ``core_clk``), and both clocks must run during the reset. This covers the two-flop reset synchronizers and one clock
 edge of every synchronously reset register in both domains. A shorter pulse
 is not supported.
 
@@ -283,10 +299,10 @@ its reset configuration. After a reset the controller must:
 2. have the source abandon its open packets on every stream and restart each
    from a packet's first beat;
 3. have the sink discard any output packet that was open at the reset;
-4. resend each stream's configuration beat where it differs from the reset
-   values, then raise ``sb_enable``.
+4. raise ``sb_enable``, then send each stream's configuration beat, where it
+   differs from the reset values, ahead of that stream's first data beat.
 
-The first beat accepted after ``sb_enable`` rises starts a new job on its
+The first data beat accepted after ``sb_enable`` rises starts a new job on its
 stream.
 
 8 Throughput

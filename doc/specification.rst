@@ -1,0 +1,736 @@
+.. ===========================================================================
+.. specification.rst  Architecture, clocking, floorplan and budgets
+.. ===========================================================================
+
+==============================
+Kiviuq-LZWD Specification
+==============================
+
+1 Design
+========
+
+Kiviuq-LZWD decodes up to ``STREAMS`` TIFF-style LZW code streams in
+parallel for a printer controller. Codes are 9 to 12 bits wide, code 256 is
+Clear and code 257 is end of information (EOI). The block is built with
+``STREAMS = 6`` and must work unchanged for any count from 5 to 8. It is one
+flat hardened block in ASAP7, timed at the SS corner (0.63 V, 100 C) with an
+850 MHz core clock. It holds about 48,000 standard cells at synthesis and
+three SRAM macros per stream, 18 in all at six streams.
+
+The ports, transfers, decoding rules, errors and the outcome of requests that
+meet on one resource are given in Kiviuq-LZWD Interface. This document gives
+the structure behind them, the budgets that set the clock and the
+floorplan. No figure in it has been measured yet. Figures that rest on the SRAM
+macros' timing views are estimates, because those views exist only for the
+typical corner.
+
+The top-level parameters are listed below.
+
+=============  =======  ========  ==========================================
+Parameter      Value    Range     Sets
+=============  =======  ========  ==========================================
+STREAMS        6        5 to 8    streams, and 3 x STREAMS macros
+SCAN_CHAINS    32                 scan chains (section 9.2)
+=============  =======  ========  ==========================================
+
+2 Units and Data Flow
+=====================
+
+Data flows from west to east. The decoder has five kinds of unit (unpacker,
+code extractor, chain engine, reversal stack and output packer). An input
+slice and an output crossing and slice sit at its two edges, and a sideband
+unit reports on the whole. The units are listed below in the order in which
+data passes them.
+
+=====================  =============  ==========  ==================================================
+Unit                   Clock          Count       Function
+=====================  =============  ==========  ==================================================
+input slice            fab_clk        1           registered TREADY, one beat of skid, room flags
+unpacker and FIFOs     fab to core    STREAMS     steers each beat by TDEST into its stream's
+                                                  dual-clock FIFO of 8 beats
+code extractor         core_clk       STREAMS     bit order, code width, early change, code checks,
+                                                  one code per cycle
+chain engine           core_clk       1           scheduler, dictionary port registers, read select,
+                                                  root test, bypass, dictionary writes
+reversal stack         core_clk       STREAMS     4 KB circular buffer, queue of 16 string starts
+output packer          core_clk       1           8-byte beats per stream, drain order of section 5
+output crossing        core to fab    1           dual-clock FIFO of 8 beats
+output slice           fab_clk        1           registered TVALID and beat
+sideband               core_clk       1           ``sb_idle``, ``sb_done``, ``sb_error``,
+                                                  ``sb_enable``
+=====================  =============  ==========  ==================================================
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper.
+
+2.1 Input Side
+--------------
+
+The input slice drives ``s_axis_tready`` from a register and holds one beat
+of skid, so no FIFO status reaches the port through logic. The unpacker
+writes each data or configuration beat into the FIFO of stream TDEST and
+drops a beat whose TDEST is ``STREAMS`` or above. Each FIFO holds 8 beats of
+{TDATA, TKEEP, TLAST, TUSER} (74 bits) and crosses to ``core_clk`` with Gray
+pointers.
+
+``s_axis_room[s]`` is high while FIFO ``s`` can take at least 4 more beats,
+counting every beat accepted for it, including one held in the skid slot.
+The fabric side counts free space against the synchronized read pointer,
+which lags, so the flag can rise a few cycles late but never rises early.
+Four beats of room cover the beats that a registered source still sends
+after the flag falls, at most 3 by the rule of Kiviuq-LZWD Interface,
+section 3.2. TREADY therefore never falls for a source that keeps the rule,
+and a full stream cannot hold up the others.
+
+2.2 Code Extractor
+------------------
+
+Each stream has its own extractor. It takes the bytes of its stream's beats
+in lane order, skips null lanes, and assembles codes most significant bit
+first (TIFF) or least significant bit first. It keeps its own copy of the
+next entry number ``N``, so the width of the next code is known without a
+reply from the engine, and it applies the early-change rule. It passes one
+code per cycle to the engine and detects errors E1 to E3 of Kiviuq-LZWD
+Interface, section 4.3. A configuration beat is held as the pending setting
+and applied when the stream's next job starts.
+
+2.3 Chain Engine
+----------------
+
+The engine is shared by all streams and owns the 2 x STREAMS dictionary
+macros. It issues at most one dictionary read per cycle, for any ready
+stream, and writes each new entry into its stream's bank. Section 3 gives its
+loop, budget and rules.
+
+2.4 Reversal Stacks
+-------------------
+
+A chain walk yields a string last byte first. Each stream's stack turns it
+round in a 256 x 128 macro (section 4.3), so that the packer reads every
+string in order.
+
+2.5 Output Side
+---------------
+
+The packer assembles 8-byte beats per stream in one lane per stream, and
+chooses which stream to drain by the rule of section 5. Each beat, with its
+TLAST, TDEST and the job's error flag, crosses to ``fab_clk`` through a
+dual-clock FIFO of 8 beats. The output slice holds ``m_axis_tvalid`` and the
+beat in registers.
+
+2.6 Sideband
+------------
+
+For each stream the fabric side counts the TLAST beats accepted at
+``m_axis``, together with the error flag that each carried. The counts
+return to ``core_clk`` as Gray codes through two-flop synchronizers, and the
+sideband gives one ``sb_done`` pulse per step, with ``sb_error`` for a job
+that ended in error. A toggle synchronizer is not used, because two zero-byte
+jobs of one stream can end on successive ``fab_clk`` edges and their toggles
+would cancel. Since ``fab_clk`` is slower than ``core_clk``, a count moves by
+at most one step between two core samples.
+
+``sb_idle`` is formed in the core domain from the busy flags of the
+extractors, engine, stacks and packer, from the count of jobs whose done
+pulse is still to come, and from one registered fabric-side busy flag, which
+crosses through a two-flop synchronizer.
+
+``sb_enable`` is registered on ``core_clk`` and reaches the input slice
+through a two-flop synchronizer. The input stays disabled after a reset until
+the register has held low and then high (Kiviuq-LZWD Interface,
+section 6.3).
+
+3 Chain Engine and Dictionary Loop
+==================================
+
+3.1 String Walk
+---------------
+
+A read of entry ``C`` returns its prefix, suffix and first byte. The suffix is
+pushed onto the stream's stack and the walk continues at the prefix. When the
+prefix is a root (below 256) it is pushed as the last byte and the walk ends.
+A string of length ``L`` takes ``L - 1`` reads, and a root code takes none.
+For a code equal to ``N`` the engine pushes the first byte of the previous
+string and then walks the previous code.
+
+Entry ``N`` is written once its suffix (the first byte of the code that
+follows) is known. Entries at
+and above 4096 are never written. Every entry that a walk reaches was written
+since the last Clear, because the extractor rejects the codes that could
+reach an unwritten one (E1, E2). The limit of 3,838 reads (E4) is a backstop
+against a corrupted dictionary. A walk of the longest possible string
+(3,839 bytes, entry 4095) needs exactly 3,838 reads.
+
+3.2 Loop
+--------
+
+A stream's successive reads are at most four cycles apart without
+contention. The loop is shown below, one row per clock edge. Edge E3 is
+edge E0 of the stream's next read, so the loop takes three cycles.
+
+====  ===============================  ====================================================
+Edge  Register loaded                  Path in the cycle that ends at this edge
+====  ===============================  ====================================================
+E0    address register, engine side    scheduler choice and next-address select
+E1    macro address latch              address flight across the array, macro setup
+E2    read-data register, engine side  macro access, read data back across the array
+E3    address register, engine side    2 x STREAMS to 1 read select (12:1 at six
+                                       streams), root test, scheduler choice,
+                                       next-address select
+====  ===============================  ====================================================
+
+The fourth cycle that the bound allows is taken only when the write of the
+new entry falls on the bank that the next read needs (section 3.5).
+
+3.3 Select Cycle
+----------------
+
+The cycle from E2 to E3 sets the clock. Its budget for 1.176 ns at the SS
+corner is below. The read-data and address registers are placed beside the
+engine, so the only wire in this cycle is inside the engine.
+
+=====================================================  ========
+Item                                                   ps
+=====================================================  ========
+period                                                 1176
+setup uncertainty                                      -35
+clock-to-output and setup of LVT flops                 -90
+skew and clock derate allowance                        -40
+left for logic and wire, before the data derate        1011
+left after the 5% data derate (1011 / 1.05)            963
+logic, about 19 levels at 30 ps                        -570
+wire inside the engine                                 -40
+margin                                                 353
+=====================================================  ========
+
+The wire across the macro array falls in the access and address cycles,
+which have time to spare. The access cycle is estimated below.
+
+=====================================================  ============
+Item                                                   ps
+=====================================================  ============
+macro access, 218 ps typical view plus 10%             240 (est.)
+wire from the farthest read-data pin, up to 350 um     about 130
+register setup, uncertainty, skew allowance, derate    about 130
+total                                                  about 500
+left of the 1176 ps period                             about 675
+=====================================================  ============
+
+The farthest read-data pin is at the top of the westmost dictionary pair,
+about 130 um west of the engine and 167 um north of it (section 11.3), so no
+read-data route is longer than about 350 um. The address cycle carries less
+than 300 um of wire and the macro's setup, 55 ps after the 10% derate of its
+typical view (an estimate). If the read-data registers were placed at the
+macros instead, the crossing would fall in the select cycle and leave about
+230 ps of margin there.
+
+3.4 Why the Loop Stays
+----------------------
+
+The address of every read after the first is the prefix field that the
+previous read of the same walk returned, and the root test on that field
+decides whether the walk goes on. The next address cannot be known before the
+read data arrives, so the loop is a true recurrence. An extra register stage
+would make it four cycles, and five when the write takes the bank. That
+breaks the bound of four cycles between a stream's reads (item 3 of the
+block's requirements), and leaves a lone stream no margin over one byte per
+four cycles. Issuing other streams in the idle cycles hides the latency in
+the aggregate, but not for one stream. The select cycle must therefore close at 850 MHz, and the
+engine's placement beside the 468 read-data bits (12 macros of 39 bits) is
+part of the design.
+
+3.5 Bypass and Write Arbitration
+--------------------------------
+
+Each stream keeps its newest entry (its number and contents) in a bypass
+register from the cycle its contents are known until the next entry replaces
+it. A read of that entry is served from the register, and the macro is not
+read, so a read can never meet the entry's pending write. This case is common, because in white space a code very often names
+the entry created just before it (a run of 0x00 gives codes 0, 258, 259,
+260).
+
+A stream's two banks have one port each, shared by its reads and its writes.
+A pending write always wins its bank, and a read of the same bank in that
+cycle waits one cycle. Each code creates at most one entry, so a walk loses
+at most one cycle to its write, which is the fourth cycle of the bound.
+
+3.6 Scheduler
+-------------
+
+A stream is ready when it has a read to issue (the next address of its walk
+or the first read of a new code) and its stack can take it (section 4.3). In
+each cycle the scheduler issues one read by the order below.
+
+1. A ready stream that has waited 7 cycles, the lowest stream number first.
+2. The stream whose read data returns in this cycle, when its walk goes on
+   and the next read does not meet its own pending write. A stream without
+   competition therefore keeps its three-cycle loop.
+3. The lowest-numbered ready stream.
+
+Only cycles in which a stream is ready and not issued count as waiting. A
+returning stream that is not issued becomes a waiting stream. Once a stream
+has waited 7 cycles, at most ``STREAMS - 1`` others can be issued ahead of
+it, and none of them can wait 7 cycles again in that time. A stream that
+stays ready is therefore issued after at most ``STREAMS + 6`` cycles of
+waiting (12 at six streams). The waiting streams are chosen from registered
+state, so only the returning stream's choice waits for the read data.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+Each stream owns three macros, whose use is fixed below.
+
+==================  ============  ===============  ==========================================
+Macro               Count         Size (um)        Use
+==================  ============  ===============  ==========================================
+fakeram7_2048x39    2 x STREAMS   20.33 x 166.6    dictionary bank 0 (entries 0 to 2047) and
+                                                   bank 1 (2048 to 4095)
+fakeram_256x128     STREAMS       16.72 x 84.0     reversal stack, 16 bytes a word
+==================  ============  ===============  ==========================================
+
+Both macros are synchronous with one port, and their read data is valid only
+in the cycle after the read edge, so it is registered then.
+
+4.2 Dictionary Word
+-------------------
+
+Entry ``C`` is held in bank ``C[11]`` at address ``C[10:0]``. The word layout
+is below. Entries 0 to 257 are never read or written.
+
+=======  ==========  ===============================================
+Bits     Field       Contents
+=======  ==========  ===============================================
+11:0     prefix      code of the string without its last byte
+19:12    suffix      last byte of the string
+27:20    first       first byte of the string
+38:28    (zero)      written as zero
+=======  ==========  ===============================================
+
+4.3 Reversal Stack
+------------------
+
+The stack is a circular buffer of 4,096 bytes. Byte address ``b`` is byte
+``b[3:0]`` of word ``b[11:4]``, in bits ``8k+7:8k`` for byte ``k``. A walk
+writes its string at falling addresses, and the drain reads it at rising
+addresses, so the string leaves in order. Strings follow each other downward
+round the buffer, so the walk of one string overlaps the drain of the one
+before. A queue of 16 string starts tells the drain where each string begins.
+
+The macro has no write mask, so a word is always written whole, and
+occupancy is counted in whole words. The word that holds the oldest
+undrained byte counts as occupied. A stream is issued only while its stack
+can take at least 4 more bytes and its queue at least 2 more starts, counting
+every push already made. The flag that says so is registered and can lag by
+one read, and one read pushes at most 2 bytes and one start, so the margins
+are doubled. The longest string (3,839 bytes) fits in the 4,080 bytes that
+remain once every earlier string has drained.
+
+5 Output Packer
+===============
+
+The packer drains one completed string of one stream to its end before it
+turns to another stream. It then picks the stream whose stack has the least
+free space, and ties are broken freely. Only a completed string can drain,
+because its first byte is the last one written.
+
+Plain round robin over streams with a beat ready fails when several streams
+decode long strings in step. Take four streams, each holding a completed
+3,839-byte string and walking the next one. Only 4,080 - 3,839 = 241 bytes
+are free in each stack, and the next string grows downward into the bytes
+that the old string frees last, since the old string drains upward from its
+first byte. After 241 bytes every stream therefore waits until its old string
+has drained completely. Under round robin the four old strings drain
+together at the port's 5.0 bytes per cycle and finish together. One round is
+then as below.
+
+==================================================  ====================================
+Step                                                Core cycles
+==================================================  ====================================
+walks, one read per cycle, outside the drain        4 x 3,838 - 4 x 241 = 14,388
+drain of four strings together (covers the          4 x 3,839 / 5.0 = 3,071
+964 reads into the free bytes)
+round                                               17,459
+==================================================  ====================================
+
+The round delivers 15,356 bytes, which is 0.88 byte per cycle and below the
+aggregate target.
+
+With the rule above a stack that holds a 3,839-byte string is emptied alone
+in 3,839 / 5.0 = 768 cycles. With four streams sharing the engine its stream
+needs about 4 x 241 = 964 cycles to walk the free bytes, so a stream whose
+drain is not delayed behind another never stalls. When four strings complete
+in step, as above, the later drains wait once, and those streams fall behind
+by the wait. Their strings then complete at different times, and from then
+on the engine issues a read in every cycle.
+
+Note that a long string yields only 3,839 bytes for 3,838 reads, so this case
+has almost no margin over one byte per cycle. A short run of long strings
+also counts the first walks, during which nothing can drain, and the last
+drains after the engine has finished, so its figure (``test=longstring``)
+is recorded beside the targets of section 6 rather than judged against them.
+
+6 Throughput
+============
+
+The throughput figures follow from the loop and the ports. They hold for a
+source that keeps the room rule and a sink that keeps ``m_axis_tready``
+high.
+
+- Each read pushes at least one byte, and a root code pushes one byte with no
+  read, so bytes decoded are at least reads issued.
+- A busy stream issues a read at least once every four cycles without
+  contention (section 3.2). With four or more busy streams the engine is
+  offered at least one read per cycle and issues one per cycle, so the
+  aggregate is at least 1 byte per core cycle.
+- A lone stream decodes a string of ``L`` bytes in at most ``4 (L - 1)``
+  cycles, which is at least 1/4 byte per cycle.
+- Every code other than Clear and EOI yields at least one byte from at most
+  12 bits of input, so 1 byte per cycle needs at most 1.5 bytes of input per
+  core cycle on such codes. The input port carries
+  8 bytes per ``fab_clk`` cycle, which is 8 x 1.176 / 1.876 = 5.0 bytes per
+  core cycle, and the output port carries the same.
+
+The targets and the testbench runs that measure them are below.
+
+==================================  ==========  ====================================
+Figure                              Target      Testbench run
+==================================  ==========  ====================================
+bytes per core cycle, all streams   >= 1.0      ``test=workload``
+bytes per core cycle, four streams  >= 1.0      ``test=four``
+bytes per core cycle, lone stream   >= 0.25     ``test=lone``
+bytes per core cycle, long strings  reported    ``test=longstring``
+==================================  ==========  ====================================
+
+7 Clocks
+========
+
+The two clocks are asynchronous to each other. They are listed below.
+
+=========  ======  ===========  ==================  ===============
+Clock      Mode    Period (ns)  Setup uncert. (ps)  Hold uncert. (ps)
+=========  ======  ===========  ==================  ===============
+core_clk   func    1.176        35                  8
+fab_clk    func    1.876        55                  8
+core_clk   shift   10.0         35                  8
+fab_clk    shift   10.0         55                  8
+=========  ======  ===========  ==================  ===============
+
+Signals cross between the clocks only through the dual-clock FIFOs and
+two-flop synchronizers. Every crossing is listed below with the latency that
+verification can rely on.
+
+=============================  ============  =====================================
+Crossing                       Direction     Scheme and latency
+=============================  ============  =====================================
+stream FIFO pointers           both          Gray pointers, two-flop synchronizers
+output FIFO pointers           both          Gray pointers, two-flop synchronizers
+done and error counts          fab to core   Gray counts, two-flop synchronizers.
+                                             ``sb_done`` pulses at most 5 core
+                                             cycles after the accepting edge
+fabric busy flag               fab to core   two-flop synchronizer. ``sb_idle``
+                                             falls at most 6 core cycles after a
+                                             beat is accepted at ``s_axis``
+input enable                   core to fab   two-flop synchronizer. TREADY and the
+                                             room flags follow ``sb_enable`` at
+                                             most 5 ``fab_clk`` cycles after the
+                                             core edge that samples it
+reset                          both          reset synchronizers (section 8)
+=============================  ============  =====================================
+
+Each latency counts one cycle for a late capture, the two synchronizer
+stages, and the registers on either side. Beats accepted while a fall of
+``sb_enable`` is on its way are decoded and delivered as usual.
+
+8 Resets
+========
+
+8.1 Structure
+-------------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low, and either
+one clears the whole block. Each domain has one reset synchronizer, driven by
+both ports, so its internal reset asserts at once and is released on the
+second edge of its own clock after both ports are high. Functional flops use
+a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Only
+the reset synchronizers use asynchronous flops. Every clock-gate enable is
+ORed with its domain's internal reset, so gated units see the reset.
+
+``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` are ANDed after
+their registers with the inverse of both internal resets. Either port asserts
+both internal resets at once, so no handshake completes on any edge while the
+logic behind it is in reset. The paths from the reset ports through the
+reset synchronizers into these gates carry a written timing exception. They are asynchronous at assertion, and at release
+the register term is still low (the output FIFO is empty and the input is
+disabled until ``sb_enable`` is raised), so a release is never seen at a
+port.
+
+While the core internal reset is asserted, the sideband drives
+``sb_done``, ``sb_error`` and ``sb_idle`` low, from the first ``core_clk``
+edge of the reset on. ``sb_idle`` rises a few cycles after the reset ends,
+since the block then holds nothing.
+
+8.2 Minimum Length
+------------------
+
+The minimum length is set so that the reset pulse alone covers the longest
+chain that it must clear, without credit for the release delay of the reset
+synchronizers. That chain is one edge for a synchronously reset register,
+two synchronizer stages that carry its reset value into the other domain,
+and one edge for the register behind them. Taking all four edges at the
+slower clock gives 4 x 1.876 = 7.50 ns, which is rounded up to 8 ns. At
+``core_clk`` this is 6.8 cycles. Both clocks must run while a reset is held.
+
+8.3 Reset of One Domain
+-----------------------
+
+A reset of one domain alone has the same effect as a reset of both. The port
+that is pulsed asserts both internal resets at once, through the other
+domain's reset synchronizer. Everything in flight is lost. Open input packets
+are discarded, an output packet can be cut without TLAST, done pulses of jobs
+not yet delivered are never given, and every stream returns to its reset
+configuration. Both internal resets are released two edges of their own
+clocks after the pulsed port rises. Input then stays disabled until
+``sb_enable`` has been low and then high, and the controller recovers by the
+procedure of Kiviuq-LZWD Interface, section 7.3.
+
+9 Modes, Scan and Clock Gating
+==============================
+
+9.1 Modes
+---------
+
+The block has two modes, set as below.
+
+=======  ===========  =============  ==========  ==========
+Mode     ``scan_en``  ``scan_mode``  core_clk    fab_clk
+=======  ===========  =============  ==========  ==========
+func     0            0              1.176 ns    1.876 ns
+shift    1            1              10 ns       10 ns
+=======  ===========  =============  ==========  ==========
+
+In ``scan_mode`` each reset synchronizer is bypassed, so the internal reset
+follows the ports and the flops behind it can shift. The flow's own SDC
+leaves ``scan_en`` and ``scan_mode`` free, so that placement and repair see
+the shift paths and their hold as well as the functional ones. Only the
+sign-off modes set them.
+
+9.2 Scan
+--------
+
+The design has full scan with mux-D flops (SDFH). They are swapped in after
+the floorplan and stitched by location after global placement, into
+``SCAN_CHAINS = 32`` chains. Each chain stays in one clock domain and holds
+at most 600 flops. No chain ends on the first stage of a synchronizer, to
+keep that stage's output, which can be metastable, off the ``scan_out``
+port.
+
+9.3 Clock Gating
+----------------
+
+Clock gates use the kit's ICG cell, with SE tied to ``scan_en``. They switch
+off each stream's extractor, engine state, stack and packer lane, the shared
+engine pipeline and the FIFO storage whenever these hold no work. The unit
+gates are placed near the entry of ``core_clk``, so with every stream idle
+only the trunk up to the gates, the synchronizers and the sideband are
+clocked. A gate's enable must cover every update of the unit behind it,
+including the first cycle of new work. Standard-cell power with every stream
+idle must stay within 15% of the power on the sustained workload
+(``test=idle`` against ``test=workload``).
+
+10 Constraints
+==============
+
+The constraints are written by clock and interface. Their main values are
+below. Port delays count from the mean clock arrival at the registers.
+
+==============================  ===========  ======================================
+Item                            Mode         Value
+==============================  ===========  ======================================
+``s_axis_*`` in and out         func         0.90 ns of 1.876 ns (48%)
+``m_axis_*`` in and out         func         0.75 ns of 1.876 ns (40%)
+``sb_*`` outputs                func         0.47 ns of 1.176 ns (40%)
+``sb_enable``, scan ports       func         40% of the period
+every port                      shift        40% of 10 ns
+input drivers                   all          BUFx4_ASAP7_75t_R
+output loads                    all          5 fF
+on-chip variation               all          5% early and late, cells and nets
+SRAM macros (typical view)      all          10% derate
+==============================  ===========  ======================================
+
+The clock uncertainties are those of section 7. The clocks are not cut by
+clock groups or false paths. Every crossing and every asynchronous input
+keeps a bound, a datapath maximum delay of one ``core_clk`` period (1.176 ns)
+with hold not checked, so that the bits of a Gray pointer arrive within one
+capture cycle. Every exception carries a written reason.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is a 1.5:1 landscape rectangle sized for 52% starting
+utilization (cells and macros over the core). It is set from the cell count
+of the first synthesis and frozen at RTL freeze. The estimate for six
+streams, with about 1,000 um2 of cells per stream and 1,000 um2 shared, is
+derived below.
+
+================================  ===================================  ===============
+Quantity                          Arithmetic                           Value
+================================  ===================================  ===============
+dictionary macro area             12 x 20.33 x 166.6                   40,644 um2
+stack macro area                  6 x 16.72 x 84.0                     8,427 um2
+macro area                                                             49,070 um2
+cell area (estimate)              6 x 1,000 + 1,000                    7,000 um2
+core area at 52%                  56,070 / 0.52                        107,830 um2
+core height at 1.5:1              sqrt(107,830 / 1.5)                  268 um
+core                              1.5 x 268                            402 x 268 um
+================================  ===================================  ===============
+
+The floorplan script finds the macros by query and derives their places from
+``STREAMS`` and the outline. If synthesis sets another stream count, the
+arithmetic of this section is redone for it.
+
+11.2 Macro Rows
+---------------
+
+The dictionary macros form one row along the north edge, in six facing
+pairs, one stream a pair. The pins of a pair face an 18 um channel, and the
+backs of neighbouring pairs are 2 um apart. The stack macros form three
+facing pairs along the south edge, under the east half of the row. The
+widths are derived below.
+
+================================  ===================================  ===============
+Quantity                          Arithmetic                           Value
+================================  ===================================  ===============
+dictionary row                    6 x (2 x 20.33 + 18) + 5 x 2         362 um
+space each side of the row        (402 - 362) / 2                      20 um
+band under the row                268 - 166.6                          101.4 um
+stack row                         3 x (2 x 16.72 + 18) + 2 x 2         158.3 um
+strip above the stacks            101.4 - 84.0                         17.4 um
+================================  ===================================  ===============
+
+With the platform's 2 um row halo an 18 um channel leaves rows 14 um long.
+Rows must be at least 14 um long after the halo, or rows beside the macros
+get no well taps. The stacks go under the row when the band is at least
+98 um (84 um of stack and 14 um above it), which holds from 6 to 8 streams.
+At 5 streams they go in two tiers beside the row's east end. Where an 18 um
+channel does not fit (8 streams, and 5 when the stacks go beside the row),
+the channels are 8 um wide, route-only, with their hold buffers at the
+mouths.
+
+11.3 Placement at Six Streams
+-----------------------------
+
+The regions are placed as below, with x measured from the west edge of the
+core.
+
+===================  ===============================  ============================================
+Region               Place                            Contents
+===================  ===============================  ============================================
+dictionary row       north edge, x 20 to 382          12 dictionary macros
+engine               under the row's middle,          scheduler, read select, dictionary port
+                     x 170 to 230                     registers
+input side           west part of the band            input slice and stream FIFOs at the edge,
+                                                      extractors toward the engine
+stack row            south edge, x 238 to 396         6 stack macros
+output side          strip above the stacks and the   stack control, packer, output FIFO and
+                     east end                         slice at the edge
+===================  ===============================  ============================================
+
+The macro orientations are below. A pair is made of one macro of each
+orientation.
+
+==================  =============================  ==================================================
+Macro               Orientations                   Pins
+==================  =============================  ==================================================
+fakeram7_2048x39    R180 (pins east), MX (west)    clock within 2 um and address within 26 um of the
+                                                   row's lower edge, read data in the top 67.5 um
+fakeram_256x128     MY (pins east), R0 (west)      clock at the top, facing the strip
+==================  =============================  ==================================================
+
+In R0 a dictionary macro's clock pin would sit 164.7 um up, at the north
+edge, far from every register. The flipped orientations bring clock, enable
+and address next to the register tree and the engine, and leave the read
+data at the far end, where the access cycle has time for the wire. No macro
+is turned by 90 degrees. Its pins are M4 shapes along a long edge, and M4
+runs horizontally, so a turned macro would present them against the layer's
+direction.
+
+11.4 Pins and Clock Entry
+-------------------------
+
+The input stream is on the west edge, the output stream on the east edge,
+and clocks, resets, sideband and scan ports on the south edge.
+Configuration arrives in-band on the input stream. The core clock enters at
+the middle of the south edge below the engine. The unit clock gates sit near
+it, and the macro clock pins join the register tree in clock tree synthesis.
+
+12 Power Grid and Layers
+========================
+
+Signals are routed on M2 to M7, which also run over the macros. M8 and M9
+carry power only. The grid has M1 and M2 rails along the standard-cell rows,
+vertical straps over each macro that meet its horizontal M4 supply pins, and
+a mesh on M8 and M9 that feeds both through via stacks. The supply pins of
+the block are on M9.
+
+The static drop must stay within 2.5% of the supply on each rail (VDD and
+VSS). The drop is analysed with each 2048x39 macro at 3.5 mW and each
+256x128 macro at 2.5 mW, which is 12 x 3.5 + 6 x 2.5 = 57 mW of macro power
+at six streams, together with the cells' power on the sustained workload.
+
+13 Size
+=======
+
+Cells are counted at the first synthesis, and ``STREAMS`` is then set
+between 5 and 8 to bring that count nearest 48,000. The estimate at
+synthesis for six streams is below.
+
+==========================================  ====================
+Unit                                        Cells at synthesis
+==========================================  ====================
+input slice, stream FIFOs and unpacker      10,000
+code extractors                             12,000
+chain engine with port registers            10,000
+reversal stacks                             8,000
+packer, output FIFO and slice               6,000
+sideband, synchronizers and clock gates     2,000
+total                                       48,000
+==========================================  ====================
+
+Scan, clock tree, hold padding and repair come on top after placement. Hold
+padding alone is expected to need about 6,000 cells on the roughly 1,300
+macro inputs that are driven (the zero bits of each dictionary word are
+tied).
+
+14 Implementation Targets
+=========================
+
+The remaining targets of the block are below. The layer RC and stage-margin
+targets follow items 6 and 7 of the block's requirements.
+
+==============================  ================================================================
+Target                          Value
+==============================  ================================================================
+setup and hold                  no negative slack in either mode at the slow and fast corners,
+                                with extracted parasitics and 5% OCV
+SLVT cells                      at most 25% of all cells
+cell lists                      built from the installed kit at build time, removing only every
+                                SLVT sequential cell, on clock nets every SLVT cell and every
+                                buffer or inverter below drive 4, and the kit's don't-use cells
+idle power                      section 9.3
+static drop                     section 12
+layer RC                        the per-layer R and C for M2 to M7 and vias, used before routing,
+                                fitted to this block's extraction
+RC correlation (final run)      global-route delay of the 1,000 worst setup paths within 5% of
+                                the extracted delay, total net capacitance within 8%
+stage margins                   synthesis, placement, clock tree and global route each carry a
+                                written setup guard band, and each meets zero WNS with it
+sign-off                        zero WNS with no guard band
+==============================  ================================================================
+
+The guard bands and the layer RC table are kept with the flow's settings,
+each with its reason, and are handed on unchanged to later blocks.
