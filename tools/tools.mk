@@ -1,0 +1,100 @@
+# =============================================================================
+# tools.mk  Synthesis and equivalence rules
+# =============================================================================
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+PYTHON  ?= python3
+
+# The layout flow runs the router as its OpenROAD executable
+PNR_EXE ?= $(shell command -v $(LAYPNR))
+
+STREAMS   ?= 6
+BUILD     ?= build
+TECH_DIR  := $(BUILD)/tech
+SYNTH_DIR := $(BUILD)/synth
+
+include flow/margins.mk
+include $(TECH_DIR)/cells.mk
+
+RTL_FILES     := $(sort $(wildcard rtl/*.sv))
+SYNTH_SDC     := constraints/kiviuq_lzwd.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/kiviuq_lzwd.v
+
+# -----------------------------------------------------------------------------
+# Cell lists
+# -----------------------------------------------------------------------------
+
+$(TECH_DIR)/cells.mk $(TECH_DIR)/dont_use.txt &: flow/tech_setup.py
+	$(PYTHON) flow/tech_setup.py --out $(TECH_DIR)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+SYNTH_ENV = SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" \
+            SYNTH_LEF_FILES="$(TECH_LEF_FILE) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)" \
+            DONT_USE_FILE=$(TECH_DIR)/dont_use.txt \
+            SYNTH_GUARD_PS=$(SYNTH_GUARD_PS)
+
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl flow/layer_rc.tcl flow/margins.mk \
+               $(TECH_DIR)/cells.mk $(TECH_DIR)/dont_use.txt
+
+.PHONY: synth synth-trial equiv FORCE
+
+synth: $(SYNTH_NETLIST)
+
+# The stream count is a make variable, so its last value is kept in a file
+# that changes only when the count does.
+$(SYNTH_DIR)/streams.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(STREAMS) | cmp -s - $@ || echo $(STREAMS) > $@
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS) $(SYNTH_DIR)/streams.txt
+	@rm -f $@
+	@echo "synthesis of kiviuq_lzwd at STREAMS = $(STREAMS), log $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_ENV) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(STREAMS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-6]|synth.tcl:' $(SYNTH_DIR)/synth.log
+
+# Cell counts and unit sizes at each stream count the specification allows
+TRIAL_STREAMS ?= 5 6 7 8
+
+synth-trial: $(SYNTH_INPUTS)
+	@for streams in $(TRIAL_STREAMS); do \
+	    out=$(SYNTH_DIR)/trial/streams_$$streams; \
+	    mkdir -p $$out/units; \
+	    $(SYNTH_ENV) $(GATESYN) tools/synth.tcl $$out $$streams > $$out/synth.log 2>&1 \
+	        || { tail -20 $$out/synth.log; exit 1; }; \
+	    $(SYNTH_ENV) $(GATESYN) tools/synth.tcl $$out/units $$streams units > $$out/units/synth.log 2>&1 \
+	        || { tail -20 $$out/units/synth.log; exit 1; }; \
+	    grep -E 'FLOW-040|synth.tcl:' $$out/synth.log; \
+	done
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# NETLIST is proved against the RTL at STREAMS, guided by the synthesis
+# stages. A netlist from the layout has its scan chains stitched, so give
+# EQUIV_LAYOUT=1 EQUIV_WITHOUT=scan_out: scan_out is then compared on
+# neither side, and the layout's tap and filler cells are left out.
+NETLIST       ?= $(SYNTH_NETLIST)
+EQUIV_LAYOUT  ?= 0
+EQUIV_WITHOUT ?=
+EQUIV_DIR      = $(shell realpath -m $(SYNTH_DIR))/equiv
+
+equiv: $(NETLIST)
+	@echo "equivalence of $(NETLIST) with the RTL at STREAMS = $(STREAMS), in $(EQUIV_DIR)"
+	@$(PYTHON) tools/eqcheck_job.py --dir $(EQUIV_DIR) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages \
+	    --libs $(SYNTH_LIB_FILES) $(addprefix --without ,$(EQUIV_WITHOUT)) \
+	    $(if $(filter 1,$(EQUIV_LAYOUT)),--layout)
+	@cd $(EQUIV_DIR) && $(GATESYN) ref --top kiviuq_lzwd -G STREAMS=$(STREAMS) \
+	    $(addprefix --lib ,$(SYNTH_LIB_FILES)) $(addprefix --remove-port ,$(EQUIV_WITHOUT)) \
+	    -o in/ref.v --findings in/ref.findings $(abspath $(RTL_FILES)) > ref.log 2>&1 \
+	    || { tail -20 ref.log; exit 1; }
+	@cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep -E 'Verdict|why' eqcheck.out | tail -3; \
+	    test $$status -eq 0 || { echo "equivalence: eqcheck exit $$status, see $(EQUIV_DIR)"; exit 1; }
