@@ -1,0 +1,67 @@
+.. ===========================================================================
+.. margins.rst  Setup guard band of each flow stage
+.. ===========================================================================
+
+=============================
+Kiviuq-LZWD Stage Margins
+=============================
+
+1 Design
+========
+
+Kiviuq-LZWD is closed at 1.176 ns on ``core_clk`` and 1.876 ns on
+``fab_clk`` at the SS corner. Each stage before routing times the block
+with less than sign-off will see: synthesis has no placement, scan or
+clock tree, placement has an ideal clock, and the clock tree and global
+route still estimate their wires. Each of these stages therefore carries a
+setup guard band, and it is held to zero worst negative slack with that
+band added. Sign-off carries none.
+
+2 Guard Bands
+=============
+
+The guard band of each stage and its reason are given below. A stage meets
+its target when its worst setup slack, at the slow corner and in the flow's
+own constraints, is at least its guard band.
+
+=================  ==========  ============================================================
+Stage              Guard (ps)  Reason
+=================  ==========  ============================================================
+synthesis          150         no placement, scan muxes, clock skew or hold buffers yet,
+                               and wire loads come from fan-out alone
+placement          100         ideal clock, and the scan swap, legalization and clock skew
+                               (40 ps with derate in the loop budget) are still to come
+clock tree         60          wires are estimated from placement, and global routing will
+                               lengthen the detoured and congested nets
+global route       40          5% of a full-length logic path, which is the allowed error
+                               of the global-route delay against extraction
+=================  ==========  ============================================================
+
+The bands fall with each stage as more of the layout is known. The
+synthesis band covers the scan mux (about 18 ps on a path at SS), the 40 ps
+skew and clock-derate allowance of the dictionary loop and about 90 ps of
+wire that the fan-out estimate misses on the long nets of the chain engine.
+The global-route band equals the correlation limit of 5% on a path of about
+800 ps of logic and wire, so a stage that meets it is not undone by the
+refitted layer RC.
+
+3 Use in the Flow
+=================
+
+The bands are set in ``flow/margins.mk``, which is the only place that holds
+their values. Each stage takes its band as shown below.
+
+=================  ===================================================================
+Stage              How the band is applied
+=================  ===================================================================
+synthesis          added to the setup uncertainty of both clocks (``SYNTH_GUARD_PS``),
+                   which the constraints read only when synthesis sets it
+placement          ``SETUP_SLACK_MARGIN`` of timing repair, set by
+                   ``use_stage_margin place`` in ``flow/margins.tcl``
+clock tree         the same, ``use_stage_margin cts``, before repair after the tree
+global route       the same, ``use_stage_margin grt``, before repair after global route
+=================  ===================================================================
+
+``stage_margin_left`` in ``flow/margins.tcl`` reports the slack that is
+left over the band, which the run record takes for each stage. Hold repair
+is not part of this table.
