@@ -15,6 +15,7 @@ module fakeram7_2048x39 (
 );
 
   logic [38:0] memory [2048];
+  logic [63:0] noise;
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
@@ -22,7 +23,8 @@ module fakeram7_2048x39 (
       if (we_in)
         memory[addr_in] <= wd_in;
     end else begin
-      rd_out <= {2{$urandom}};
+      noise = {$urandom, $urandom};
+      rd_out <= noise[38:0];
     end
   end
 

@@ -1,0 +1,44 @@
+// ============================================================================
+// lzwd_output_slice.sv  Output register slice
+// ============================================================================
+
+module lzwd_output_slice #(
+  parameter int WIDTH = 77
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_beat,
+  output logic             in_pop,
+
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_beat,
+  input  logic             out_ready
+);
+
+  logic beat_clk;
+
+  assign in_pop = in_valid & (!out_valid | out_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid | (out_valid & !out_ready);
+    end
+  end
+
+  lzwd_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (in_pop | rst),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    out_beat <= in_beat;
+  end
+
+endmodule
