@@ -10,7 +10,7 @@ Kiviuq-LZWD Integration Notes
 ========
 
 Kiviuq-LZWD is a hardened block of the printer controller that decodes
-``STREAMS`` TIFF-style LZW streams at once (six in this build). Compressed
+``STREAMS`` TIFF-style LZW streams at once (seven in this build). Compressed
 data comes from the DMA, which is across the die, on a 64-bit AXI4-Stream
 (``s_axis``). Decoded bytes go to the image pipeline, which is adjacent, on
 a second one (``m_axis``).
@@ -219,7 +219,7 @@ on the macros' typical-only views.
 ----------------------------
 
 The outline is a 1.5:1 landscape rectangle, set at the first synthesis and
-frozen at RTL freeze. It is estimated at a 402 x 268 um core for six
+frozen at RTL freeze. It is estimated at a 434 x 289 um core for seven
 streams, and the LEF gives the final size. Pins are placed by edge as below.
 
 ===========  =====================================================

@@ -13,7 +13,7 @@ Kiviuq-LZWD decodes up to ``STREAMS`` independent TIFF-style LZW code
 streams. Compressed data enters on a 64-bit AXI4-Stream whose TDEST selects
 the stream, and decoded bytes leave on a 64-bit AXI4-Stream with the same
 TDEST. Both streams run on ``fab_clk``. The decoder runs on ``core_clk``,
-which is asynchronous to ``fab_clk``. The block is built with ``STREAMS = 6``
+which is asynchronous to ``fab_clk``. The block is built with ``STREAMS = 7``
 and ``SCAN_CHAINS = 32``.
 
 2 Ports

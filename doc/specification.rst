@@ -12,24 +12,25 @@ Kiviuq-LZWD Specification
 Kiviuq-LZWD decodes up to ``STREAMS`` TIFF-style LZW code streams in
 parallel for a printer controller. Codes are 9 to 12 bits wide, code 256 is
 Clear and code 257 is end of information (EOI). The block is built with
-``STREAMS = 6`` and must work unchanged for any count from 5 to 8. It is one
+``STREAMS = 7`` and must work unchanged for any count from 5 to 8. It is one
 flat hardened block in ASAP7, timed at the SS corner (0.63 V, 100 C) with an
-850 MHz core clock. It holds about 48,000 standard cells at synthesis and
-three SRAM macros per stream, 18 in all at six streams.
+850 MHz core clock. Seven streams give the synthesized cell count nearest
+the 48,000 that the block is sized for (section 13). The block holds three
+SRAM macros per stream, 21 in all.
 
 The ports, transfers, decoding rules, errors and the outcome of requests that
 meet on one resource are given in Kiviuq-LZWD Interface. This document gives
 the structure behind them, the budgets that set the clock and the
-floorplan. No figure in it has been measured yet. Figures that rest on the SRAM
-macros' timing views are estimates, because those views exist only for the
-typical corner.
+floorplan. Apart from the synthesis counts of sections 9.2 and 13, no figure
+in it has been measured yet. Figures that rest on the SRAM macros' timing
+views are estimates, because those views exist only for the typical corner.
 
 The top-level parameters are listed below.
 
 =============  =======  ========  ==========================================
 Parameter      Value    Range     Sets
 =============  =======  ========  ==========================================
-STREAMS        6        5 to 8    streams, and 3 x STREAMS macros
+STREAMS        7        5 to 8    streams, and 3 x STREAMS macros
 SCAN_CHAINS    32                 scan chains (section 9.2)
 =============  =======  ========  ==========================================
 
@@ -173,9 +174,9 @@ Edge  Register loaded                  Path in the cycle that ends at this edge
 E0    address register, engine side    scheduler choice and next-address select
 E1    macro address latch              address flight across the array, macro setup
 E2    read-data register, engine side  macro access, read data back across the array
-E3    address register, engine side    2 x STREAMS to 1 read select (12:1 at six
-                                       streams), root test, scheduler choice,
-                                       next-address select
+E3    address register, engine side    2 x STREAMS to 1 read select (14:1 at
+                                       seven streams), root test, scheduler
+                                       choice, next-address select
 ====  ===============================  ====================================================
 
 The fourth cycle that the bound allows is taken only when the write of the
@@ -216,7 +217,7 @@ left of the 1176 ps period                             about 675
 =====================================================  ============
 
 The farthest read-data pin is at the top of the westmost dictionary pair,
-about 130 um west of the engine and 167 um north of it (section 11.3), so no
+about 150 um west of the engine and 167 um north of it (section 11.3), so no
 read-data route is longer than about 350 um. The address cycle carries less
 than 300 um of wire and the macro's setup, 55 ps after the 10% derate of its
 typical view (an estimate). If the read-data registers were placed at the
@@ -235,7 +236,7 @@ breaks the bound of four cycles between a stream's reads (item 3 of the
 block's requirements), and leaves a lone stream no margin over one byte per
 four cycles. Issuing other streams in the idle cycles hides the latency in
 the aggregate, but not for one stream. The select cycle must therefore close at 850 MHz, and the
-engine's placement beside the 468 read-data bits (12 macros of 39 bits) is
+engine's placement beside the 546 read-data bits (14 macros of 39 bits) is
 part of the design.
 
 3.5 Bypass and Write Arbitration
@@ -271,7 +272,7 @@ returning stream that is not issued becomes a waiting stream. Once a stream
 has waited 7 cycles, at most ``STREAMS - 1`` others can be issued ahead of
 it, and none of them can wait 7 cycles again in that time. A stream that
 stays ready is therefore issued after at most ``STREAMS + 6`` cycles of
-waiting (12 at six streams). The waiting streams are chosen from registered
+waiting (13 at seven streams). The waiting streams are chosen from registered
 state, so only the returning stream's choice waits for the read data.
 
 4 Memories
@@ -526,6 +527,16 @@ at most 600 flops. No chain ends on the first stage of a synchronizer, to
 keep that stage's output, which can be metastable, off the ``scan_out``
 port.
 
+At seven streams the chains are split between the domains by the register
+counts of the trial synthesis run of 25 December 2026 (18:59 UTC), as below.
+
+==========  ======================  ======  ===============
+Clock       Registers at synthesis  Chains  Flops a chain
+==========  ======================  ======  ===============
+core_clk    9,334                   21      about 445
+fab_clk     4,737                   11      about 431
+==========  ======================  ======  ===============
+
 9.3 Clock Gating
 ----------------
 
@@ -572,44 +583,47 @@ capture cycle. Every exception carries a written reason.
 ------------
 
 The outline is a 1.5:1 landscape rectangle sized for 52% starting
-utilization (cells and macros over the core). It is set from the cell count
-of the first synthesis and frozen at RTL freeze. The estimate for six
-streams, with about 1,000 um2 of cells per stream and 1,000 um2 shared, is
-derived below.
+utilization (cells and macros over the core). The flow computes it from the
+cell and macro area of the first synthesis, and it is frozen at RTL freeze.
+The estimate for seven streams, with about 1,000 um2 of cells per stream and
+1,000 um2 shared, is derived below. The outline that the flow computes will
+be recorded beside it.
 
 ================================  ===================================  ===============
 Quantity                          Arithmetic                           Value
 ================================  ===================================  ===============
-dictionary macro area             12 x 20.33 x 166.6                   40,644 um2
-stack macro area                  6 x 16.72 x 84.0                     8,427 um2
-macro area                                                             49,070 um2
-cell area (estimate)              6 x 1,000 + 1,000                    7,000 um2
-core area at 52%                  56,070 / 0.52                        107,830 um2
-core height at 1.5:1              sqrt(107,830 / 1.5)                  268 um
-core                              1.5 x 268                            402 x 268 um
+dictionary macro area             14 x 20.33 x 166.6                   47,417.7 um2
+stack macro area                  7 x 16.72 x 84.0                     9,831.4 um2
+macro area                                                             57,249.1 um2
+cell area (estimate)              7 x 1,000 + 1,000                    8,000 um2
+core area at 52%                  65,249 / 0.52                        125,479 um2
+core height at 1.5:1              sqrt(125,479 / 1.5)                  289.2 um
+core                              1.5 x 289.2                          433.8 x 289.2 um
 ================================  ===================================  ===============
 
 The floorplan script finds the macros by query and derives their places from
-``STREAMS`` and the outline. If synthesis sets another stream count, the
-arithmetic of this section is redone for it.
+``STREAMS`` and the outline.
 
 11.2 Macro Rows
 ---------------
 
-The dictionary macros form one row along the north edge, in six facing
+The dictionary macros form one row along the north edge, in seven facing
 pairs, one stream a pair. The pins of a pair face an 18 um channel, and the
-backs of neighbouring pairs are 2 um apart. The stack macros form three
-facing pairs along the south edge, under the east half of the row. The
-widths are derived below.
+backs of neighbouring pairs are 2 um apart. The stack macros form one row
+along the south edge, under the east half of the dictionary row, and end
+under its east end. The row holds three facing pairs from the west and the
+seventh macro alone at the east end, 2 um from the back of the third pair.
+The widths are derived below.
 
 ================================  ===================================  ===============
 Quantity                          Arithmetic                           Value
 ================================  ===================================  ===============
-dictionary row                    6 x (2 x 20.33 + 18) + 5 x 2         362 um
-space each side of the row        (402 - 362) / 2                      20 um
-band under the row                268 - 166.6                          101.4 um
-stack row                         3 x (2 x 16.72 + 18) + 2 x 2         158.3 um
-strip above the stacks            101.4 - 84.0                         17.4 um
+dictionary row                    14 x 20.33 + 7 x 18 + 6 x 2          422.6 um
+space each side of the row        (433.8 - 422.6) / 2                  5.6 um
+band under the row                289.2 - 166.6                        122.6 um
+stack row                         7 x 16.72 + 3 x 18 + 3 x 2           177.0 um
+east half of the row              422.6 / 2                            211.3 um
+strip above the stacks            122.6 - 84.0                         38.6 um
 ================================  ===================================  ===============
 
 With the platform's 2 um row halo an 18 um channel leaves rows 14 um long.
@@ -621,8 +635,8 @@ channel does not fit (8 streams, and 5 when the stacks go beside the row),
 the channels are 8 um wide, route-only, with their hold buffers at the
 mouths.
 
-11.3 Placement at Six Streams
------------------------------
+11.3 Placement at Seven Streams
+-------------------------------
 
 The regions are placed as below, with x measured from the west edge of the
 core.
@@ -630,18 +644,20 @@ core.
 ===================  ===============================  ============================================
 Region               Place                            Contents
 ===================  ===============================  ============================================
-dictionary row       north edge, x 20 to 382          12 dictionary macros
+dictionary row       north edge, x 5.6 to 428.2       14 dictionary macros
 engine               under the row's middle,          scheduler, read select, dictionary port
-                     x 170 to 230                     registers
+                     x 187 to 247                     registers
 input side           west part of the band            input slice and stream FIFOs at the edge,
                                                       extractors toward the engine
-stack row            south edge, x 238 to 396         6 stack macros
-output side          strip above the stacks and the   stack control, packer, output FIFO and
-                     east end                         slice at the edge
+stack row            south edge, x 251.2 to 428.2     7 stack macros
+output side          strip above the stacks           stack control, packer, output FIFO and
+                                                      slice at the east edge
 ===================  ===============================  ============================================
 
 The macro orientations are below. A pair is made of one macro of each
-orientation.
+orientation. The seventh stack macro is placed MY, as the west macro of a
+pair, so its pins face the 5.6 um between the row's end and the core's east
+edge.
 
 ==================  =============================  ==================================================
 Macro               Orientations                   Pins
@@ -679,30 +695,32 @@ the block are on M9.
 
 The static drop must stay within 2.5% of the supply on each rail (VDD and
 VSS). The drop is analysed with each 2048x39 macro at 3.5 mW and each
-256x128 macro at 2.5 mW, which is 12 x 3.5 + 6 x 2.5 = 57 mW of macro power
-at six streams, together with the cells' power on the sustained workload.
+256x128 macro at 2.5 mW, which is 14 x 3.5 + 7 x 2.5 = 66.5 mW of macro
+power at seven streams, together with the cells' power on the sustained
+workload.
 
 13 Size
 =======
 
 Cells are counted at the first synthesis, and ``STREAMS`` is then set
-between 5 and 8 to bring that count nearest 48,000. The estimate at
-synthesis for six streams is below.
+between 5 and 8 to bring that count nearest 48,000. The counts of the trial
+synthesis run of 25 December 2026 (18:59 UTC), made on the RTL before the
+count was set, are below. They include the macros and clock gates.
 
-==========================================  ====================
-Unit                                        Cells at synthesis
-==========================================  ====================
-input slice, stream FIFOs and unpacker      10,000
-code extractors                             12,000
-chain engine with port registers            10,000
-reversal stacks                             8,000
-packer, output FIFO and slice               6,000
-sideband, synchronizers and clock gates     2,000
-total                                       48,000
-==========================================  ====================
+=========  ====================  ======================
+STREAMS    Cells at synthesis    Difference from 48,000
+=========  ====================  ======================
+5          34,701                -13,299
+6          40,669                -7,331
+7          47,131                -869
+8          52,222                +4,222
+=========  ====================  ======================
+
+Seven streams come nearest, so the block is built with ``STREAMS = 7``. In
+the same run SLVT cells were 1.7% of the count at seven streams.
 
 Scan, clock tree, hold padding and repair come on top after placement. Hold
-padding alone is expected to need about 6,000 cells on the roughly 1,300
+padding alone is expected to need about 7,000 cells on the roughly 1,540
 macro inputs that are driven (the zero bits of each dictionary word are
 tied).
 

@@ -347,7 +347,7 @@ class Case:
 # ----------------------------------------------------------------------------
 
 def workload():
-    case = Case("workload", 101, "six streams, scanned strips, text, halftone, "
+    case = Case("workload", 101, "seven streams, scanned strips, text, halftone, "
                 "stored pages, random bytes and a blank page")
     source = case.source
     for size in (2400, 2200, 2600):
@@ -362,6 +362,8 @@ def workload():
     case.job(4, source.text(800), leading_clear=False)
     case.job(5, source.run(7000, 0x00))
     case.job(5, source.strip(1500))
+    case.job(6, source.halftone(1800))
+    case.job(6, source.text(1600))
     return case
 
 
@@ -384,8 +386,8 @@ def four():
 
 def lone():
     case = Case("lone", 303, "one stream, stored page and scanned strip")
-    case.job(5, case.source.page(3200))
-    case.job(5, case.source.strip(2800))
+    case.job(6, case.source.page(3200))
+    case.job(6, case.source.strip(2800))
     return case
 
 
@@ -417,6 +419,9 @@ def repeat():
     case.job(4, boundary_run(case, 1023, 1000, 0xFF))
     case.job(5, source.run(1000, 0x55))
     case.job(5, source.pattern(1000, b"\x00\xff"))
+    case.configure(6, True, False)
+    case.job(6, boundary_run(case, 1024, 1000, 0x0F))
+    case.job(6, source.pattern(1000, b"ab"))
     return case
 
 
@@ -466,9 +471,19 @@ def errors():
     case.job(5, source.page(1200))
     case.job(5, source.text(700))
 
-    # discarded streams
+    # E1 and E3 with LSB-first codes and early change off
     case.configure(6, True, False)
-    case.job(6, source.text(300))
+    prefix = source.halftone(500)
+    entry = decoder_entry(lzw_codes(prefix)[:-1])
+    case.failing(6, prefix, [entry + 2 + case.rng.randrange(30)])
+    case.job(6, source.text(400))
+    prefix = source.strip(300)
+    case.codes(6, lzw_codes(prefix)[:-1], (prefix, True))
+    case.job(6, source.page(600))
+
+    # discarded stream number
+    case.configure(7, True, False)
+    case.job(7, source.text(300))
     case.job(7, source.strip(300), keeps=[0xF0, 0xFF, 0x3C] * 200)
     case.configure(7, True, True, last=True)
     case.job(7, b"")
@@ -526,6 +541,13 @@ def config():
     case.job(5, source.random(900))
     case.configure(5, False, True, keep=0x3C)
     case.job(5, source.strip(500))
+
+    # several configuration beats before one job, the last holding
+    case.configure(6, True, True)
+    case.configure(6, False, True, keep=0x00)
+    case.configure(6, False, False, last=True)
+    case.job(6, source.halftone(600))
+    case.job(6, source.text(400), leading_clear=False)
     return case
 
 
@@ -533,30 +555,37 @@ def backpressure():
     case = Case("backpressure", 707, "root-only data after Clear, mixed "
                 "string lengths and long strings that fill the stacks")
     source = case.source
-    case.job(0, source.roots(1500))
-    case.job(0, source.text(1000))
-    case.job(1, source.text(1200))
-    case.job(1, source.roots(800))
-    case.job(2, source.halftone(2000))
-    case.job(3, source.page(2000))
-    case.job(4, source.run(8000, 0x00))
+    case.job(0, source.roots(1000))
+    case.job(0, source.text(600))
+    case.job(1, source.text(800))
+    case.job(1, source.roots(600))
+    case.job(2, source.halftone(1200))
+    case.job(3, source.page(1200))
+    case.job(6, source.strip(1200))
+    case.job(6, source.roots(500))
 
     # A stack fills by bytes before its string queue only with strings near
-    # 290 bytes, and a run reaches them after about 42,000 bytes.
-    case.job(5, source.run(45000, 0xAA))
+    # 275 bytes, and a run reaches them after about 38,000 bytes. The random
+    # job on stream 4 waits behind its run and holds over half of all input
+    # beats, so a hold of the sink from half the input falls while stream 5
+    # walks such strings. Its stack then needs about 12,000 core cycles of
+    # hold to fill.
+    case.job(4, source.run(37500, 0x00))
+    case.job(4, source.random(4200))
+    case.job(5, source.run(42000, 0xAA))
     return case
 
 
 def longstring():
-    case = Case("longstring", 808, "four streams with strings of several "
-                "hundred bytes decoded in step")
+    case = Case("longstring", 808, "four streams with strings of up to 273 "
+                "bytes decoded in step")
     for dest, byte in enumerate((0x00, 0xFF, 0x55, 0x0F)):
-        case.job(dest, case.source.run(75000, byte))
+        case.job(dest, case.source.run(37500, byte))
     return case
 
 
 def resetload():
-    case = Case("resetload", 909, "small six-stream load for the reset runs")
+    case = Case("resetload", 909, "small seven-stream load for the reset runs")
     source = case.source
     case.job(0, source.strip(500))
     case.job(0, source.strip(400))
@@ -571,6 +600,9 @@ def resetload():
     case.job(4, source.random(400))
     case.job(5, source.run(600, 0x00))
     case.job(5, source.pattern(300, b"ab"))
+    case.configure(6, False, False)
+    case.job(6, source.halftone(400))
+    case.job(6, source.strip(300))
     return case
 
 

@@ -8,7 +8,7 @@ from collections import namedtuple
 # Constants
 # ----------------------------------------------------------------------------
 
-STREAMS        = 6
+STREAMS        = 7
 CLEAR          = 256
 EOI            = 257
 FIRST_ENTRY    = 258

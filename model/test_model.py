@@ -297,8 +297,8 @@ def test_null_bytes_skipped():
 
 
 def test_tdest_above_streams_discarded():
-    beats = (packet([CLEAR, 65, 300], dest=6) + [config_beat(7, True, False)]
-             + packet([CLEAR, 66, EOI], dest=7) + packet([CLEAR, 67, EOI], dest=0))
+    beats = (packet([CLEAR, 65, 300], dest=STREAMS) + [config_beat(STREAMS, True, False)]
+             + packet([CLEAR, 66, EOI], dest=STREAMS) + packet([CLEAR, 67, EOI], dest=0))
     results = run_block(beats)
     assert sorted(results) == list(range(STREAMS))
     assert [job.data for job in results[0]] == [b"C"]
