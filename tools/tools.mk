@@ -98,3 +98,10 @@ equiv: $(NETLIST)
 	@cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep -E 'Verdict|why' eqcheck.out | tail -3; \
 	    test $$status -eq 0 || { echo "equivalence: eqcheck exit $$status, see $(EQUIV_DIR)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Gate-level simulation
+# ----------------------------------------------------------------------------
+
+# Command template of scripts/scan_shift.py: zero-delay netlist simulation
+SCAN_SIM = $(POPPY) sim -nospecify --threads {threads} -f {files} --top {top}
