@@ -1,0 +1,286 @@
+# ============================================================================
+# scan_stitch.tcl  Scan chains stitched by placement
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Net tracing
+# ----------------------------------------------------------------------------
+
+# Input port behind a net, through clock gates (CLK), buffers and inverters.
+# An odd count of inverters puts a ! before the name, and any other cell
+# ends the trace with an empty name.
+proc scan_port_behind { net } {
+  set key [$net getName]
+  if { [info exists ::scan_port_of($key)] } {
+    return $::scan_port_of($key)
+  }
+  set ::scan_port_of($key) ""
+  set inverted 0
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        set ::scan_port_of($key) [expr { $inverted ? "!" : "" }][$bterm getName]
+        return $::scan_port_of($key)
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+        break
+      }
+    }
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|HB)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { [regexp {^(INV|CKINV)} $master] } {
+      set net [[$inst findITerm A] getNet]
+      set inverted [expr { !$inverted }]
+    } else {
+      return ""
+    }
+    if { $net eq "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+set enable_port [$block findBTerm scan_en]
+if { $enable_port eq "NULL" || [$enable_port getNet] eq "NULL" } {
+  utl::error FLW 930 "The design has no connected scan_en port"
+}
+set enable_net [$enable_port getNet]
+
+set chains 0
+while { [$block findBTerm "scan_in\[$chains\]"] ne "NULL" } {
+  incr chains
+}
+
+# The SDC times scan_in and scan_out 0 to 20 on core_clk and the rest on
+# fab_clk, so the split here must follow it.
+set core_chains 21
+set fab_chains  [expr { $chains - $core_chains }]
+if { $fab_chains < 1 } {
+  utl::error FLW 931 "$chains scan_in ports leave no chain for fab_clk"
+}
+set max_length 600
+
+# ----------------------------------------------------------------------------
+# Scan flops by clock domain
+# ----------------------------------------------------------------------------
+
+array unset ::scan_port_of
+set domains [dict create core_clk {} fab_clk {}]
+set strays {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [expr { $clock_net eq "NULL" ? "" : [scan_port_behind $clock_net] }]
+  if { ![dict exists $domains $clock] } {
+    lappend strays "[$inst getName] (clock from '$clock')"
+    continue
+  }
+
+  set enable [$inst findITerm SE]
+  if { [$enable getNet] eq "NULL" } {
+    $enable connect $enable_net
+  } elseif { [scan_port_behind [$enable getNet]] ne "scan_en" } {
+    lappend strays "[$inst getName] (SE not from scan_en)"
+    continue
+  }
+
+  set box [$inst getBBox]
+  dict lappend domains $clock \
+    [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $inst]
+}
+if { [llength $strays] > 0 } {
+  foreach stray [lrange $strays 0 9] {
+    puts "Scan stitch: $stray"
+  }
+  utl::error FLW 932 "[llength $strays] scan flops have no core_clk or fab_clk clock or no scan_en"
+}
+
+# ----------------------------------------------------------------------------
+# Chains by location
+# ----------------------------------------------------------------------------
+
+# Each domain is cut by x into equal groups, one a chain. A chain runs up the
+# west half of its group and back down the east half, so that both of its
+# ends lie near the south edge, where the scan ports are.
+set first_stage {sync\w*\.stage1|\.meta\w*(\\?\[|\$|$)}
+set chain_list {}
+set chain 0
+foreach { clock count } [list core_clk $core_chains fab_clk $fab_chains] {
+  set flops [lsort -integer -index 0 [dict get $domains $clock]]
+  set total [llength $flops]
+  if { $total < 2 * $count } {
+    utl::error FLW 933 "$total $clock scan flops are too few for $count chains"
+  }
+  if { ($total + $count - 1) / $count > $max_length } {
+    utl::error FLW 934 "$total $clock scan flops need more than $count chains of $max_length"
+  }
+
+  set start 0
+  for { set index 0 } { $index < $count } { incr index } {
+    set length [expr { ($total + $count - 1 - $index) / $count }]
+    set group  [lrange $flops $start [expr { $start + $length - 1 }]]
+    set half   [expr { $length / 2 }]
+    set order  [concat \
+      [lsort -integer -index 1 [lrange $group 0 [expr { $half - 1 }]]] \
+      [lsort -integer -decreasing -index 1 [lrange $group $half end]]]
+    incr start $length
+
+    # The last flop drives scan_out, which must never see a metastable
+    # synchronizer stage. The nearest plain flop before it then moves to the
+    # end of the chain.
+    set last [expr { $length - 1 }]
+    while { $last >= 0 && [regexp $first_stage [[lindex $order $last 2] getName]] } {
+      incr last -1
+    }
+    if { $last < 0 } {
+      utl::error FLW 935 "Chain $chain holds only synchronizer first stages"
+    }
+    if { $last < $length - 1 } {
+      set plain [lindex $order $last]
+      puts "Scan stitch: chain $chain ends on [[lindex $plain 2] getName] in place of\
+            [[lindex $order end 2] getName]"
+      set order [lreplace $order $last $last]
+      lappend order $plain
+    }
+
+    lappend chain_list [list $chain $clock $order]
+    incr chain
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+set out_master [$db findMaster BUFx2_ASAP7_75t_R]
+if { $out_master eq "NULL" } {
+  utl::error FLW 936 "No BUFx2_ASAP7_75t_R for the scan outputs"
+}
+
+set wire_um 0.0
+foreach entry $chain_list {
+  lassign $entry chain clock order
+
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set link [$in_port getNet]
+  if { $link eq "NULL" } {
+    set link [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_port connect $link
+  }
+
+  set position 0
+  set previous {}
+  foreach flop $order {
+    set inst [lindex $flop 2]
+    set scan_in [$inst findITerm SI]
+    if { [$scan_in getNet] ne "NULL" } {
+      $scan_in disconnect
+    }
+    $scan_in connect $link
+
+    set output [$inst findITerm QN]
+    if { [$output getNet] eq "NULL" } {
+      $output connect [odb::dbNet_create $block "scan_link_${chain}_$position"]
+    }
+    set link [$output getNet]
+
+    if { $previous ne "" } {
+      set wire_um [expr { $wire_um + double(abs([lindex $flop 0] - [lindex $previous 0]) \
+                                            + abs([lindex $flop 1] - [lindex $previous 1])) / $dbu }]
+    }
+    set previous $flop
+    incr position
+  }
+
+  # The RTL ties scan_out low. The tie goes, and a buffer beside the last
+  # flop drives the port instead; detailed placement legalizes it.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set out_net  [$out_port getNet]
+  if { $out_net eq "NULL" } {
+    set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    $out_port connect $out_net
+  }
+  foreach iterm [$out_net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      utl::error FLW 937 "scan_out\[$chain\] drives [[$iterm getInst] getName] inside the block"
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if { [string match TIE* $master] } {
+      odb::dbInst_destroy $driver
+    } elseif { [$driver getName] eq "scan_out_buffer_$chain" } {
+      [$driver findITerm A] disconnect
+    } else {
+      utl::error FLW 938 "scan_out\[$chain\] is driven by [$driver getName] ($master)"
+    }
+  }
+  set buffer [$block findInst "scan_out_buffer_$chain"]
+  if { $buffer eq "NULL" } {
+    set buffer [odb::dbInst_create $block $out_master "scan_out_buffer_$chain"]
+    [$buffer findITerm Y] connect $out_net
+  }
+  [$buffer findITerm A] connect $link
+  $buffer setLocation [lindex $previous 0] [lindex $previous 1]
+  $buffer setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Chain list
+# ----------------------------------------------------------------------------
+
+if { ![info exists ::env(REPORTS_DIR)] } {
+  utl::error FLW 939 "REPORTS_DIR is not set, so the chain list has no folder"
+}
+set report_path [file join $::env(REPORTS_DIR) scan_chains.txt]
+set report [open $report_path w]
+puts $report [format "%-6s %-9s %7s  %-60s %s" chain clock length first last]
+set order_path [file join $::env(REPORTS_DIR) scan_order.txt]
+set order_file [open $order_path w]
+foreach entry $chain_list {
+  lassign $entry chain clock order
+  puts $report [format "%-6d %-9s %7d  %-60s %s" $chain $clock [llength $order] \
+    [[lindex $order 0 2] getName] [[lindex $order end 2] getName]]
+  set position 0
+  foreach flop $order {
+    puts $order_file "$chain $position [[lindex $flop 2] getName]"
+    incr position
+  }
+}
+close $report
+close $order_file
+
+foreach clock {core_clk fab_clk} {
+  set lengths {}
+  foreach entry $chain_list {
+    if { [lindex $entry 1] eq $clock } {
+      lappend lengths [llength [lindex $entry 2]]
+    }
+  }
+  set lengths [lsort -integer $lengths]
+  puts [format "Scan stitch: %-8s %2d chains, %5d flops, %3d to %3d a chain" $clock \
+    [llength $lengths] [tcl::mathop::+ {*}$lengths] [lindex $lengths 0] [lindex $lengths end]]
+}
+puts [format "Scan stitch: %.0f um of flop-to-flop distance, chain list in %s" $wire_um $report_path]
