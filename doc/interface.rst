@@ -219,7 +219,10 @@ Within one stream, beats leave in order and packets never overlap.
 The packer drains one completed string of one stream at a time to its end
 before it turns to another stream, and it picks next the stream whose
 reversal stack has the least free space. This keeps a stack that is nearly
-full from waiting behind the drains of the others.
+full from waiting behind the drains of the others. A stream with a completed
+string or job end that has been passed over at 7 picks becomes overdue, and
+the lowest-numbered overdue stream is taken next, so no stream waits more
+than 7 + STREAMS - 1 picks (13 at seven streams).
 
 5.3 Flow control
 ----------------
@@ -329,8 +332,9 @@ in the same cycle                               cycle.
 Several streams ready for the chain engine      One read issue per cycle. The order is
 in one cycle                                    free, but no ready stream waits more than
                                                 a fixed bound.
-Several streams with a completed string         The packer takes the one whose stack has
-                                                the least free space. Ties are free.
+Several streams with a completed string         The packer takes an overdue stream first,
+                                                else the one whose stack has the least
+                                                free space. Ties are free.
 Configuration beat during a job                 Applied at the next job of that stream.
 TDEST at or above STREAMS                       Beat accepted and discarded.
 TLAST before EOI                                Error E3, packet ends after decoded bytes.

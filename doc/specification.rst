@@ -333,8 +333,12 @@ remain once every earlier string has drained.
 
 The packer drains one completed string of one stream to its end before it
 turns to another stream. It then picks the stream whose stack has the least
-free space, and ties are broken freely. Only a completed string can drain,
-because its first byte is the last one written.
+free space, and ties are broken freely. A stream passed over at 7 picks is
+taken ahead of that rule (Kiviuq-LZWD Interface, section 5.2), so a stack
+that stays emptier than the others is still drained. Only a completed string
+can drain, because its first byte is the last one written. The choice is
+made a cycle ahead from each stack's next state, so no path runs from one
+stack through the choice into another within one cycle.
 
 Plain round robin over streams with a beat ready fails when several streams
 decode long strings in step. Take four streams, each holding a completed

@@ -268,6 +268,7 @@ module lzwd_engine #(
       logic        bank_write;
       logic [10:0] bank_address;
       logic [38:0] bank_data;
+      logic [10:0] bank_unused;
 
       assign bank_read    = address_valid & address_stream[s] & (address_value[11] == b[0]) & !address_bypass;
       assign bank_write   = write_pending[s] & (entry_address[s][11] == b[0]);
@@ -281,6 +282,9 @@ module lzwd_engine #(
         .write_data ({11'h000, entry_word[s]}),
         .read_data  (bank_data)
       );
+
+      // upper bits are written as zero
+      assign bank_unused = bank_data[38:28];
 
       always_ff @(posedge read_clk) begin
         read_word[2*s + b] <= bank_data[27:0];

@@ -31,11 +31,12 @@ module lzwd_output_core #(
   output logic                    output_busy
 );
 
-  logic [STREAMS-1:0]        drain_ready;
-  logic [STREAMS-1:0]        drain_active;
-  logic [STREAMS-1:0]        write_pending;
+  logic [STREAMS-1:0]        ready_next;
+  logic [STREAMS-1:0]        active_next;
+  logic [STREAMS-1:0]        write_next;
   logic [STREAMS-1:0][7:0]   free_level;
   logic [STREAMS-1:0]        drain_grant;
+  logic [STREAMS-1:0]        grant_copy;
   logic [STREAMS-1:0]        item_marker;
   logic [STREAMS-1:0]        item_error;
   logic [STREAMS-1:0][3:0]   item_first;
@@ -57,11 +58,12 @@ module lzwd_output_core #(
       .job_end         (job_end[s]),
       .job_error       (job_error[s]),
       .stack_room      (stack_room[s]),
-      .drain_ready     (drain_ready[s]),
-      .drain_active    (drain_active[s]),
-      .write_pending   (write_pending[s]),
+      .ready_next      (ready_next[s]),
+      .active_next     (active_next[s]),
+      .write_next      (write_next[s]),
       .free_level      (free_level[s]),
       .drain_grant     (drain_grant[s]),
+      .grant_copy      (grant_copy[s]),
       .item_marker     (item_marker[s]),
       .item_error      (item_error[s]),
       .item_first      (item_first[s]),
@@ -77,11 +79,12 @@ module lzwd_output_core #(
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
-    .drain_ready   (drain_ready),
-    .drain_active  (drain_active),
-    .write_pending (write_pending),
+    .ready_next    (ready_next),
+    .active_next   (active_next),
+    .write_next    (write_next),
     .free_level    (free_level),
     .drain_grant   (drain_grant),
+    .grant_copy    (grant_copy),
     .item_marker   (item_marker),
     .item_error    (item_error),
     .item_first    (item_first),

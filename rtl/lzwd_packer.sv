@@ -10,11 +10,12 @@ module lzwd_packer #(
   input  logic                      scan_en,
 
   // Stacks
-  input  logic [STREAMS-1:0]        drain_ready,
-  input  logic [STREAMS-1:0]        drain_active,
-  input  logic [STREAMS-1:0]        write_pending,
+  input  logic [STREAMS-1:0]        ready_next,
+  input  logic [STREAMS-1:0]        active_next,
+  input  logic [STREAMS-1:0]        write_next,
   input  logic [STREAMS-1:0][7:0]   free_level,
   output logic [STREAMS-1:0]        drain_grant,
+  output logic [STREAMS-1:0]        grant_copy,
   input  logic [STREAMS-1:0]        item_marker,
   input  logic [STREAMS-1:0]        item_error,
   input  logic [STREAMS-1:0][3:0]   item_first,
@@ -39,14 +40,30 @@ module lzwd_packer #(
   // Stream choice
   // --------------------------------------------------------------------------
 
+  // The grant of the next cycle is chosen here from the stacks' state after
+  // this cycle and kept in registers, so that no path runs from one stack
+  // through the choice into another stack.
+  localparam int PASS_LIMIT = 7;
+
   // ahead[i][j], for i below j, is set when stream i has no more free space
   // than stream j, so ties go to the lower number. The flags are one cycle
   // old, which only shifts the choice between nearly equal stacks.
   logic [STREAMS-1:0][STREAMS-1:0] ahead;
   logic [STREAMS-1:0]              candidate;
   logic [STREAMS-1:0]              pick;
+  logic [STREAMS-1:0]              due;
+  logic [STREAMS-1:0]              due_first;
+  logic [STREAMS-1:0]              choice;
+  logic [STREAMS-1:0]              grant_next;
+  logic [STREAMS-1:0][2:0]         passed;
+  logic [STREAMS-1:0][2:0]         passed_now;
+  logic [STREAMS-1:0]              pass_event;
+  logic [STREAMS-1:0]              clear_event;
+  logic [STREAMS-1:0]              overdue;
+  logic [STREAMS-1:0]              grant;
   logic [2:0]                      reserved;
   logic                            credit;
+  logic                            new_pick;
   logic                            grant_any;
 
   always_ff @(posedge clk) begin
@@ -56,7 +73,7 @@ module lzwd_packer #(
     end
   end
 
-  assign candidate = drain_ready & ~write_pending;
+  assign candidate = ready_next & ~write_next;
 
   always_comb begin
     for (int i = 0; i < STREAMS; i++) begin
@@ -70,19 +87,92 @@ module lzwd_packer #(
     end
   end
 
-  assign credit = reserved != 3'(DEPTH);
+  // Age bound. A stream with an entry that is passed over at PASS_LIMIT
+  // picks is overdue, and the lowest overdue stream goes next, or nothing
+  // while its write waits. A stream that has been picked needs PASS_LIMIT
+  // more picks to be overdue again, and PASS_LIMIT is at least STREAMS - 1,
+  // so no stream is passed over at more than PASS_LIMIT + STREAMS - 1 picks.
+  assign due = ready_next & overdue;
+
+  always_comb begin
+    for (int i = 0; i < STREAMS; i++) begin
+      due_first[i] = due[i];
+      for (int j = 0; j < i; j++)
+        if (due[j])
+          due_first[i] = 1'b0;
+    end
+  end
+
+  assign choice = (|due) ? due_first & ~write_next : pick;
+
+  // The item pop of this cycle is late and is left out, so a credit comes
+  // back a cycle late
+  assign credit = grant_any ? reserved < 3'(DEPTH - 1) : reserved < 3'(DEPTH);
 
   // A string in progress keeps the packer until its last word
   always_comb begin
-    if (!credit)
-      drain_grant = '0;
-    else if (|drain_active)
-      drain_grant = drain_active & ~write_pending;
-    else
-      drain_grant = pick;
+    new_pick = 1'b0;
+    if (!credit) begin
+      grant_next = '0;
+    end else if (|active_next) begin
+      grant_next = active_next & ~write_next;
+    end else begin
+      grant_next = choice;
+      new_pick = |choice;
+    end
   end
 
-  assign grant_any = |drain_grant;
+  always_ff @(posedge clk) begin
+    if (rst)
+      grant <= '0;
+    else
+      grant <= grant_next;
+  end
+
+  // Separate copies drive the stacks, one for their state and one for
+  // their outputs to the choice
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_grant <= '0;
+      grant_copy <= '0;
+    end else begin
+      drain_grant <= grant_next;
+      grant_copy <= grant_next;
+    end
+  end
+
+  // The pass counts are brought up to date a cycle late, from the events
+  // of the last pick, to keep the choice off their adders
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_event <= '0;
+      clear_event <= '1;
+    end else begin
+      pass_event <= ready_next & ~grant_next & {STREAMS{new_pick}};
+      clear_event <= ~ready_next | grant_next;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (clear_event[s])
+        passed_now[s] = '0;
+      else if (pass_event[s] && passed[s] != 3'(PASS_LIMIT))
+        passed_now[s] = passed[s] + 3'd1;
+      else
+        passed_now[s] = passed[s];
+      overdue[s] = passed_now[s] == 3'(PASS_LIMIT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      passed <= '0;
+    else
+      passed <= passed_now;
+  end
+
+  assign grant_any = |grant;
 
   // --------------------------------------------------------------------------
   // Fetch
@@ -108,7 +198,7 @@ module lzwd_packer #(
     grant_first = '0;
     grant_last = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      if (drain_grant[s]) begin
+      if (grant[s]) begin
         grant_stream = grant_stream | 3'(s);
         grant_marker = grant_marker | item_marker[s];
         grant_error = grant_error | item_error[s];
@@ -126,7 +216,7 @@ module lzwd_packer #(
   end
 
   always_ff @(posedge clk) begin
-    fetch_select <= drain_grant;
+    fetch_select <= grant;
     fetch_stream <= grant_stream;
     fetch_marker <= grant_marker;
     fetch_error <= grant_error;
@@ -146,7 +236,9 @@ module lzwd_packer #(
   logic         item_is_marker [DEPTH];
   logic         item_is_error [DEPTH];
   logic [3:0]   item_start [DEPTH];
-  logic [3:0]   item_end [DEPTH];
+  logic [4:0]   item_count [DEPTH];
+  logic [STREAMS-1:0] item_select [DEPTH];
+  logic [4:0]   fetch_count;
   logic [2:0]   item_write;
   logic [2:0]   item_read;
   logic         item_waiting;
@@ -168,6 +260,9 @@ module lzwd_packer #(
     .gated_clk   (fifo_clk)
   );
 
+  // The byte count is formed here, off the path from the queue to the piece
+  assign fetch_count = fetch_marker ? 5'd0 : 5'(fetch_last - fetch_first) + 5'd1;
+
   always_ff @(posedge fifo_clk) begin
     if (fetch_valid) begin
       item_data[item_write[1:0]] <= capture_data;
@@ -175,7 +270,8 @@ module lzwd_packer #(
       item_is_marker[item_write[1:0]] <= fetch_marker;
       item_is_error[item_write[1:0]] <= fetch_error;
       item_start[item_write[1:0]] <= fetch_first;
-      item_end[item_write[1:0]] <= fetch_last;
+      item_count[item_write[1:0]] <= fetch_count;
+      item_select[item_write[1:0]] <= fetch_select;
     end
   end
 
@@ -193,18 +289,18 @@ module lzwd_packer #(
       item_read <= item_read + 3'd1;
   end
 
-  // Both sums are formed ahead of the late grant
-  logic [2:0] reserved_more;
-  logic [2:0] reserved_same;
+  // Both sums are formed ahead of the late pop
+  logic [2:0] reserved_pop;
+  logic [2:0] reserved_keep;
 
-  assign reserved_more = item_pop ? reserved : reserved + 3'd1;
-  assign reserved_same = item_pop ? reserved - 3'd1 : reserved;
+  assign reserved_pop = grant_any ? reserved : reserved - 3'd1;
+  assign reserved_keep = grant_any ? reserved + 3'd1 : reserved;
 
   always_ff @(posedge clk) begin
     if (rst)
       reserved <= '0;
     else
-      reserved <= grant_any ? reserved_more : reserved_same;
+      reserved <= item_pop ? reserved_pop : reserved_keep;
   end
 
   assign item_waiting = item_write != item_read;
@@ -224,29 +320,49 @@ module lzwd_packer #(
   logic [8:0]               piece_over;
   logic [8:0]               piece_spill;
   logic [2:0]               head_stream;
+  logic [STREAMS-1:0]       head_select;
   logic [127:0]             head_data;
-  logic [3:0]               head_first;
-  logic [3:0]               head_last;
+  logic [7:0][3:0]          head_first;
+  logic                     piece_free;
+  logic [2:0]               read_next;
   logic                     head_marker;
   logic [127:0]             aligned;
   logic [4:0]               aligned_count;
   logic [127:0]             aligned_mask;
 
   assign head_data = item_data[item_read[1:0]];
-  assign head_first = item_start[item_read[1:0]];
-  assign head_last = item_end[item_read[1:0]];
   assign head_marker = item_is_marker[item_read[1:0]];
   assign head_stream = item_stream[item_read[1:0]];
+  assign head_select = item_select[item_read[1:0]];
 
-  assign aligned = head_data >> {head_first, 3'b000};
-  assign aligned_count = head_marker ? 5'd0 : 5'(head_last - head_first) + 5'd1;
+  // Each two bytes of the word shift by their own copy of the offset
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      logic [127:0] shifted;
+      shifted = head_data >> {head_first[q], 3'b000};
+      aligned[16*q +: 16] = shifted[16*q +: 16];
+    end
+  end
+
+  assign aligned_count = item_count[item_read[1:0]];
 
   always_comb begin
     for (int k = 0; k < 16; k++)
       aligned_mask[8*k +: 8] = (5'(k) < aligned_count) ? 8'hFF : 8'h00;
   end
 
-  assign item_pop = item_waiting & (!piece_valid | piece_take);
+  assign piece_free = !piece_valid | piece_take;
+  assign item_pop = item_waiting & piece_free;
+  assign read_next = item_read + 3'(item_pop);
+
+  // The shift of the next head is kept in a register, so that the read
+  // pointer does not head the aligner
+  always_ff @(posedge clk) begin
+    if (fetch_valid && item_write == read_next)
+      head_first <= {8{fetch_first}};
+    else
+      head_first <= {8{item_start[read_next[1:0]]}};
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -257,17 +373,27 @@ module lzwd_packer #(
       piece_valid <= 1'b0;
   end
 
-  // The merge decodes its stream and overflow from these flags, indexed by
-  // the fill of the lane, rather than by an adder.
+  // Stream of the piece, loaded only from an item so that it stays one-hot
   always_ff @(posedge clk) begin
-    if (item_pop) begin
+    if (rst) begin
+      piece_select <= '0;
+      piece_stream <= '0;
+    end else if (item_pop) begin
+      piece_select <= head_select;
+      piece_stream <= head_stream;
+    end
+  end
+
+  // The merge decodes its overflow from these flags, indexed by the fill of
+  // the lane, rather than by an adder. They and the data are loaded whenever
+  // the piece register is free, so that the wide enable does not wait for
+  // the queue, and are never used without an item.
+  always_ff @(posedge clk) begin
+    if (piece_free) begin
       piece_data <= aligned & aligned_mask;
       piece_count <= aligned_count;
-      piece_stream <= head_stream;
       piece_marker <= head_marker;
       piece_error <= item_is_error[item_read[1:0]];
-      for (int s = 0; s < STREAMS; s++)
-        piece_select[s] <= head_stream == 3'(s);
       for (int f = 0; f < 9; f++) begin
         piece_over[f] <= 6'(aligned_count) + 6'(f) > 6'd8;
         piece_spill[f] <= 6'(aligned_count) + 6'(f) > 6'd16;
@@ -286,20 +412,28 @@ module lzwd_packer #(
   logic [STREAMS-1:0][3:0]  lane_count;
   logic [63:0]              spill_data;
   logic [3:0]               spill_count;
-  logic [2:0]               spill_stream;
   logic [STREAMS-1:0]       spill_select;
   logic                     spill_busy;
   logic                     spill_load;
   logic [2:0]               merge_stream;
-  logic [STREAMS-1:0]       merge_select;
-  logic                     merge_active;
+  logic [STREAMS-1:0]       data_select;
+  logic [STREAMS-1:0]       lane_select;
+  logic                     merge_hold;
   logic                     spill;
   logic [63:0]              lane_now;
   logic [3:0]               fill;
+  logic [3:0][3:0]          fill_data;
+  logic [3:0]               fill_wide;
+  logic [3:0]               fill_next;
+  logic [3:0]               head_fill;
+  logic [3:0]               piece_fill;
+  logic                     head_same;
+  logic                     piece_same;
   logic [7:0]               fill_keep;
   logic [191:0]             joined;
   logic [4:0]               total;
   logic                     overflow;
+  logic                     overflow_data;
   logic                     out_space;
   logic                     emit;
   logic [63:0]              emit_data;
@@ -309,18 +443,69 @@ module lzwd_packer #(
   logic [63:0]              lane_next_data;
   logic [3:0]               lane_next_count;
 
-  assign merge_stream = spill_busy ? spill_stream : piece_stream;
-  assign merge_select = spill_busy ? spill_select : piece_select;
-  assign merge_active = spill_busy | piece_valid;
+  // The lane to merge into is that of the spill while it is busy, else that
+  // of the piece. It and its byte count (fill) are set a cycle ahead, so
+  // that the spill state and the lane counts do not head the merge path.
+  // Both are kept in copies, for the lane data and for control.
+  assign merge_hold = (spill_busy & !out_space) | spill_load;
 
   always_comb begin
-    fill = '0;
+    head_fill = '0;
+    piece_fill = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (head_select[s])
+        head_fill = head_fill | lane_count[s];
+      if (piece_select[s])
+        piece_fill = piece_fill | lane_count[s];
+    end
+  end
+
+  assign head_same = (head_select & lane_select) != '0;
+  assign piece_same = (piece_select & lane_select) != '0;
+
+  // Only the lane that merges now can change its count
+  always_comb begin
+    if (merge_hold || (item_pop ? head_same : piece_same))
+      fill_next = lane_write ? lane_next_count : fill;
+    else
+      fill_next = item_pop ? head_fill : piece_fill;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_select <= '0;
+      lane_select <= '0;
+      merge_stream <= '0;
+    end else if (!merge_hold) begin
+      if (item_pop) begin
+        data_select <= head_select;
+        lane_select <= head_select;
+        merge_stream <= head_stream;
+      end else begin
+        data_select <= piece_select;
+        lane_select <= piece_select;
+        merge_stream <= piece_stream;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill <= '0;
+      fill_data <= '0;
+      fill_wide <= '0;
+    end else begin
+      fill <= fill_next;
+      fill_data <= {4{fill_next}};
+      fill_wide <= fill_next;
+    end
+  end
+
+  always_comb begin
     lane_now = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      if (merge_select[s]) begin
-        fill = fill | lane_count[s];
+      if (data_select[s])
         lane_now = lane_now | lane_data[s];
-      end
     end
     for (int k = 0; k < 8; k++)
       fill_keep[k] = 4'(k) < fill;
@@ -328,11 +513,43 @@ module lzwd_packer #(
       lane_now[8*k +: 8] = fill_keep[k] ? lane_now[8*k +: 8] : 8'h00;
   end
 
-  assign joined = ({64'd0, piece_data} << {fill, 3'b000}) | {128'd0, lane_now};
-  assign total = 5'(fill) + piece_count;
-  assign overflow = piece_over[fill];
-  assign spill = piece_spill[fill];
+  // A lane never holds more than 8 bytes, so a fill with bit 3 set is
+  // exactly 8. Taking it so keeps every index in range and the shift short.
+  // Each quarter of the joined bytes shifts by its own copy of the fill.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      logic [191:0] shifted;
+      if (fill_data[q][3])
+        shifted = {piece_data, lane_now};
+      else
+        shifted = ({64'd0, piece_data} << {fill_data[q][2:0], 3'b000}) | {128'd0, lane_now};
+      joined[48*q +: 48] = shifted[48*q +: 48];
+    end
+  end
 
+  always_comb begin
+    if (fill[3]) begin
+      overflow = piece_over[8];
+      spill = piece_spill[8];
+    end else begin
+      overflow = piece_over[{1'b0, fill[2:0]}];
+      spill = piece_spill[{1'b0, fill[2:0]}];
+    end
+  end
+
+  // The same flag from a third copy of the fill, for the wide selects
+  always_comb begin
+    if (fill_wide[3])
+      overflow_data = piece_over[8];
+    else
+      overflow_data = piece_over[{1'b0, fill_wide[2:0]}];
+  end
+
+  assign total = 5'(fill) + piece_count;
+
+  // A piece merges only while an output register is free, also when it
+  // would not fill a beat, so that the take and the lane writes do not wait
+  // for the overflow. A sink that stalls holds the output full anyway.
   always_comb begin
     emit = 1'b0;
     emit_data = lane_now;
@@ -355,15 +572,13 @@ module lzwd_packer #(
     end else if (piece_valid) begin
       emit = overflow & out_space;
       emit_data = joined[63:0];
-      piece_take = !overflow | out_space;
-      lane_write = piece_take;
-      if (overflow) begin
-        lane_next_data = joined[127:64];
+      piece_take = out_space;
+      lane_write = out_space;
+      lane_next_data = overflow_data ? joined[127:64] : joined[63:0];
+      if (overflow)
         lane_next_count = spill ? 4'd8 : 4'(total - 5'd8);
-      end else begin
-        lane_next_data = joined[63:0];
+      else
         lane_next_count = 4'(total);
-      end
     end
   end
 
@@ -378,11 +593,11 @@ module lzwd_packer #(
       spill_busy <= 1'b1;
   end
 
+  // The spill register is free whenever a piece is taken
   always_ff @(posedge clk) begin
-    if (spill_load) begin
+    if (piece_take) begin
       spill_count <= 4'(total - 5'd16);
       spill_data <= joined[191:128];
-      spill_stream <= piece_stream;
       spill_select <= piece_select;
     end
   end
@@ -395,8 +610,8 @@ module lzwd_packer #(
     logic [63:0] data;
     logic [3:0]  count;
 
-    assign lane_enable = rst | (merge_active & merge_select[s]);
-    assign lane_load = lane_write & merge_select[s];
+    assign lane_load = lane_write & lane_select[s];
+    assign lane_enable = rst | lane_load;
 
     lzwd_clock_gate u_lane_gate (
       .clk         (clk),
@@ -439,8 +654,10 @@ module lzwd_packer #(
   assign out_space = out_count != 2'd2;
   assign out_take = pk_valid & pk_ready;
 
+  // The free register is written in every cycle, so that the late emit
+  // reaches only the pointer and the count
   always_ff @(posedge clk) begin
-    if (emit) begin
+    if (out_space) begin
       out_data[out_write] <= emit_data;
       out_keep[out_write] <= emit_keep;
       out_last[out_write] <= emit_last;
@@ -459,7 +676,7 @@ module lzwd_packer #(
         out_write <= !out_write;
       if (out_take)
         out_read <= !out_read;
-      out_count <= out_count + 2'(emit) - 2'(out_take);
+      out_count <= emit ? out_count + 2'd1 - 2'(out_take) : out_count - 2'(out_take);
     end
   end
 
@@ -501,8 +718,34 @@ module lzwd_packer #(
 
   // Spill bytes only ever follow a full lane
   always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!rst && spill_busy && spill_select[s])
+        assert (lane_count[s] == 4'd8);
+    end
+  end
+
+  // The merge registers follow the spill and the piece
+  always_ff @(posedge clk) begin
     if (!rst && spill_busy)
-      assert (lane_count[spill_stream] == 4'd8);
+      assert (data_select == spill_select && lane_select == spill_select);
+    if (!rst && !spill_busy && piece_valid)
+      assert (data_select == piece_select && lane_select == piece_select && merge_stream == piece_stream);
+  end
+
+  // The head shift follows the queue
+  always_ff @(posedge clk) begin
+    if (!rst && item_waiting)
+      assert (head_first == {8{item_start[item_read[1:0]]}});
+  end
+
+  // A lane holds 8 bytes at most, and the fill register follows the lane
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!rst)
+        assert (lane_count[s] <= 4'd8);
+      if (!rst && lane_select[s])
+        assert (fill == lane_count[s] && fill_data == {4{lane_count[s]}} && fill_wide == lane_count[s]);
+    end
   end
 
 endmodule

@@ -18,11 +18,12 @@ module lzwd_stack (
   output logic         stack_room,
 
   // Drain to the packer
-  output logic         drain_ready,
-  output logic         drain_active,
-  output logic         write_pending,
+  output logic         ready_next,
+  output logic         active_next,
+  output logic         write_next,
   output logic [7:0]   free_level,
   input  logic         drain_grant,
+  input  logic         grant_copy,
   output logic         item_marker,
   output logic         item_error,
   output logic [3:0]   item_first,
@@ -48,7 +49,7 @@ module lzwd_stack (
   logic [7:0]   full_index;
   logic         full_valid;
 
-  logic [12:0]  queue [16];
+  logic [13:0]  queue [16];
   logic [4:0]   queue_read;
   logic [4:0]   queue_write;
   logic         draining;
@@ -133,35 +134,52 @@ module lzwd_stack (
       fill_word <= fill_next;
   end
 
+  // Loaded on every push at offset 1 or 0, a superset of word_done that
+  // leaves out push_two. A single byte at offset 1 comes at least seven
+  // pushes after the last word was written, and the word is loaded again
+  // when it completes.
   always_ff @(posedge gated_clk) begin
-    if (word_done) begin
+    if (push_valid && push_address[3:1] == 3'd0) begin
       full_word <= full_next;
       full_index <= push_address[11:4];
     end
   end
 
-  // The packer grants no read while a full word waits, so the write always
-  // has the port in the cycle after the word completes.
+  // The grant is chosen a cycle ahead and cannot see a word that has just
+  // completed. A read granted in that cycle takes the port, and the write
+  // waits one cycle, in which the packer grants this stack nothing.
+  logic read_now;
+  logic write_now;
+
+  assign read_now = drain_grant & !item_marker;
+  assign write_now = full_valid & !read_now;
+
   always_ff @(posedge gated_clk) begin
     if (rst)
       full_valid <= 1'b0;
     else
-      full_valid <= word_done;
+      full_valid <= word_done | (full_valid & read_now);
   end
+
+  assign write_next = full_valid & grant_copy & !item_marker;
 
   // --------------------------------------------------------------------------
   // String queue
   // --------------------------------------------------------------------------
 
   logic        entry_write;
-  logic [12:0] entry;
+  logic [13:0] entry;
   logic [11:0] string_start;
   logic [4:0]  queue_count;
 
   assign string_start = push_two ? push_less : push_address;
   assign entry_write = (push_valid & push_string_end) | job_end;
-  assign entry = job_end ? {1'b1, 11'd0, job_error} : {1'b0, string_start};
   assign queue_count = queue_write - queue_read;
+
+  // A marker keeps the write position at the job's end. Bytes pushed after
+  // the last completed string (a walk stopped by its limit) lie between it
+  // and the string, and its drain releases them unread.
+  assign entry = job_end ? {1'b1, job_error, push_address} : {2'b00, string_start};
 
   always_ff @(posedge gated_clk) begin
     if (entry_write)
@@ -179,8 +197,8 @@ module lzwd_stack (
   // Drain side
   // --------------------------------------------------------------------------
 
-  logic [12:0] head_entry;
-  logic [12:0] next_entry;
+  logic [13:0] head_entry;
+  logic [13:0] next_entry;
   logic [11:0] head_start;
   logic        head_marker;
   logic [7:0]  word_index;
@@ -197,24 +215,21 @@ module lzwd_stack (
         head_entry <= next_entry;
       else
         head_entry <= entry;
-    end else if (queue_count == 5'd0) begin
+    end else if (queue_write == queue_read) begin
       head_entry <= entry;
     end
   end
 
   assign head_start = head_entry[11:0];
-  assign head_marker = head_entry[12];
+  assign head_marker = head_entry[13];
 
   assign word_index = draining ? drain_index : head_start[11:4];
-  assign last_word = word_index == top_address[11:4];
+  assign last_word = draining ? drain_index == top_address[11:4] : head_start[11:4] == top_address[11:4];
   assign item_marker = !draining & head_marker;
-  assign item_error = head_entry[0];
+  assign item_error = head_entry[12];
   assign item_first = draining ? 4'd0 : head_start[3:0];
   assign item_last = last_word ? top_address[3:0] : 4'hF;
   assign item_done = item_marker | last_word;
-
-  assign drain_active = draining;
-  assign write_pending = full_valid;
 
   always_ff @(posedge gated_clk) begin
     if (rst)
@@ -223,20 +238,18 @@ module lzwd_stack (
       queue_read <= queue_read + 5'd1;
   end
 
-  // Registered, so that the packer's choice starts from flops
-  always_ff @(posedge gated_clk) begin
-    if (rst)
-      drain_ready <= 1'b0;
-    else
-      drain_ready <= entry_write | (queue_count > 5'd1) | ((queue_count == 5'd1) & !(drain_grant & item_done));
-  end
+  // State after this cycle, for the packer's choice of the next grant. An
+  // entry written in this cycle is seen a cycle later.
+  assign ready_next = (queue_count > 5'd1) | ((queue_count == 5'd1) & !(grant_copy & item_done));
+  assign active_next = grant_copy ? !item_marker & !last_word : draining;
 
-  // Space is released only when the top word of a string has been read
+  // Space is released only when the top word of a string has been read, or
+  // by a marker
   always_ff @(posedge gated_clk) begin
     if (rst)
       top_address <= 12'hFFF;
-    else if (drain_grant && !item_marker && last_word)
-      top_address <= head_start - 12'd1;
+    else if (drain_grant && item_done)
+      top_address <= head_marker ? head_start : head_start - 12'd1;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -257,13 +270,13 @@ module lzwd_stack (
   // Store
   // --------------------------------------------------------------------------
 
-  assign ram_enable = full_valid | (drain_grant & !item_marker);
-  assign ram_address = full_valid ? full_index : word_index;
+  assign ram_enable = full_valid | read_now;
+  assign ram_address = read_now ? word_index : full_index;
 
   lzwd_stack_ram u_ram (
     .clk        (clk),
     .enable     (ram_enable),
-    .write      (full_valid),
+    .write      (write_now),
     .address    (ram_address),
     .write_data (full_word),
     .read_data  (ram_read_data)
@@ -315,7 +328,7 @@ module lzwd_stack (
     end
   end
 
-  assign holding = (push_address != top_address) | drain_ready;
+  assign holding = (push_address != top_address) | (queue_count != 5'd0);
 
   // --------------------------------------------------------------------------
   // Checks
@@ -333,10 +346,23 @@ module lzwd_stack (
       assert (queue_count < 5'd16);
   end
 
-  // Never read while a full word waits for the port
+  // Grants only with an entry
   always_ff @(posedge clk) begin
     if (!rst && drain_grant)
-      assert (!full_valid && drain_ready);
+      assert (queue_count != 5'd0);
+  end
+
+  // A word completes at most every seventh push, so a waiting word is
+  // written before the full word is loaded again
+  always_ff @(posedge clk) begin
+    if (!rst && push_valid && push_address[3:1] == 3'd0)
+      assert (!full_valid);
+  end
+
+  // A marker releases only bytes already pushed
+  always_ff @(posedge clk) begin
+    if (!rst && drain_grant && item_marker)
+      assert (12'(top_address - head_start) <= 12'(top_address - push_address));
   end
 
   // Never a marker with a push

@@ -87,8 +87,11 @@ module lzwd_walker (
   logic [7:0]  entry_suffix;
   logic [7:0]  entry_first;
 
-  logic        idle;
+  logic        write_later;
+
   logic        previous_root;
+  logic        idle;
+  logic        code_reads;
   logic        start;
   logic        discard_code;
   logic        close_job;
@@ -102,15 +105,18 @@ module lzwd_walker (
   logic        create;
 
   assign idle          = !waiting & !in_flight;
-  assign previous_root = (previous_code[11:8] == 4'h0);
+  assign code_reads    = code_valid & !code_end & !code_root & !(code_kwk & previous_root);
 
   // ==========================================================================
   // Requests to the scheduler
   // ==========================================================================
 
-  assign request         = stack_room & (waiting | (idle & !flushing & code_valid & !code_end & !code_root & !code_kwk));
-  assign request_address = waiting ? pending_address : code_value;
-  assign request_bypass  = entry_valid & (request_address == entry_address);
+  // A KwK code asks for the previous code in its start cycle. That read is
+  // never served from the entry register, because the register takes entry N
+  // in the same cycle, before the bypass data would be selected.
+  assign request         = stack_room & (waiting | (idle & !flushing & code_reads));
+  assign request_address = waiting ? pending_address : (code_kwk ? previous_code : code_value);
+  assign request_bypass  = entry_valid & (waiting ? (pending_address == entry_address) : (!code_kwk & (code_value == entry_address)));
   assign request_urgent  = (age == 3'd7);
 
   assign return_ready = stack_room & !read_limit;
@@ -126,7 +132,7 @@ module lzwd_walker (
   assign close_job     = start & code_end & stack_room;
   assign start_root    = start & !flushing & !code_end & code_root & stack_room;
   assign start_kwk     = start & !flushing & !code_end & code_kwk & stack_room;
-  assign start_walk    = idle & request & grant;
+  assign start_walk    = idle & request & grant & !code_kwk;
   assign issue_waiting = waiting & grant;
 
   // A walk stopped by E4 leaves the bytes already pushed for its string
@@ -186,7 +192,8 @@ module lzwd_walker (
         in_flight  <= 1'b1;
         first_read <= 1'b1;
       end else if (start_kwk) begin
-        waiting <= !previous_root;
+        waiting   <= !previous_root & !grant;
+        in_flight <= grant;
       end
       if (walk_error)
         flushing <= 1'b1;
@@ -205,7 +212,7 @@ module lzwd_walker (
   // The flag rises with the 3,837th read, so it is ready in the data cycle of
   // the 3,838th, the last read allowed.
   always_ff @(posedge gated_clk) begin
-    if (start_walk | start_kwk) begin
+    if (idle) begin
       read_count <= 12'd0;
       read_limit <= 1'b0;
     end else if (returning) begin
@@ -216,8 +223,10 @@ module lzwd_walker (
 
   // previous code and the first byte of its string
   always_ff @(posedge gated_clk) begin
-    if (start_root | start_kwk | first_data)
+    if (start_root | start_kwk | first_data) begin
       previous_code <= code_value;
+      previous_root <= code_root;
+    end
     if (start_root)
       previous_first <= code_value[7:0];
     else if (first_data)
@@ -239,13 +248,17 @@ module lzwd_walker (
   // ==========================================================================
 
   // The newest entry stays here after its write, so a later read of it is
-  // served from this register as well.
+  // served from this register as well. The write of a KwK entry waits one
+  // more cycle when the read of the previous code was issued with it, since
+  // that read takes the bank in the following cycle.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       entry_valid   <= 1'b0;
       write_pending <= 1'b0;
+      write_later   <= 1'b0;
     end else begin
-      write_pending <= create;
+      write_later   <= start_kwk & grant;
+      write_pending <= (create & !(start_kwk & grant)) | write_later;
       if (create)
         entry_valid <= 1'b1;
     end
@@ -267,6 +280,42 @@ module lzwd_walker (
 
   assign entry_word = {entry_first, entry_suffix, entry_prefix};
 
-  assign busy = waiting | in_flight | flushing | write_pending | code_valid;
+  assign busy = waiting | in_flight | flushing | write_pending | write_later | code_valid;
+
+  // ==========================================================================
+  // Read spacing check
+  // ==========================================================================
+
+  // Successive reads of the stream must be at most four cycles apart. A gap
+  // is not counted when the stack was full, another stream or the bank write
+  // took the read's cycle, or the stream had no read to make.
+  logic       read_issued;
+  logic       read_stalled;
+  logic [2:0] read_gap;
+  logic       gap_excused;
+
+  assign read_issued  = grant | (returning & walk_more & advance);
+  assign read_stalled = !stack_room | (request & !grant) | (returning & walk_more & !advance) | (idle & !(code_reads & !flushing));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_gap    <= 3'd0;
+      gap_excused <= 1'b1;
+    end else if (read_issued) begin
+      read_gap    <= 3'd1;
+      gap_excused <= 1'b0;
+    end else begin
+      if (read_gap != 3'd7)
+        read_gap <= read_gap + 3'd1;
+      gap_excused <= gap_excused | read_stalled;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst & read_issued & !gap_excused)
+      assert (read_gap <= 3'd4);
+    if (!rst)
+      assert (!(write_later & create));
+  end
 
 endmodule
