@@ -15,7 +15,6 @@ module fakeram7_2048x39 (
 );
 
   logic [38:0] memory [2048];
-  logic [63:0] noise;
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
@@ -23,8 +22,7 @@ module fakeram7_2048x39 (
       if (we_in)
         memory[addr_in] <= wd_in;
     end else begin
-      noise = {$urandom, $urandom};
-      rd_out <= noise[38:0];
+      rd_out <= 39'({$urandom, $urandom});
     end
   end
 
