@@ -105,3 +105,8 @@ equiv: $(NETLIST)
 
 # Command template of scripts/scan_shift.py: zero-delay netlist simulation
 SCAN_SIM = $(POPPY) sim -nospecify --threads {threads} -f {files} --top {top}
+
+# Four-state simulation of a source list: $(call SIM_RUN,LIST,TOPS). Cell
+# models run without their specify blocks. Plusargs may follow the call.
+SIM_THREADS ?= 4
+SIM_RUN      = $(POPPY) sim -f $(1) $(addprefix --top ,$(2)) --threads $(SIM_THREADS) -nospecify
