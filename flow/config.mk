@@ -1,0 +1,85 @@
+# ============================================================================
+# config.mk  Layout flow settings of the block
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR   ?= $(PROJECT_DIR)/build
+
+# ----------------------------------------------------------------------------
+# Design and inputs
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = kiviuq_lzwd
+export DESIGN_NICKNAME = kiviuq_lzwd
+export PLATFORM        = asap7
+export STREAMS        ?= 6
+
+export FLOW_NETLIST        ?= $(BUILD_DIR)/synth/kiviuq_lzwd.v
+export FLOW_SDC            ?= $(PROJECT_DIR)/constraints/kiviuq_lzwd.sdc
+export SYNTH_NETLIST_FILES  = $(FLOW_NETLIST)
+export SDC_FILE             = $(FLOW_SDC)
+
+export NUM_CORES = 8
+
+# ----------------------------------------------------------------------------
+# Cells, macros, corners and wires
+# ----------------------------------------------------------------------------
+
+TECH_CELLS ?= $(BUILD_DIR)/tech/cells.mk
+include $(TECH_CELLS)
+
+# LVT first, so that taps, fill, ties and hold buffers come from LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export ADDITIONAL_LEFS = $(MACRO_LEF_FILES)
+export ADDITIONAL_LIBS = $(MACRO_LIB_FILES)
+
+export LAYER_PARASITICS_FILE ?= $(PROJECT_DIR)/flow/layer_rc.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline from the netlist's area until RTL freeze. DIE_AREA and CORE_AREA
+# are then written here, and the hook takes them as they are.
+export OUTLINE_UTILIZATION = 52
+export OUTLINE_ASPECT      = 1.5
+export CORE_MARGIN         = 2.16
+
+export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export TAPCELL_TCL          = $(PROJECT_DIR)/flow/taps.tcl
+export PDN_TCL              = $(PROJECT_DIR)/flow/pdn.tcl
+
+export DICT_MACRO        = fakeram7_2048x39
+export STACK_MACRO       = fakeram_256x128
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_CHANNEL     = 18
+export MACRO_CHANNEL_MIN = 8
+export MACRO_BACK_GAP    = 2
+export ROW_MIN_LENGTH    = 14
+export STACK_BAND_MIN    = 98
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Final reports
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl

@@ -1,0 +1,143 @@
+# ============================================================================
+# place_report.tcl  Timing, area and congestion of the placed block
+# ============================================================================
+
+# The flow's own constraints leave scan_en and scan_mode free. The sign-off
+# modes (func, shift) read the project's constraints with the mode named.
+set mode $::env(STAGE_MODE)
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+if { $mode eq "flow" } {
+  read_sdc $::env(RESULTS_DIR)/3_place.sdc
+} else {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(FLOW_SDC)
+}
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+set reports $::env(STAGE_REPORTS)
+set summary [open $reports/summary_$mode.txt w]
+puts $summary "Placed design $::env(DESIGN_NAME), mode $mode, netlist $::env(FLOW_NETLIST)"
+puts $summary ""
+
+# ----------------------------------------------------------------------------
+# Setup and hold by corner and clock
+# ----------------------------------------------------------------------------
+
+set groups {}
+foreach clock [all_clocks] {
+  lappend groups [get_name $clock]
+}
+lappend groups **all**
+
+puts $summary [format "%-8s %-10s %-6s %10s %12s %10s" corner group check wns_ps tns_ps failing]
+foreach corner {slow fast} {
+  foreach check {max min} {
+    foreach group $groups {
+      set arguments [list -corner $corner -path_delay $check -endpoint_path_count 1 \
+        -group_path_count 1000000 -sort_by_slack]
+      if { $group ne "**all**" } {
+        lappend arguments -to [all_registers -clock $group -data_pins]
+      }
+      set worst ""
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths {*}$arguments] {
+        set slack [get_property $path slack]
+        if { $worst eq "" || $slack < $worst } {
+          set worst $slack
+        }
+        if { $slack < 0 } {
+          set total [expr {$total + $slack}]
+          incr failing
+        }
+      }
+      if { $worst eq "" } {
+        set worst nan
+      }
+      set label [expr {$check eq "max" ? "setup" : "hold"}]
+      set name [expr {$group eq "**all**" ? "all" : $group}]
+      if { $worst ne "nan" } {
+        set worst [format "%.1f" $worst]
+      }
+      puts $summary [format "%-8s %-10s %-6s %10s %12.1f %10d" $corner $name $label $worst $total $failing]
+    }
+  }
+}
+puts $summary ""
+
+# ----------------------------------------------------------------------------
+# Area and utilization
+# ----------------------------------------------------------------------------
+
+if { $mode eq "flow" } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if { [$master isBlock] } {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  puts $summary [format "%-26s %d" cells $cells]
+  puts $summary [format "%-26s %.1f" cell_area_um2 $cell_area]
+  puts $summary [format "%-26s %.1f" macro_area_um2 $macro_area]
+  puts $summary [format "%-26s %.1f" core_area_um2 $core_area]
+  puts $summary [format "%-26s %.2f" utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  puts $summary [format "%-26s %.2f" free_area_cell_pct [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+  puts $summary ""
+}
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+
+# The 20 worst of every clock group, cut to the 20 worst overall
+set worst_paths {}
+foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 20 \
+                -endpoint_path_count 1 -sort_by_slack] {
+  lappend worst_paths [list [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+set paths [open $reports/paths_$mode.txt w]
+foreach entry [lrange [lsort -real -index 0 $worst_paths] 0 19] {
+  puts $paths [join $entry " "]
+}
+close $paths
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/paths_slow_$mode.rpt
+
+# ----------------------------------------------------------------------------
+# Congestion estimate
+# ----------------------------------------------------------------------------
+
+if { $mode eq "flow" } {
+  # A global route of the placed design, thrown away, gives the overflow: the
+  # tracks wanted beyond capacity, summed over the congestion report.
+  global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+
+  set edges 0
+  set overflow 0
+  set congestion [open $reports/congestion.rpt r]
+  foreach line [split [read $congestion] "\n"] {
+    if { [regexp {capacity:(\d+)\s+usage:(\d+)} $line -> capacity usage] } {
+      incr edges
+      incr overflow [expr {$usage - $capacity}]
+    }
+  }
+  close $congestion
+  puts $summary [format "%-26s %d" overflow_gcell_edges $edges]
+  puts $summary [format "%-26s %d" overflow_tracks $overflow]
+}
+close $summary
