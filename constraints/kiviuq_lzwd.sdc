@@ -165,6 +165,16 @@ if {$mode eq "flow"} {
     set_false_path -hold -from [get_ports scan_mode]
 }
 
+# scan_en is held by case analysis in both sign-off modes too. The flow
+# leaves it free so that the clock gates and scan muxes are timed on both
+# arms, but the tester moves it only between shift and capture, on the shift
+# clock. Its own paths therefore carry the shift period here, and its hold
+# into the scan muxes is the tester's timing, not the layout's.
+if {$mode eq "flow"} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+}
+
 # -----------------------------------------------------------------------------
 # Clock crossings
 # -----------------------------------------------------------------------------
@@ -179,10 +189,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # s_axis_tready, s_axis_room and m_axis_tvalid are ANDed after their fab_clk
-# registers with the core domain's reset, which asserts asynchronously to
-# fab_clk. The assertion gets the crossing bound less the port budget. The
-# release comes while those registers are still low after reset, so it has
-# no hold check.
+# registers with both domains' resets, which assert asynchronously to
+# fab_clk. The fabric samples these ports on fab_clk, so the assertion must
+# reach them within one fab_clk period, less the port budget, from either
+# reset port or the core domain's reset register. The release comes while
+# those registers are still low after reset, so it has no hold check.
 set handshake_ports [get_ports {s_axis_tready s_axis_room[*] m_axis_tvalid}]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $handshake_ports
+set_max_delay $fab_period -ignore_clock_latency -from [get_clocks core_clk] -to $handshake_ports
 set_false_path -hold -from [get_clocks core_clk] -to $handshake_ports
+set_max_delay $fab_period -ignore_clock_latency -from $reset_ports -to $handshake_ports
