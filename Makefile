@@ -22,6 +22,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and vectors
@@ -32,6 +33,21 @@ model:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Placed netlist against the RTL
+# ----------------------------------------------------------------------------
+
+PLACED_NETLIST := $(BUILD)/flow/place/kiviuq_lzwd.v
+
+$(PLACED_NETLIST): $(BUILD)/flow/place/kiviuq_lzwd.odb scripts/save_netlist.tcl
+	STAGE_DB=$< STAGE_NETLIST=$@ $(PNR_EXE) -no_init -exit scripts/save_netlist.tcl \
+	  > $(BUILD)/flow/place/save_netlist.log 2>&1
+
+.PHONY: equiv-place
+equiv-place: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv NETLIST=$(PLACED_NETLIST) EQUIV_LAYOUT=1 \
+	  EQUIV_WITHOUT=scan_out EQUIV_DIR=$(shell realpath -m $(BUILD))/flow/place/equiv
 
 # ----------------------------------------------------------------------------
 # Continuous integration
