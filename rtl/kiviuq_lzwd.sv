@@ -266,7 +266,8 @@ module kiviuq_lzwd #(
   );
 
   lzwd_output_slice #(
-    .WIDTH (OUTPUT_BEAT)
+    .WIDTH (OUTPUT_BEAT),
+    .DATA  (64)
   ) u_output_slice (
     .clk       (fab_clk),
     .rst       (fab_rst),
@@ -297,6 +298,7 @@ module kiviuq_lzwd #(
     .core_rst        (core_rst),
     .fab_clk         (fab_clk),
     .fab_rst         (fab_rst),
+    .scan_en         (scan_en),
     .sb_enable       (sb_enable),
     .input_enable    (input_enable),
     .core_busy       (core_busy),

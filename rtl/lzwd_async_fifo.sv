@@ -47,9 +47,25 @@ module lzwd_async_fifo #(
   logic [ADDR:0] read_gray_sync;
   logic [ADDR:0] read_bin_sync;
 
+  logic          pointer_clk;
+  logic          pointer_enable;
+
   assign write_bin_next = write_bin + 1'b1;
 
-  always_ff @(posedge write_clk) begin
+  // Pointer clock gate
+  // A free count of DEPTH with no write means that the reader has caught
+  // up and can move no further, so neither the pointer nor the count can
+  // change.
+  assign pointer_enable = write_rst | write_valid | (write_free != (ADDR + 1)'(DEPTH));
+
+  lzwd_clock_gate u_pointer_gate (
+    .clk         (write_clk),
+    .enable      (pointer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (write_rst) begin
       write_bin  <= '0;
       write_gray <= '0;
@@ -73,7 +89,7 @@ module lzwd_async_fifo #(
   assign read_bin_sync   = gray_to_bin(read_gray_sync);
   assign write_bin_after = write_valid ? write_bin_next : write_bin;
 
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge pointer_clk) begin
     if (write_rst) begin
       write_free <= (ADDR + 1)'(DEPTH);
     end else begin
@@ -112,6 +128,7 @@ module lzwd_async_fifo #(
   logic [ADDR:0] write_gray_sync;
   logic          read_load;
   logic          head_clk;
+  logic          control_clk;
 
   lzwd_sync #(
     .WIDTH (ADDR + 1)
@@ -125,7 +142,15 @@ module lzwd_async_fifo #(
   assign read_load     = !read_empty & (!read_valid | read_pop);
   assign read_bin_next = read_bin + 1'b1;
 
-  always_ff @(posedge read_clk) begin
+  // Read control clock gate
+  lzwd_clock_gate u_control_gate (
+    .clk         (read_clk),
+    .enable      (read_rst | !read_empty | read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (read_rst) begin
       read_bin   <= '0;
       read_gray  <= '0;
@@ -157,6 +182,7 @@ module lzwd_async_fifo #(
   always_ff @(posedge write_clk) begin
     if (!write_rst) begin
       assert (!write_valid || write_free != '0);
+      assert (pointer_enable || read_bin_sync == write_bin);
     end
   end
 

@@ -90,6 +90,7 @@ module lzwd_output_core #(
     .item_first    (item_first),
     .item_last     (item_last),
     .drain_data    (drain_data),
+    .stack_holding (holding),
     .pk_valid      (pk_valid),
     .pk_ready      (pk_ready),
     .pk_data       (pk_data),

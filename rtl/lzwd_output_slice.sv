@@ -3,7 +3,8 @@
 // ============================================================================
 
 module lzwd_output_slice #(
-  parameter int WIDTH = 77
+  parameter int WIDTH = 77,
+  parameter int DATA  = 64
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -37,8 +38,17 @@ module lzwd_output_slice #(
     .gated_clk   (beat_clk)
   );
 
+  // The fields above the data are reset, so that last, keep and dest are
+  // known at the port after reset whatever the FIFO holds
   always_ff @(posedge beat_clk) begin
-    out_beat <= in_beat;
+    out_beat[DATA-1:0] <= in_beat[DATA-1:0];
+  end
+
+  always_ff @(posedge beat_clk) begin
+    if (rst)
+      out_beat[WIDTH-1:DATA] <= '0;
+    else
+      out_beat[WIDTH-1:DATA] <= in_beat[WIDTH-1:DATA];
   end
 
 endmodule

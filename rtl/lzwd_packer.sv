@@ -21,6 +21,7 @@ module lzwd_packer #(
   input  logic [STREAMS-1:0][3:0]   item_first,
   input  logic [STREAMS-1:0][3:0]   item_last,
   input  logic [STREAMS-1:0][127:0] drain_data,
+  input  logic [STREAMS-1:0]        stack_holding,
 
   // Output crossing
   output logic                      pk_valid,
@@ -65,11 +66,38 @@ module lzwd_packer #(
   logic                            credit;
   logic                            new_pick;
   logic                            grant_any;
+  logic                            levels_moving;
+  logic                            ahead_clk;
+  logic                            choice_clk;
+  logic                            choice_enable;
 
-  always_ff @(posedge clk) begin
+  // Level clock gate
+  // Every empty stack shows a level of 8'hFF and equal levels set every
+  // flag, so the flags are clocked only while a level or a flag differs.
+  always_comb begin
+    levels_moving = 1'b0;
     for (int i = 0; i < STREAMS; i++) begin
+      levels_moving = levels_moving | (free_level[i] != 8'hFF);
       for (int j = i + 1; j < STREAMS; j++)
-        ahead[i][j] <= free_level[i] <= free_level[j];
+        levels_moving = levels_moving | !ahead[i][j];
+    end
+  end
+
+  lzwd_clock_gate u_ahead_gate (
+    .clk         (clk),
+    .enable      (rst | levels_moving),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_clk)
+  );
+
+  always_ff @(posedge ahead_clk) begin
+    for (int i = 0; i < STREAMS; i++) begin
+      for (int j = i + 1; j < STREAMS; j++) begin
+        if (rst)
+          ahead[i][j] <= 1'b1;
+        else
+          ahead[i][j] <= free_level[i] <= free_level[j];
+      end
     end
   end
 
@@ -109,6 +137,20 @@ module lzwd_packer #(
   // back a cycle late
   assign credit = grant_any ? reserved < 3'(DEPTH - 1) : reserved < 3'(DEPTH);
 
+  // Choice clock gate
+  // A grant, a pass event, a cleared event flag or a pass count is only
+  // ever held for a stack with a queue entry, and such a stack reports
+  // holding. With no stack holding, every register here is at its reset
+  // value and the next grant is empty.
+  assign choice_enable = rst | (stack_holding != '0);
+
+  lzwd_clock_gate u_choice_gate (
+    .clk         (clk),
+    .enable      (choice_enable),
+    .test_enable (scan_en),
+    .gated_clk   (choice_clk)
+  );
+
   // A string in progress keeps the packer until its last word
   always_comb begin
     new_pick = 1'b0;
@@ -122,7 +164,7 @@ module lzwd_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge choice_clk) begin
     if (rst)
       grant <= '0;
     else
@@ -131,7 +173,7 @@ module lzwd_packer #(
 
   // Separate copies drive the stacks, one for their state and one for
   // their outputs to the choice
-  always_ff @(posedge clk) begin
+  always_ff @(posedge choice_clk) begin
     if (rst) begin
       drain_grant <= '0;
       grant_copy <= '0;
@@ -143,7 +185,7 @@ module lzwd_packer #(
 
   // The pass counts are brought up to date a cycle late, from the events
   // of the last pick, to keep the choice off their adders
-  always_ff @(posedge clk) begin
+  always_ff @(posedge choice_clk) begin
     if (rst) begin
       pass_event <= '0;
       clear_event <= '1;
@@ -165,7 +207,7 @@ module lzwd_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge choice_clk) begin
     if (rst)
       passed <= '0;
     else
@@ -191,6 +233,24 @@ module lzwd_packer #(
   logic [3:0]               grant_first;
   logic [3:0]               grant_last;
 
+  // Pipe clock gate
+  // Fetch, queue pointers, aligner and merge state change only while a
+  // grant, a fetch, a queued item, a piece or a spill is present.
+  logic pipe_clk;
+  logic pipe_enable;
+  logic item_waiting;
+  logic piece_valid;
+  logic spill_busy;
+
+  assign pipe_enable = rst | grant_any | fetch_valid | item_waiting | piece_valid | spill_busy;
+
+  lzwd_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
   always_comb begin
     grant_stream = '0;
     grant_marker = 1'b0;
@@ -208,14 +268,14 @@ module lzwd_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst)
       fetch_valid <= 1'b0;
     else
       fetch_valid <= grant_any;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     fetch_select <= grant;
     fetch_stream <= grant_stream;
     fetch_marker <= grant_marker;
@@ -241,7 +301,6 @@ module lzwd_packer #(
   logic [4:0]   fetch_count;
   logic [2:0]   item_write;
   logic [2:0]   item_read;
-  logic         item_waiting;
   logic         item_pop;
   logic         fifo_clk;
 
@@ -275,14 +334,14 @@ module lzwd_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst)
       item_write <= '0;
     else if (fetch_valid)
       item_write <= item_write + 3'd1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst)
       item_read <= '0;
     else if (item_pop)
@@ -296,7 +355,7 @@ module lzwd_packer #(
   assign reserved_pop = grant_any ? reserved : reserved - 3'd1;
   assign reserved_keep = grant_any ? reserved + 3'd1 : reserved;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst)
       reserved <= '0;
     else
@@ -309,7 +368,6 @@ module lzwd_packer #(
   // Aligner
   // --------------------------------------------------------------------------
 
-  logic                     piece_valid;
   logic                     piece_take;
   logic [127:0]             piece_data;
   logic [4:0]               piece_count;
@@ -357,14 +415,14 @@ module lzwd_packer #(
 
   // The shift of the next head is kept in a register, so that the read
   // pointer does not head the aligner
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (fetch_valid && item_write == read_next)
       head_first <= {8{fetch_first}};
     else
       head_first <= {8{item_start[read_next[1:0]]}};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst)
       piece_valid <= 1'b0;
     else if (item_pop)
@@ -374,7 +432,7 @@ module lzwd_packer #(
   end
 
   // Stream of the piece, loaded only from an item so that it stays one-hot
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       piece_select <= '0;
       piece_stream <= '0;
@@ -388,7 +446,7 @@ module lzwd_packer #(
   // the lane, rather than by an adder. They and the data are loaded whenever
   // the piece register is free, so that the wide enable does not wait for
   // the queue, and are never used without an item.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (piece_free) begin
       piece_data <= aligned & aligned_mask;
       piece_count <= aligned_count;
@@ -413,7 +471,6 @@ module lzwd_packer #(
   logic [63:0]              spill_data;
   logic [3:0]               spill_count;
   logic [STREAMS-1:0]       spill_select;
-  logic                     spill_busy;
   logic                     spill_load;
   logic [2:0]               merge_stream;
   logic [STREAMS-1:0]       data_select;
@@ -471,7 +528,7 @@ module lzwd_packer #(
       fill_next = item_pop ? head_fill : piece_fill;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       data_select <= '0;
       lane_select <= '0;
@@ -489,7 +546,7 @@ module lzwd_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       fill <= '0;
       fill_data <= '0;
@@ -584,7 +641,7 @@ module lzwd_packer #(
 
   assign spill_load = piece_take & !piece_marker & spill;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst)
       spill_busy <= 1'b0;
     else if (spill_busy && out_space)
@@ -594,7 +651,7 @@ module lzwd_packer #(
   end
 
   // The spill register is free whenever a piece is taken
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (piece_take) begin
       spill_count <= 4'(total - 5'd16);
       spill_data <= joined[191:128];
@@ -651,12 +708,25 @@ module lzwd_packer #(
   logic [1:0]  out_count;
   logic        out_take;
 
+  logic        out_clk;
+
   assign out_space = out_count != 2'd2;
   assign out_take = pk_valid & pk_ready;
 
-  // The free register is written in every cycle, so that the late emit
-  // reaches only the pointer and the count
-  always_ff @(posedge clk) begin
+  // Output clock gate
+  // A beat is emitted only from a piece or the spill. A free register that
+  // is not written between emits is never read, so its stale contents do
+  // not matter.
+  lzwd_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (rst | piece_valid | spill_busy | pk_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  // The free register is written in every cycle that its clock runs, so
+  // that the late emit reaches only the pointer and the count
+  always_ff @(posedge out_clk) begin
     if (out_space) begin
       out_data[out_write] <= emit_data;
       out_keep[out_write] <= emit_keep;
@@ -666,7 +736,7 @@ module lzwd_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     if (rst) begin
       out_write <= 1'b0;
       out_read <= 1'b0;
@@ -730,6 +800,12 @@ module lzwd_packer #(
       assert (data_select == spill_select && lane_select == spill_select);
     if (!rst && !spill_busy && piece_valid)
       assert (data_select == piece_select && lane_select == piece_select && merge_stream == piece_stream);
+  end
+
+  // The choice state is at rest whenever its clock is off
+  always_ff @(posedge clk) begin
+    if (!rst && stack_holding == '0)
+      assert (grant == '0 && pass_event == '0 && clear_event == '1 && passed == '0);
   end
 
   // The head shift follows the queue

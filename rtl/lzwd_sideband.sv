@@ -9,6 +9,7 @@ module lzwd_sideband #(
   input  logic               core_rst,
   input  logic               fab_clk,
   input  logic               fab_rst,
+  input  logic               scan_en,
 
   input  logic               sb_enable,
   output logic               input_enable,
@@ -67,6 +68,14 @@ module lzwd_sideband #(
   logic [STREAMS-1:0][3:0] delivered_gray;
   logic [STREAMS-1:0][7:0] error_ring;
   logic                    fab_busy_reg;
+  logic                    delivered_clk;
+
+  lzwd_clock_gate u_delivered_gate (
+    .clk         (fab_clk),
+    .enable      (fab_rst | delivered),
+    .test_enable (scan_en),
+    .gated_clk   (delivered_clk)
+  );
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_fab
     logic       hit;
@@ -75,7 +84,7 @@ module lzwd_sideband #(
     assign hit        = delivered & (delivered_dest == 3'(s));
     assign count_next = delivered_count[s] + 1'b1;
 
-    always_ff @(posedge fab_clk) begin
+    always_ff @(posedge delivered_clk) begin
       if (fab_rst) begin
         delivered_count[s] <= '0;
         delivered_gray[s]  <= '0;
@@ -85,7 +94,7 @@ module lzwd_sideband #(
       end
     end
 
-    always_ff @(posedge fab_clk) begin
+    always_ff @(posedge delivered_clk) begin
       if (hit) begin
         error_ring[s][delivered_count[s][2:0]] <= delivered_error;
       end
@@ -113,6 +122,17 @@ module lzwd_sideband #(
   logic [STREAMS-1:0]      done_next;
   logic [STREAMS-1:0]      job_pending;
   logic                    fab_busy_sync;
+  logic                    report_clk;
+
+  // Report clock gate
+  // The counts move only with a pushed or delivered job, and the flags fall
+  // on the edge after their pulse.
+  lzwd_clock_gate u_report_gate (
+    .clk         (core_clk),
+    .enable      (core_rst | job_pushed | (done_next != '0) | (sb_done != '0)),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_core
     logic push_hit;
@@ -131,7 +151,7 @@ module lzwd_sideband #(
 
     // The ring entry was written with the count that the synchronizer now
     // shows, so it is stable when it is read here.
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge report_clk) begin
       if (core_rst) begin
         reported_count[s] <= '0;
         pushed_count[s]   <= '0;
