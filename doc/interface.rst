@@ -281,7 +281,11 @@ resets the whole block, both domains. Each domain's internal reset asserts at
 once and is released on two edges of its own clock after both ports are high.
 ``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` are forced low while
 either port or either internal reset is asserted, so no handshake completes
-on any edge while the logic behind it is in reset.
+on any edge while the logic behind it is in reset. The forcing is
+combinational after the port registers. It reaches the ports, with their
+output budgets, within one ``fab_clk`` period of a reset port falling, so a
+handshake can still complete only on a ``fab_clk`` edge that comes less than
+one period after the reset was asserted.
 
 7.2 Minimum length
 ------------------
