@@ -23,6 +23,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/timing.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and vectors

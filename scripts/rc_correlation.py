@@ -1,0 +1,384 @@
+#!/usr/bin/env python3
+# ============================================================================
+# rc_correlation.py  Global-route estimates against extraction
+# ============================================================================
+
+import argparse
+import re
+import statistics
+import sys
+from pathlib import Path
+
+
+class Unparsed(Exception):
+    pass
+
+
+SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+VIA_LAYERS = ["V1", "V2", "V3", "V4", "V5", "V6"]
+
+# Recovery and removal checks are no setup paths
+SKIPPED_GROUPS = {"asynchronous", "unconstrained"}
+
+NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
+POINT = re.compile(rf"^\s*(?:({NUMBER})\s+)?({NUMBER})\s+(.*)$")
+TOTAL = re.compile(rf"^\s+({NUMBER})\s+(data arrival time|data required time|slack \((?:MET|VIOLATED)\))$")
+HEADER = re.compile(r"^\s*Delay\s+Time\s+Description$")
+
+# Every description that a point line of a setup report may carry
+DESCRIPTIONS = re.compile(r"^(?:[\^v] \S+ \(\S+\)|clock \S+ \((?:rise|fall) edge\)"
+                          r"|clock network delay \((?:ideal|propagated)\)|[\^v] input external delay"
+                          r"|output external delay|clock uncertainty|clock reconvergence pessimism"
+                          r"|library (?:setup|recovery) time|clock gating setup time|max_delay"
+                          r"|time borrowed from endpoint)$")
+
+
+# ----------------------------------------------------------------------------
+# Path reports
+# ----------------------------------------------------------------------------
+
+def parse_paths(path):
+    """One entry a report_checks call, in order; None where it found no path."""
+    entries = []
+    entry = None
+    section = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        where = f"{path}:{number}"
+        if line.strip() == "":
+            continue
+        if line.strip() == "No paths found.":
+            entries.append(None)
+            entry = None
+            continue
+        if line.startswith("Startpoint: "):
+            entry = {"start": line.split()[1], "edge": 0.0, "latency": 0.0, "input_delay": 0.0,
+                     "arrival": None, "slack": None, "group": None, "where": where}
+            entries.append(entry)
+            section = "head"
+            continue
+        if entry is None:
+            raise Unparsed(f"{where}: text outside a path: {line.strip()}")
+        if line.startswith("Endpoint: "):
+            entry["end"] = line.split()[1]
+        elif line.startswith("Path Group: "):
+            entry["group"] = line[len("Path Group: "):].strip()
+        elif line.startswith("Path Type: "):
+            if line.split()[2] != "max":
+                raise Unparsed(f"{where}: not a setup path: {line.strip()}")
+        elif re.match(r"^\s+\(.*\)$", line) or HEADER.match(line) or re.match(r"^-+$", line):
+            if HEADER.match(line):
+                section = "arrival"
+        elif TOTAL.match(line):
+            value, label = TOTAL.match(line).groups()
+            if label == "data arrival time" and section == "arrival":
+                entry["arrival"] = float(value)
+                section = "required"
+            elif label.startswith("slack"):
+                entry["slack"] = float(value)
+                section = "done"
+        elif POINT.match(line) and section in ("arrival", "required") \
+                and DESCRIPTIONS.match(POINT.match(line).group(3)):
+            delay, time, text = POINT.match(line).groups()
+            if section == "arrival":
+                if re.match(r"clock \S+ \((rise|fall) edge\)$", text):
+                    entry["edge"] = float(time)
+                elif text.startswith("clock network delay"):
+                    entry["latency"] = float(delay)
+                elif text.endswith("input external delay"):
+                    if delay is None:
+                        raise Unparsed(f"{where}: input delay without its own column: {line.strip()}")
+                    entry["input_delay"] = float(delay)
+        else:
+            raise Unparsed(f"{where}: unparsed line: {line.strip()}")
+    for entry in entries:
+        if entry is not None and None in (entry["arrival"], entry["slack"], entry["group"], entry.get("end")):
+            raise Unparsed(f"{entry['where']}: path without arrival, slack, group or endpoint")
+    return entries
+
+
+def path_delay(entry):
+    """Data path delay from the launching clock pin or input, in ps."""
+    return entry["arrival"] - entry["edge"] - entry["latency"] - entry["input_delay"]
+
+
+# ----------------------------------------------------------------------------
+# Net loads and SPEF
+# ----------------------------------------------------------------------------
+
+def read_loads(path):
+    loads = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.rsplit(" ", 1)
+        try:
+            loads[fields[0]] = float(fields[1])
+        except (IndexError, ValueError):
+            raise Unparsed(f"{path}:{number}: unparsed line: {line}")
+    if not loads:
+        raise Unparsed(f"{path}: no nets")
+    return loads
+
+
+def spef_resistance(path):
+    """Sum of each net's resistors in a SPEF file, in ohms."""
+    names = {}
+    totals = {}
+    scale = None
+    net = None
+    section = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*R_UNIT"):
+                value, unit = line.split()[1:3]
+                scale = float(value) * {"OHM": 1.0, "KOHM": 1e3}[unit]
+            elif line.startswith("*NAME_MAP"):
+                section = "map"
+            elif line.startswith("*D_NET"):
+                key = line.split()[1]
+                net = names.get(key, key).replace("\\", "")
+                totals[net] = 0.0
+                section = None
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith("*CONN") or line.startswith("*CAP"):
+                section = None
+            elif line.startswith("*END"):
+                net = None
+                section = None
+            elif section == "map" and line.startswith("*"):
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = fields[1]
+                else:
+                    section = None
+            elif section == "res" and net is not None and line.strip():
+                totals[net] += float(line.split()[3])
+    if scale is None:
+        raise Unparsed(f"{path}: no *R_UNIT")
+    return {net: value * scale for net, value in totals.items()}
+
+
+# ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+
+def compare(directory, count, delay_limit, cap_limit):
+    for side in ("estimate", "extracted"):
+        for line in (directory / f"inputs_{side}.txt").read_text().splitlines():
+            print(f"{side:<10} {line}")
+    estimate_file = directory / "paths_estimate.rpt"
+    extracted_file = directory / "paths_extracted.rpt"
+    print(f"read {estimate_file}, {extracted_file}")
+    estimate = parse_paths(estimate_file)
+    extracted = parse_paths(extracted_file)
+    if len(estimate) != len(extracted):
+        raise Unparsed(f"{len(estimate)} estimated paths against {len(extracted)} extracted")
+
+    pairs = []
+    for index, (before, after) in enumerate(zip(estimate, extracted), 1):
+        if before is None:
+            raise Unparsed(f"{estimate_file}: selected path {index} not found again on the estimate side")
+        if before["group"] in SKIPPED_GROUPS:
+            continue
+        if after is None:
+            raise Unparsed(f"{before['where']}: path {before['start']} to {before['end']} not found after extraction")
+        if (before["start"], before["end"]) != (after["start"], after["end"]):
+            raise Unparsed(f"{before['where']}: path order differs between the two reports")
+        pairs.append((before, after))
+    pairs.sort(key=lambda pair: pair[0]["slack"])
+    if len(pairs) < count:
+        raise Unparsed(f"only {len(pairs)} setup paths reported, {count} wanted")
+    pairs = pairs[:count]
+
+    errors = []
+    for before, after in pairs:
+        estimated = path_delay(before)
+        actual = path_delay(after)
+        if actual <= 0:
+            raise Unparsed(f"{after['where']}: extracted delay {actual} ps")
+        errors.append((100.0 * (estimated - actual) / actual, estimated, actual, before))
+    outside = [error for error in errors if abs(error[0]) > delay_limit]
+    latencies = [100.0 * (before["latency"] - after["latency"]) / after["latency"]
+                 for before, after in pairs if after["latency"] > 0]
+    worst = max(errors, key=lambda error: abs(error[0]))
+    magnitudes = [abs(error[0]) for error in errors]
+    signed = [error[0] for error in errors]
+
+    print()
+    print(f"Worst {count} setup paths at the slow corner, by global-route slack "
+          f"({pairs[0][0]['slack']:.1f} to {pairs[-1][0]['slack']:.1f} ps)")
+    print()
+    print(f"{'figure':<34} {'value':>10}")
+    print(f"{'mean error (%)':<34} {statistics.mean(signed):>10.2f}")
+    print(f"{'median |error| (%)':<34} {statistics.median(magnitudes):>10.2f}")
+    print(f"{'worst |error| (%)':<34} {abs(worst[0]):>10.2f}")
+    print(f"{'paths outside the limit':<34} {len(outside):>10d}")
+    print(f"{'limit (%)':<34} {delay_limit:>10.2f}")
+    if latencies:
+        print(f"{'launch clock latency, mean (%)':<34} {statistics.mean(latencies):>10.2f}")
+    print()
+    print("Largest errors (data path delay from the launching clock pin or input, ps)")
+    print()
+    print(f"{'error %':>8} {'estimate':>9} {'extracted':>9}  path")
+    for error, estimated, actual, entry in sorted(errors, key=lambda e: -abs(e[0]))[:10]:
+        print(f"{error:>8.2f} {estimated:>9.1f} {actual:>9.1f}  {entry['start']} -> {entry['end']}")
+
+    print()
+    print(f"read {directory / 'nets_estimate.txt'}, {directory / 'nets_extracted.txt'}")
+    loads_estimate = read_loads(directory / "nets_estimate.txt")
+    loads_extracted = read_loads(directory / "nets_extracted.txt")
+    if set(loads_estimate) != set(loads_extracted):
+        raise Unparsed("the two net lists differ")
+    missing = [net for net in loads_estimate if loads_estimate[net] > 0 and loads_extracted[net] == 0]
+    # Ideal clock nets get no estimate, so with ideal clocks the totals differ
+    # by the clock wiring, and the figure below tells how much.
+    unestimated = [net for net in loads_extracted if loads_extracted[net] > 0 and loads_estimate[net] == 0]
+    unestimated_load = sum(loads_extracted[net] for net in unestimated)
+    total_estimate = sum(loads_estimate.values())
+    total_extracted = sum(loads_extracted.values())
+    cap_error = 100.0 * (total_estimate - total_extracted) / total_extracted
+    print()
+    print(f"Wire capacitance of all {len(loads_estimate)} nets (pins excluded, as in SPEF)")
+    print()
+    print(f"{'figure':<34} {'value':>10}")
+    print(f"{'global-route estimate (pF)':<34} {total_estimate / 1000:>10.3f}")
+    print(f"{'extracted (pF)':<34} {total_extracted / 1000:>10.3f}")
+    print(f"{'error (%)':<34} {cap_error:>10.2f}")
+    print(f"{'limit (%)':<34} {cap_limit:>10.2f}")
+    print(f"{'estimated nets not extracted':<34} {len(missing):>10d}")
+    print(f"{'extracted nets not estimated':<34} {len(unestimated):>10d}")
+    print(f"{'  their extracted load (pF)':<34} {unestimated_load / 1000:>10.3f}")
+
+    passed = not outside and abs(cap_error) <= cap_limit and not missing
+    print()
+    print(f"path delay within {delay_limit}%: {'PASS' if not outside else 'FAIL'} "
+          f"({len(outside)} of {count} outside, worst {abs(worst[0]):.2f}%)")
+    print(f"total net capacitance within {cap_limit}%: {'PASS' if abs(cap_error) <= cap_limit else 'FAIL'} "
+          f"({cap_error:+.2f}%)")
+    if missing:
+        print(f"extraction covers every estimated net: FAIL ({len(missing)} left out, first {missing[0]})")
+    print("RC correlation " + ("PASS" if passed else "FAIL"))
+    return passed
+
+
+# ----------------------------------------------------------------------------
+# Refit of the layer table
+# ----------------------------------------------------------------------------
+
+def least_squares(rows, targets):
+    """Non-negative least squares by dropping negative terms and solving again."""
+    import numpy
+
+    matrix = numpy.array(rows)
+    vector = numpy.array(targets)
+    active = list(range(matrix.shape[1]))
+    while True:
+        solution, *_ = numpy.linalg.lstsq(matrix[:, active], vector, rcond=None)
+        if (solution >= 0).all():
+            break
+        active.pop(int(numpy.argmin(solution)))
+    result = [0.0] * matrix.shape[1]
+    for index, value in zip(active, solution):
+        result[index] = float(value)
+    return result
+
+
+def fit(directory, table_out, old_table):
+    lengths = {layer: read_loads(directory / f"probe_{layer}.txt") for layer in SIGNAL_LAYERS}
+    cuts = {}
+    for via in VIA_LAYERS:
+        print(f"read {directory / f'probe_{via}.spef'}")
+        cuts[via] = {net: ohms / 1000.0 for net, ohms in spef_resistance(directory / f"probe_{via}.spef").items()}
+    capacitance = read_loads(directory / "nets_extracted.txt")
+    print(f"read {directory / 'extracted.spef'}")
+    resistance = spef_resistance(directory / "extracted.spef")
+
+    old = {}
+    for line in old_table.read_text().splitlines():
+        match = re.match(rf"^set_layer_rc\s+-(layer|via)\s+(\S+)\s+-resistance\s+({NUMBER})(?:\s+-capacitance\s+({NUMBER}))?", line)
+        if match:
+            kind, layer, r_value, c_value = match.groups()
+            old[layer] = (float(r_value), float(c_value) if c_value else None)
+    if any(layer not in old for layer in SIGNAL_LAYERS + VIA_LAYERS):
+        raise Unparsed(f"{old_table}: a layer or via of M2..M7, V1..V6 is missing")
+
+    # Nets that the global routes and the extraction both carry
+    nets = [net for net in lengths["M2"]
+            if net in capacitance and net in resistance and capacitance[net] > 0
+            and sum(lengths[layer][net] for layer in SIGNAL_LAYERS) > 0]
+
+    rows = [[lengths[layer][net] for layer in SIGNAL_LAYERS] for net in nets]
+    c_fit = least_squares(rows, [capacitance[net] for net in nets])
+
+    # A via layer with too few cuts to be fitted (its term drops out at zero)
+    # keeps the old table's value, and the rest is fitted again around it.
+    held = []
+    while True:
+        free = [via for via in VIA_LAYERS if via not in held]
+        rows = [[lengths[layer][net] for layer in SIGNAL_LAYERS] + [cuts[via].get(net, 0.0) for via in free]
+                for net in nets]
+        targets = [resistance[net] / 1000.0 - sum(old[via][0] * cuts[via].get(net, 0.0) for via in held)
+                   for net in nets]
+        solution = least_squares(rows, targets)
+        zero = [via for via, value in zip(free, solution[6:]) if value == 0.0]
+        if not zero:
+            break
+        held += zero
+    fitted = dict(zip(free, solution[6:]))
+    r_fit = solution[:6] + [fitted.get(via, old[via][0]) for via in VIA_LAYERS]
+
+    length_total = {layer: sum(lengths[layer][net] for net in nets) for layer in SIGNAL_LAYERS}
+    cut_total = {via: sum(cuts[via].get(net, 0.0) for net in nets) for via in VIA_LAYERS}
+    estimate_old = sum(old[layer][1] * length_total[layer] for layer in SIGNAL_LAYERS)
+    estimate_new = sum(c * length_total[layer] for c, layer in zip(c_fit, SIGNAL_LAYERS))
+    extracted = sum(capacitance[net] for net in nets)
+
+    print()
+    print(f"Fit over {len(nets)} nets: extracted wire capacitance and resistance against "
+          f"global-route length by layer and cuts by via layer")
+    print()
+    print(f"{'layer':<6} {'length um':>11} {'cuts':>9} {'R old':>11} {'R fit':>11} {'C old':>11} {'C fit':>11}")
+    for index, layer in enumerate(SIGNAL_LAYERS):
+        print(f"{layer:<6} {length_total[layer]:>11.0f} {'':>9} {old[layer][0]:>11.4e} {r_fit[index]:>11.4e} "
+              f"{old[layer][1]:>11.4e} {c_fit[index]:>11.4e}")
+    for index, via in enumerate(VIA_LAYERS):
+        note = "  held at the old value" if via in held else ""
+        print(f"{via:<6} {'':>11} {cut_total[via]:>9.0f} {old[via][0]:>11.4e} {r_fit[6 + index]:>11.4e}{note}")
+    print()
+    print(f"total capacitance: extracted {extracted / 1000:.3f} pF, old table {estimate_old / 1000:.3f} pF, "
+          f"fit {estimate_new / 1000:.3f} pF")
+
+    signal_length = sum(length_total.values())
+    signal_r = sum(r * length_total[layer] for r, layer in zip(r_fit, SIGNAL_LAYERS)) / signal_length
+    signal_c = estimate_new / signal_length
+    lines = [f"set_layer_rc -layer {layer} -resistance {r_fit[index]:.5e} -capacitance {c_fit[index]:.5e}"
+             for index, layer in enumerate(SIGNAL_LAYERS)]
+    lines += [f"set_layer_rc -via {via} -resistance {r_fit[6 + index]:.3e}" for index, via in enumerate(VIA_LAYERS)]
+    lines += [f"set_wire_rc -signal -resistance {signal_r:.5e} -capacitance {signal_c:.5e}",
+              "set_wire_rc -clock -layers {M4 M5}"]
+    table_out.write_text("\n".join(lines) + "\n")
+    print(f"wrote {table_out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare global-route estimates with extraction.")
+    parser.add_argument("directory", type=Path, help="output folder of both sides of rc_correlation.tcl")
+    parser.add_argument("--paths", type=int, default=1000)
+    parser.add_argument("--delay-limit", type=float, default=5.0, help="per path, in percent")
+    parser.add_argument("--cap-limit", type=float, default=8.0, help="total net capacitance, in percent")
+    parser.add_argument("--fit", type=Path, help="write a refitted layer table here")
+    parser.add_argument("--table", type=Path, default=Path("flow/layer_rc.tcl"), help="table of the estimates")
+    arguments = parser.parse_args()
+
+    try:
+        if arguments.fit:
+            fit(arguments.directory, arguments.fit, arguments.table)
+            return 0
+        return 0 if compare(arguments.directory, arguments.paths, arguments.delay_limit, arguments.cap_limit) else 1
+    except (Unparsed, OSError, ValueError, KeyError) as error:
+        print(f"rc_correlation.py: {error}")
+        print("RC correlation FAIL (cannot run)")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
