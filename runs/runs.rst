@@ -13,7 +13,7 @@ corners in mode func, in ps. Overflow is in global-route edges. The area is that
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
 Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cells (um2)  Record
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
-01    25 Dec 19:01    synthesis   -1 est.  n/a     n/a     n/a       n/a    7,963        01_synthesis_trial.rst
+01    25 Dec 19:01    synthesis   -1 est.  n/a     n/a     n/a       n/a    6,720        01_synthesis_trial.rst
 02a   25 Dec 19:21    placement   -43.2    -702.7  -2.6    59        n/a    8,304        02_placement.rst (6 streams)
 02b   25 Dec 20:30    placement   -13.0    -90.1   -0.2    9         n/a    not kept     02_placement.rst
 02c   25 Dec 20:58    placement   +134.2   0       +3.5    5         n/a    9,982        02_placement.rst
