@@ -39,7 +39,8 @@ results.
        (Kiviuq-LZWD Specification, section 3.5).
      - testbench run ``test=repeat``, and the engine's assertion that no
        bank is read and written in one cycle. An assertion that no macro read
-       address equals a pending write address (planned).
+       address equals a pending write address is not written: the bank
+       assertion and the byte-exact scoreboards stand in its place.
    * - 2
      - With one shared input FIFO and stream buffers of 4 beats, a stream
        that decodes slowly (a halftone strip beside a blank page, or a DMA
@@ -118,8 +119,9 @@ results.
        row when the band is at least 98 um and in two tiers beside it
        otherwise, and the channels are 8 um and route-only where 18 um ones
        do not fit.
-     - arithmetic of Kiviuq-LZWD Specification, section 11. CI placement run, which
-       fails on an illegal macro (planned).
+     - arithmetic of Kiviuq-LZWD Specification, section 11. CI placement run
+       (``make check-place``), which fails on an illegal macro, and the
+       floorplan check (``make check-floorplan``).
    * - 9
      - With the platform's 2 um row halo, a 16 um channel leaves rows 12 um
        long, which get no well taps, so every hold buffer in it breaks the
@@ -128,7 +130,7 @@ results.
      - Dictionary channels of 18 um, leaving rows of 14 um, or route-only
        channels with their buffers at the mouths.
      - ``signoff run --early`` on the placed DEF in CI, and the floorplan
-       check script (planned).
+       check (``make check-floorplan``: row length of at least 14 um).
    * - 10
      - In R0 a dictionary macro's clock pin sits 164.7 um up, at the north
        edge, 165 um from any register. That costs about 200 ps of stub,
@@ -164,8 +166,8 @@ results.
      - The estimate is given at synthesis and ``STREAMS`` is set against
        the synthesized count. Hold padding and repair come on top
        (Kiviuq-LZWD Specification, section 13).
-     - cell counts at synthesis and after hold repair in the run table
-       (planned).
+     - cell counts at synthesis and after placement and repair in the run
+       table (runs 01 and 02).
    * - 14
      - A packet that ended without EOI had no defined end, and the rest of
        its code stream could be taken into the next job.
