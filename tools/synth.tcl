@@ -79,6 +79,13 @@ if {![llength $gates]} {
 }
 set_dont_touch $gates
 
+# The reset synchronizers' scan bypass is one instantiated cell each.
+set bypasses [get_cells -hierarchical *u_bypass*]
+if {[llength $bypasses] != 2} {
+    error "synth.tcl: expected two reset bypass cells, found [llength $bypasses]"
+}
+set_dont_touch $bypasses
+
 read_sdc -read_dir /opt/signoff constraints/kiviuq_lzwd.sdc
 
 # -----------------------------------------------------------------------------
