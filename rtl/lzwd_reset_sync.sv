@@ -11,6 +11,9 @@ module lzwd_reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic port_rst;
+  logic sync_rst;
+  logic func_mode;
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
@@ -25,6 +28,18 @@ module lzwd_reset_sync (
   // Test bypass
   // In scan mode the reset comes straight from the port, so that the
   // synchronized reset net is controllable and the flops behind it shift.
-  assign rst = scan_mode ? !arst_n : !stage2_n;
+  // The selection is one kit cell that synthesis keeps, because a merged
+  // form can leave the port reset structurally in the functional cone.
+  assign port_rst  = !arst_n;
+  assign sync_rst  = !stage2_n;
+  assign func_mode = !scan_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (port_rst),
+    .B1 (func_mode),
+    .B2 (sync_rst),
+    .Y  (rst)
+  );
 
 endmodule

@@ -2,6 +2,7 @@
 // kiviuq_lzwd_tb.f  Sources of the testbench and the design
 // ============================================================================
 
+tb/models/AO22x1_ASAP7_75t_R.sv
 tb/models/ICGx2_ASAP7_75t_R.sv
 tb/models/fakeram7_2048x39.sv
 tb/models/fakeram_256x128.sv
