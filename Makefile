@@ -51,6 +51,33 @@ equiv-place: $(PLACED_NETLIST)
 	  EQUIV_WITHOUT=scan_out EQUIV_DIR=$(shell realpath -m $(BUILD))/flow/place/equiv
 
 # ----------------------------------------------------------------------------
+# Scan chains of a stage database
+# ----------------------------------------------------------------------------
+
+SCAN_STAGE  ?= final
+SCAN_DB     := $(FLOW_DIR)/$(SCAN_STAGE)/kiviuq_lzwd.odb
+SCAN_DIR     = $(BUILD)/scan/$(SCAN_STAGE)
+SCAN_CHAINS  = $(FLOW_DIR)/reports/asap7/kiviuq_lzwd/base/scan_chains.txt
+SCAN_CELLS   = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+                 asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                 asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SCAN_MODELS  = tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x128.sv tb/models/AO22x1_ASAP7_75t_R.sv
+
+.PHONY: check-scan
+check-scan:
+	@mkdir -p $(SCAN_DIR)
+	@SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) $(PNR_EXE) -no_init -exit scripts/scan_check.tcl \
+	    > $(SCAN_DIR)/scan_check.log 2>&1; status=$$?; tail -1 $(SCAN_DIR)/scan_check.log; \
+	    test $$status -eq 0 || { grep -v ' pass$$' $(SCAN_DIR)/scan_check.log | tail -20; exit 1; }
+	@STAGE_DB=$(SCAN_DB) STAGE_NETLIST=$(SCAN_DIR)/kiviuq_lzwd.v $(PNR_EXE) -no_init -exit \
+	    scripts/save_netlist.tcl > $(SCAN_DIR)/save_netlist.log 2>&1
+	@$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_DIR)/kiviuq_lzwd.v --chains $(SCAN_CHAINS) \
+	    --cells $(SCAN_CELLS) --models $(SCAN_MODELS) --work $(SCAN_DIR)/shift --simulator '$(SCAN_SIM)' \
+	    > $(SCAN_DIR)/scan_shift.txt; status=$$?; tail -1 $(SCAN_DIR)/scan_shift.txt; \
+	    test $$status -eq 0 || { grep -v ' pass ' $(SCAN_DIR)/scan_shift.txt | tail -20; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -45,8 +45,11 @@ export MAX_ROUTING_LAYER = M7
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline from the netlist's area until RTL freeze. DIE_AREA and CORE_AREA
-# are then written here, and the hook takes them as they are.
+# Outline frozen at RTL freeze. It was computed from the first seven-stream
+# synthesis for 52% utilization at 1.5:1 (build/flow/outline.txt), and the
+# floorplan hook now takes it as it is.
+export DIE_AREA            = 0.000 0.000 438.102 293.490
+export CORE_AREA           = 2.160 2.160 435.942 291.330
 export OUTLINE_UTILIZATION = 52
 export OUTLINE_ASPECT      = 1.5
 export CORE_MARGIN         = 2.16
@@ -67,6 +70,8 @@ export MACRO_CHANNEL_MIN = 8
 export MACRO_BACK_GAP    = 2
 export ROW_MIN_LENGTH    = 14
 export STACK_BAND_MIN    = 98
+export STACK_MOUTH_DEPTH = 10
+export STACK_MOUTH_FLARE = 6
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -77,6 +82,37 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Repair after the tree runs in the hook, once the constraints have been
+# read again against the built tree. CTS_BUF_LIST comes from the cell lists.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_finish.tcl
+
+# Unit clock gates beyond this radius (um) start the tree at the entry
+export CTS_GATE_RADIUS        = 40
+
+# Macro clock buffers. Every fakeram input needs 50 ps of hold, so the
+# macros are clocked ahead of their address registers, which saved over
+# half of the hold buffers at the macro pins.
+export CTS_MACRO_REACH        = 130
+export CTS_MACRO_LEAD_PS      = 50
+export CTS_MACRO_TRIALS       = 6
+
+# Extraction after routing read hold up to 10 ps below the estimates that
+# repair works from, so repair aims 15 ps above zero.
+export HOLD_SLACK_MARGIN      = 15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_margin.tcl
+export SKIP_REPORT_METRICS  = 1
 
 # ----------------------------------------------------------------------------
 # Final reports

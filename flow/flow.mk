@@ -48,10 +48,14 @@ define save_stage
 	  $(PNR_EXE) -no_init -exit flow/save_def.tcl > $(FLOW_DIR)/$(1)/save_def.log 2>&1
 endef
 
-.PHONY: floorplan place cts route final picture check-floorplan check-place
+.PHONY: floorplan place cts grt route final picture check-floorplan check-place
 
 floorplan: $(FLOW_DIR)/floorplan/kiviuq_lzwd.def
 place: $(FLOW_DIR)/place/kiviuq_lzwd.def $(FLOW_DIR)/place/report.txt $(FLOW_DIR)/place/kiviuq_lzwd.png
+cts:   $(FLOW_DIR)/cts/kiviuq_lzwd.def $(FLOW_DIR)/cts/report.txt $(FLOW_DIR)/cts/macro_clocks.txt
+grt:   $(FLOW_DIR)/grt/kiviuq_lzwd.def $(FLOW_DIR)/grt/report.txt
+route: $(FLOW_DIR)/route/kiviuq_lzwd.def $(FLOW_DIR)/route/report.txt
+final: $(addprefix $(FLOW_DIR)/final/kiviuq_lzwd.,odb def v sdc gds png) $(FLOW_DIR)/final/report.txt
 
 # ----------------------------------------------------------------------------
 # Netlist in
@@ -86,50 +90,101 @@ $(FLOW_DIR)/place/kiviuq_lzwd.odb: $(FLOW_DIR)/floorplan/kiviuq_lzwd.odb $(PLACE
 
 $(FLOW_DIR)/place/kiviuq_lzwd.def: $(FLOW_DIR)/place/kiviuq_lzwd.odb
 
-# Timing in the flow's own constraints and in both sign-off modes
-REPORT_MODES := flow func shift
-
-$(FLOW_DIR)/place/report.txt: $(FLOW_DIR)/place/kiviuq_lzwd.odb $(FLOW_SDC) flow/place_report.tcl \
-                              scripts/paths_by_unit.py
-	for mode in $(REPORT_MODES); do \
-	  STAGE_MODE=$$mode STAGE_REPORTS=$(abspath $(FLOW_DIR)/place) \
-	    $(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/place_report.tcl) run \
-	    > $(FLOW_DIR)/place/report_$$mode.log 2>&1 || exit 1; \
-	  $(PYTHON) scripts/paths_by_unit.py $(FLOW_DIR)/place/paths_$$mode.txt \
-	    > $(FLOW_DIR)/place/paths_by_unit_$$mode.txt || exit 1; \
-	done
-	for log in $(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_*.log $(FLOW_LOGS)/3_*.log; do \
-	  printf '%-26s %s\n' $$(basename $$log .log) \
-	    "$$(grep -h 'Elapsed time' $$log | tail -1 | cut -d' ' -f3 | cut -d'[' -f1)"; \
-	done > $(FLOW_DIR)/place/stage_times.txt
-	{ for mode in $(REPORT_MODES); do cat $(FLOW_DIR)/place/summary_$$mode.txt; echo; done; \
-	  echo "Run time by step (min:s)"; echo; cat $(FLOW_DIR)/place/stage_times.txt; \
-	  for mode in $(REPORT_MODES); do echo; echo "Mode $$mode"; echo; \
-	    cat $(FLOW_DIR)/place/paths_by_unit_$$mode.txt; done; } > $@
-
 # ----------------------------------------------------------------------------
-# Clock tree, routing and final reports
+# Clock tree
 # ----------------------------------------------------------------------------
 
-cts: $(FLOW_DIR)/cts/kiviuq_lzwd.def
-route: $(FLOW_DIR)/route/kiviuq_lzwd.def
-final: $(FLOW_DIR)/final/kiviuq_lzwd.def
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/margins.tcl flow/layer_rc.tcl
 
-$(FLOW_DIR)/cts/kiviuq_lzwd.odb: $(FLOW_DIR)/place/kiviuq_lzwd.odb
+$(FLOW_DIR)/cts/kiviuq_lzwd.odb: $(FLOW_DIR)/place/kiviuq_lzwd.odb $(CTS_SCRIPTS)
 	$(FLOW_MAKE) do-cts
 	$(call save_stage,cts,4_cts,4_cts)
 
-$(FLOW_DIR)/route/kiviuq_lzwd.odb: $(FLOW_DIR)/cts/kiviuq_lzwd.odb
-	$(FLOW_MAKE) do-route
+$(FLOW_DIR)/cts/kiviuq_lzwd.def: $(FLOW_DIR)/cts/kiviuq_lzwd.odb
+
+$(FLOW_DIR)/cts/macro_clocks.txt: $(FLOW_DIR)/cts/kiviuq_lzwd.odb flow/clock_report.tcl
+	STAGE_REPORTS=$(abspath $(@D)) $(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/clock_report.tcl) run \
+	  > $(@D)/clock_report.log 2>&1 || { tail -20 $(@D)/clock_report.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Global and detailed route, fill
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/grt/kiviuq_lzwd.odb: $(FLOW_DIR)/cts/kiviuq_lzwd.odb flow/route_margin.tcl
+	$(FLOW_MAKE) do-5_1_grt
+	$(call save_stage,grt,5_1_grt,5_1_grt)
+
+$(FLOW_DIR)/grt/kiviuq_lzwd.def: $(FLOW_DIR)/grt/kiviuq_lzwd.odb
+
+$(FLOW_DIR)/route/kiviuq_lzwd.odb: $(FLOW_DIR)/grt/kiviuq_lzwd.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call save_stage,route,5_route,5_route)
 
-$(FLOW_DIR)/final/kiviuq_lzwd.odb: $(FLOW_DIR)/route/kiviuq_lzwd.odb
-	$(FLOW_MAKE) do-finish
-	$(call save_stage,final,6_final,6_final)
-
-$(FLOW_DIR)/cts/kiviuq_lzwd.def: $(FLOW_DIR)/cts/kiviuq_lzwd.odb
 $(FLOW_DIR)/route/kiviuq_lzwd.def: $(FLOW_DIR)/route/kiviuq_lzwd.odb
-$(FLOW_DIR)/final/kiviuq_lzwd.def: $(FLOW_DIR)/final/kiviuq_lzwd.odb
+
+# ----------------------------------------------------------------------------
+# Final database, netlist and GDS
+# ----------------------------------------------------------------------------
+
+# The final DEF is the flow's own, written without routing obstructions,
+# and the GDS is streamed from it with the platform's layer map.
+FINAL_FILES := odb def v sdc gds
+
+$(FLOW_DIR)/final/kiviuq_lzwd.odb: $(FLOW_DIR)/route/kiviuq_lzwd.odb flow/final_rc.tcl
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+	mkdir -p $(@D)
+	for kind in $(FINAL_FILES); do \
+	  cp $(FLOW_RESULTS)/6_final.$$kind $(@D)/kiviuq_lzwd.$$kind || exit 1; \
+	done
+
+$(addprefix $(FLOW_DIR)/final/kiviuq_lzwd.,def v sdc gds): $(FLOW_DIR)/final/kiviuq_lzwd.odb
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+
+# Timing in the flow's own constraints and in both sign-off modes, routing
+# figures, and the run time of each flow step behind the stage
+REPORT_MODES := flow func shift
+
+$(FLOW_DIR)/place/report.txt: STAGE_DB   = 3_place.odb
+$(FLOW_DIR)/place/report.txt: STAGE_SDC  = 3_place.sdc
+$(FLOW_DIR)/place/report.txt: STAGE_LOGS = 1_synth 2_* 3_*
+$(FLOW_DIR)/cts/report.txt:   STAGE_DB   = 4_cts.odb
+$(FLOW_DIR)/cts/report.txt:   STAGE_SDC  = 4_cts.sdc
+$(FLOW_DIR)/cts/report.txt:   STAGE_LOGS = 4_*
+$(FLOW_DIR)/grt/report.txt:   STAGE_DB   = 5_1_grt.odb
+$(FLOW_DIR)/grt/report.txt:   STAGE_SDC  = 5_1_grt.sdc
+$(FLOW_DIR)/grt/report.txt:   STAGE_LOGS = 5_1_*
+$(FLOW_DIR)/route/report.txt: STAGE_DB   = 5_route.odb
+$(FLOW_DIR)/route/report.txt: STAGE_SDC  = 5_route.sdc
+$(FLOW_DIR)/route/report.txt: STAGE_LOGS = 5_2_* 5_3_*
+$(FLOW_DIR)/final/report.txt: STAGE_DB   = 6_final.odb
+$(FLOW_DIR)/final/report.txt: STAGE_SDC  = 6_final.sdc
+$(FLOW_DIR)/final/report.txt: STAGE_LOGS = 6_*
+
+$(FLOW_DIR)/%/report.txt: $(FLOW_DIR)/%/kiviuq_lzwd.odb $(FLOW_SDC) flow/stage_report.tcl \
+                          flow/route_figures.py scripts/paths_by_unit.py
+	for mode in $(REPORT_MODES); do \
+	  STAGE_NAME=$* STAGE_DB=$(STAGE_DB) STAGE_SDC=$(STAGE_SDC) STAGE_MODE=$$mode \
+	  STAGE_REPORTS=$(abspath $(@D)) \
+	    $(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/stage_report.tcl) run \
+	    > $(@D)/report_$$mode.log 2>&1 || { tail -20 $(@D)/report_$$mode.log; exit 1; }; \
+	  $(PYTHON) scripts/paths_by_unit.py $(@D)/paths_$$mode.txt \
+	    > $(@D)/paths_by_unit_$$mode.txt || exit 1; \
+	done
+	for log in $(wildcard $(addprefix $(FLOW_LOGS)/,$(addsuffix .log,$(STAGE_LOGS)))); do \
+	  printf '%-26s %s\n' $$(basename $$log .log) \
+	    "$$(grep -h 'Elapsed time' $$log | tail -1 | cut -d' ' -f3 | cut -d'[' -f1)"; \
+	done > $(@D)/stage_times.txt
+	$(PYTHON) flow/route_figures.py --stage $* --logs $(FLOW_LOGS) --results $(FLOW_RESULTS) \
+	  --reports $(FLOW_DIR)/reports/asap7/kiviuq_lzwd/base > $(@D)/route_figures.txt
+	{ for mode in $(REPORT_MODES); do cat $(@D)/summary_$$mode.txt; echo; done; \
+	  cat $(@D)/route_figures.txt; echo; \
+	  echo "Run time by step (min:s)"; echo; cat $(@D)/stage_times.txt; \
+	  for mode in $(REPORT_MODES); do echo; echo "Mode $$mode"; echo; \
+	    cat $(@D)/paths_by_unit_$$mode.txt; done; } > $@
 
 # ----------------------------------------------------------------------------
 # Pictures and checks

@@ -382,3 +382,65 @@ foreach inst [concat {*}$dict_groups $stack_list] {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
 close $record
+
+# ----------------------------------------------------------------------------
+# Stack channel mouths
+# ----------------------------------------------------------------------------
+
+# Every wire from the pins in a stack channel leaves through its ends, and
+# with cells packed there global route overflowed at each mouth and over
+# the macro corners beside it. The rows are cut for STACK_MOUTH_DEPTH above
+# each mouth, STACK_MOUTH_FLARE wider than the channel on both sides, and
+# as deep at the channel's foot, so that those places hold wires only. A
+# placement blockage would cover the end caps that the tapper puts there,
+# which fails the placement check.
+proc cut_rows { x_min y_min x_max y_max } {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMax] <= $y_min || [$box yMin] >= $y_max
+         || [$box xMax] <= $x_min || [$box xMin] >= $x_max } {
+      continue
+    }
+    set site    [$row getSite]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x_min - $origin_x) / $spacing}]
+    if { $left_sites > 0 } {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL \
+        $left_sites $spacing
+    }
+    set right_x [expr {$origin_x + (($x_max - $origin_x + $spacing - 1) / $spacing) * $spacing}]
+    set right_sites [expr {($row_end - $right_x) / $spacing}]
+    if { $right_sites > 0 } {
+      odb::dbRow_create $block ${name}_east $site $right_x $origin_y $orient HORIZONTAL \
+        $right_sites $spacing
+    }
+  }
+}
+
+set mouth_depth [expr {int(round($::env(STACK_MOUTH_DEPTH) * $dbu))}]
+set mouth_flare [expr {int(round($::env(STACK_MOUTH_FLARE) * $dbu))}]
+set stacks_by_x [lsort -integer -index 0 [lmap inst $stack_list {
+  list [[$inst getBBox] xMin] $inst
+}]]
+set mouths 0
+foreach left [lrange $stacks_by_x 0 end-1] right [lrange $stacks_by_x 1 end] {
+  set left_box  [[lindex $left 1] getBBox]
+  set right_box [[lindex $right 1] getBBox]
+  if { [$right_box xMin] - [$left_box xMax] < $channel_narrow * $dbu
+       || [$left_box yMin] != [$right_box yMin] } {
+    continue
+  }
+  set top [expr {max([$left_box yMax], [$right_box yMax])}]
+  cut_rows [expr {[$left_box xMax] - $mouth_flare}] $top [expr {[$right_box xMin] + $mouth_flare}] \
+    [expr {min($top + $mouth_depth, [$core yMax])}]
+  set bottom [expr {min([$left_box yMin], [$right_box yMin])}]
+  cut_rows [$left_box xMax] [$core yMin] [$right_box xMin] [expr {$bottom + $mouth_depth}]
+  incr mouths
+}
+utl::info FLW 904 "$mouths stack channel mouths kept free of rows"

@@ -38,7 +38,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The macros' supply pins are M4 stripes across their full width. M5 straps
-# over each macro land on them and reach the core grid's M6.
+# over each macro land on them and reach the core grid's M6. The core grid
+# already joins M6 to M7 over the macros, and a second via array there from
+# this grid broke the V6 cut spacing.
 define_pdn_grid -name macros -macro -cells [list $::env(DICT_MACRO) $::env(STACK_MACRO)] \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
     $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)] \
@@ -48,4 +50,3 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -of
 
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -175,9 +175,18 @@ foreach { clock count } [list core_clk $core_chains fab_clk $fab_chains] {
 # Stitching
 # ----------------------------------------------------------------------------
 
-set out_master [$db findMaster BUFx2_ASAP7_75t_R]
+set out_master [$db findMaster AND2x2_ASAP7_75t_R]
 if { $out_master eq "NULL" } {
-  utl::error FLW 936 "No BUFx2_ASAP7_75t_R for the scan outputs"
+  utl::error FLW 936 "No AND2x2_ASAP7_75t_R for the scan outputs"
+}
+set mode_port [$block findBTerm scan_mode]
+if { $mode_port eq "NULL" || [$mode_port getNet] eq "NULL" } {
+  utl::error FLW 941 "The design has no connected scan_mode port"
+}
+set mode_net [$mode_port getNet]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+if { $buffer_master eq "NULL" } {
+  utl::error FLW 942 "No BUFx2_ASAP7_75t_R for the scan outputs"
 }
 
 set wire_um 0.0
@@ -215,8 +224,10 @@ foreach entry $chain_list {
     incr position
   }
 
-  # The RTL ties scan_out low. The tie goes, and a buffer beside the last
-  # flop drives the port instead; detailed placement legalizes it.
+  # The RTL ties scan_out low. The tie goes, and an AND with scan_mode beside
+  # the last flop drives the port through a buffer at the pin instead, so
+  # that scan_out stays 0 in functional mode, where the last flop may hold X
+  # after reset. Detailed placement legalizes both cells.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set out_net  [$out_port getNet]
   if { $out_net eq "NULL" } {
@@ -231,20 +242,39 @@ foreach entry $chain_list {
     set master [[$driver getMaster] getName]
     if { [string match TIE* $master] } {
       odb::dbInst_destroy $driver
-    } elseif { [$driver getName] eq "scan_out_buffer_$chain" } {
-      [$driver findITerm A] disconnect
-    } else {
+    } elseif { [$driver getName] ne "scan_out_buffer_$chain" } {
       utl::error FLW 938 "scan_out\[$chain\] is driven by [$driver getName] ($master)"
     }
   }
+
   set buffer [$block findInst "scan_out_buffer_$chain"]
   if { $buffer eq "NULL" } {
-    set buffer [odb::dbInst_create $block $out_master "scan_out_buffer_$chain"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated_net
     [$buffer findITerm Y] connect $out_net
+    set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [expr { max([$pin_box yMin], [[$block getCoreArea] yMin]) }]
+    $buffer setPlacementStatus PLACED
   }
-  [$buffer findITerm A] connect $link
-  $buffer setLocation [lindex $previous 0] [lindex $previous 1]
-  $buffer setPlacementStatus PLACED
+  set gated_net [[$buffer findITerm A] getNet]
+
+  set gate [$block findInst "scan_out_gate_$chain"]
+  if { $gate eq "NULL" } {
+    set gate [odb::dbInst_create $block $out_master "scan_out_gate_$chain"]
+    [$gate findITerm Y] connect $gated_net
+    [$gate findITerm B] connect $mode_net
+  } else {
+    [$gate findITerm A] disconnect
+  }
+  [$gate findITerm A] connect $link
+  $gate setLocation [lindex $previous 0] [lindex $previous 1]
+  $gate setPlacementStatus PLACED
+
+  # Repair may size these two cells but must keep them, or the chain check
+  # loses its way to the port.
+  $gate setDoNotTouch 1
+  $buffer setDoNotTouch 1
 }
 
 # ----------------------------------------------------------------------------

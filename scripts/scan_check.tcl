@@ -92,6 +92,13 @@ proc scan_loads { net } {
         if { $next ne "NULL" } {
           lappend queue [list $next [expr { $inversions + 1 }]]
         }
+      } elseif { [string match AND2* $master] && $pin eq "A"
+                 && [string match scan_out_gate_* [$inst getName]] } {
+        # Output gate, open while scan_mode is 1
+        set next [[$inst findITerm Y] getNet]
+        if { $next ne "NULL" } {
+          lappend queue [list $next $inversions]
+        }
       }
     }
   }

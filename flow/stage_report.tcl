@@ -1,25 +1,55 @@
 # ============================================================================
-# place_report.tcl  Timing, area and congestion of the placed block
+# stage_report.tcl  Timing, area and congestion of a stage database
 # ============================================================================
 
 # The flow's own constraints leave scan_en and scan_mode free. The sign-off
 # modes (func, shift) read the project's constraints with the mode named.
-set mode $::env(STAGE_MODE)
+# From the tree on, the port budgets count from the built tree.
+set stage $::env(STAGE_NAME)
+set mode  $::env(STAGE_MODE)
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(STAGE_DB)
+if { $stage ne "place" } {
+  set ::clock_tree_built 1
+}
 if { $mode eq "flow" } {
-  read_sdc $::env(RESULTS_DIR)/3_place.sdc
+  read_sdc $::env(RESULTS_DIR)/$::env(STAGE_SDC)
 } else {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(FLOW_SDC)
 }
+if { $stage ne "place" } {
+  set_propagated_clock [all_clocks]
+}
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Routed stages are extracted. Global route is run again, as the flow ran it,
+# for its estimate and its overflow.
+set reports $::env(STAGE_REPORTS)
+switch $stage {
+  place - cts {
+    estimate_parasitics -placement
+  }
+  grt {
+    source $::env(FASTROUTE_TCL)
+    file delete $reports/congestion_$mode.rpt
+    global_route -allow_congestion -congestion_report_file $reports/congestion_$mode.rpt
+    estimate_parasitics -global_routing
+  }
+  route - final {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
+}
 
 set reports $::env(STAGE_REPORTS)
 set summary [open $reports/summary_$mode.txt w]
-puts $summary "Placed design $::env(DESIGN_NAME), mode $mode, netlist $::env(FLOW_NETLIST)"
+puts $summary "Stage $stage of $::env(DESIGN_NAME), mode $mode, netlist $::env(FLOW_NETLIST)"
 puts $summary ""
 
 # ----------------------------------------------------------------------------
@@ -79,12 +109,17 @@ if { $mode eq "flow" } {
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set cell_area 0.0
   set macro_area 0.0
+  set fill_area 0.0
   set cells 0
+  set fills 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if { [$master isBlock] } {
       set macro_area [expr {$macro_area + $area}]
+    } elseif { [regexp {^(FILLER|DECAP)} [$master getName]] } {
+      set fill_area [expr {$fill_area + $area}]
+      incr fills
     } else {
       set cell_area [expr {$cell_area + $area}]
       incr cells
@@ -92,6 +127,8 @@ if { $mode eq "flow" } {
   }
   puts $summary [format "%-26s %d" cells $cells]
   puts $summary [format "%-26s %.1f" cell_area_um2 $cell_area]
+  puts $summary [format "%-26s %d" fill_cells $fills]
+  puts $summary [format "%-26s %.1f" fill_area_um2 $fill_area]
   puts $summary [format "%-26s %.1f" macro_area_um2 $macro_area]
   puts $summary [format "%-26s %.1f" core_area_um2 $core_area]
   puts $summary [format "%-26s %.2f" utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
@@ -122,21 +159,34 @@ report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_c
 # Congestion estimate
 # ----------------------------------------------------------------------------
 
-if { $mode eq "flow" } {
-  # A global route of the placed design, thrown away, gives the overflow: the
-  # tracks wanted beyond capacity, summed over the congestion report.
-  global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
-
+# The router writes its congestion report only where edges overflow, so a
+# report that was deleted first and is still missing means none.
+proc overflow_of { path } {
+  if { ![file exists $path] } {
+    return {0 0}
+  }
   set edges 0
   set overflow 0
-  set congestion [open $reports/congestion.rpt r]
+  set congestion [open $path r]
   foreach line [split [read $congestion] "\n"] {
-    if { [regexp {capacity:(\d+)\s+usage:(\d+)} $line -> capacity usage] } {
+    if { [regexp {capacity:(\d+)\s+usage:(\d+)} $line -> capacity usage] && $usage > $capacity } {
       incr edges
       incr overflow [expr {$usage - $capacity}]
     }
   }
   close $congestion
+  return [list $edges $overflow]
+}
+
+# Before the tree a global route of the placed design, thrown away, gives
+# the overflow: the tracks wanted beyond capacity over the congestion report.
+if { $mode eq "flow" && $stage in {place grt} } {
+  set path $reports/congestion_$mode.rpt
+  if { $stage eq "place" } {
+    file delete $path
+    global_route -allow_congestion -congestion_report_file $path
+  }
+  lassign [overflow_of $path] edges overflow
   puts $summary [format "%-26s %d" overflow_gcell_edges $edges]
   puts $summary [format "%-26s %d" overflow_tracks $overflow]
 }
