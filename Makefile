@@ -78,6 +78,21 @@ check-scan:
 	    test $$status -eq 0 || { grep -v ' pass ' $(SCAN_DIR)/scan_shift.txt | tail -20; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks on the final layout. Each check runs to its end and
+# the summary counts them; a failure is listed in signoff/pending with its
+# figure until it is closed.
+FINAL_DEF     := $(FLOW_DIR)/final/kiviuq_lzwd.def
+FINAL_NETLIST := $(FLOW_DIR)/final/kiviuq_lzwd.v
+SIGNOFF_OUT   := $(BUILD)/signoff/kiviuq_lzwd
+
+signoff: final
+	bash scripts/signoff.sh
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

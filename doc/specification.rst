@@ -34,6 +34,10 @@ STREAMS        7        5 to 8    streams, and 3 x STREAMS macros
 SCAN_CHAINS    32                 scan chains (section 9.2)
 =============  =======  ========  ==========================================
 
+The RTL was frozen on 25 December 2026 at the commit that made the reset
+synchronizers' scan bypass a single kept cell. A later RTL change needs a
+reason from a report, a review or a failing test.
+
 2 Units and Data Flow
 =====================
 
@@ -587,11 +591,11 @@ capture cycle. Every exception carries a written reason.
 ------------
 
 The outline is a 1.5:1 landscape rectangle sized for 52% starting
-utilization (cells and macros over the core). The flow computes it from the
-cell and macro area of the first synthesis, and it is frozen at RTL freeze.
-The estimate for seven streams, with about 1,000 um2 of cells per stream and
-1,000 um2 shared, is derived below. The outline that the flow computes will
-be recorded beside it.
+utilization (cells and macros over the core). The flow computed it from the
+cell and macro area of the first seven-stream synthesis, and it was frozen at
+RTL freeze. The estimate for seven streams, with about 1,000 um2 of cells per
+stream and 1,000 um2 shared, is derived below, and the frozen outline follows
+it.
 
 ================================  ===================================  ===============
 Quantity                          Arithmetic                           Value
@@ -604,6 +608,21 @@ core area at 52%                  65,249 / 0.52                        125,479 u
 core height at 1.5:1              sqrt(125,479 / 1.5)                  289.2 um
 core                              1.5 x 289.2                          433.8 x 289.2 um
 ================================  ===================================  ===============
+
+The flow's own figure came from 7,963.2 um2 of cells in the synthesis of 25
+December 2026, 20:30 UTC, rounded up to whole rows (0.270 um) and sites
+(0.054 um) with a 2.16 um margin between die and core. It is frozen as
+follows.
+
+================================  ======================================
+Frozen outline                    Value
+================================  ======================================
+core                              433.782 x 289.170 um (1.5001:1)
+core area                         125,436.7 um2
+die                               438.102 x 293.490 um
+die area (die_area_um2)           128,578.6 um2
+utilization at that synthesis     51.99%
+================================  ======================================
 
 The floorplan script finds the macros by query and derives their places from
 ``STREAMS`` and the outline.
