@@ -103,9 +103,10 @@ export CTS_MACRO_REACH        = 130
 export CTS_MACRO_LEAD_PS      = 50
 export CTS_MACRO_TRIALS       = 6
 
-# Extraction after routing read hold up to 10 ps below the estimates that
-# repair works from, so repair aims 15 ps above zero.
-export HOLD_SLACK_MARGIN      = 15
+# Extraction after routing read hold up to 24 ps below the estimates that
+# repair works from (fast corner, refitted layer RC), so repair aims 25 ps
+# above zero.
+export HOLD_SLACK_MARGIN      = 25
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -48,13 +48,14 @@ define save_stage
 	  $(PNR_EXE) -no_init -exit flow/save_def.tcl > $(FLOW_DIR)/$(1)/save_def.log 2>&1
 endef
 
-.PHONY: floorplan place cts grt route final picture check-floorplan check-place
+.PHONY: floorplan place cts grt route eco final picture check-floorplan check-place
 
 floorplan: $(FLOW_DIR)/floorplan/kiviuq_lzwd.def
 place: $(FLOW_DIR)/place/kiviuq_lzwd.def $(FLOW_DIR)/place/report.txt $(FLOW_DIR)/place/kiviuq_lzwd.png
 cts:   $(FLOW_DIR)/cts/kiviuq_lzwd.def $(FLOW_DIR)/cts/report.txt $(FLOW_DIR)/cts/macro_clocks.txt
 grt:   $(FLOW_DIR)/grt/kiviuq_lzwd.def $(FLOW_DIR)/grt/report.txt
 route: $(FLOW_DIR)/route/kiviuq_lzwd.def $(FLOW_DIR)/route/report.txt
+eco: $(FLOW_DIR)/eco/kiviuq_lzwd.def
 final: $(addprefix $(FLOW_DIR)/final/kiviuq_lzwd.,odb def v sdc gds png) $(FLOW_DIR)/final/report.txt
 
 # ----------------------------------------------------------------------------
@@ -123,6 +124,28 @@ $(FLOW_DIR)/route/kiviuq_lzwd.odb: $(FLOW_DIR)/grt/kiviuq_lzwd.odb
 $(FLOW_DIR)/route/kiviuq_lzwd.def: $(FLOW_DIR)/route/kiviuq_lzwd.odb
 
 # ----------------------------------------------------------------------------
+# Hold ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# It starts from the saved routed database each time, extracts it in one
+# session and repairs hold on that extraction in another.
+ECO_HOLD_MARGIN_PS ?= 5
+
+$(FLOW_DIR)/eco/kiviuq_lzwd.odb: $(FLOW_DIR)/route/kiviuq_lzwd.odb flow/eco_extract.tcl flow/eco_hold.tcl
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/route/kiviuq_lzwd.odb $(FLOW_RESULTS)/5_route.odb
+	ECO_SPEF=$(abspath $(@D))/route.spef \
+	  $(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) run > $(@D)/extract.log 2>&1 \
+	  || { tail -20 $(@D)/extract.log; exit 1; }
+	ECO_SPEF=$(abspath $(@D))/route.spef ECO_REPORT=$(abspath $(@D))/eco.txt \
+	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	  $(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/eco_hold.tcl) run > $(@D)/eco.log 2>&1 \
+	  || { tail -20 $(@D)/eco.log; exit 1; }
+	$(call save_stage,eco,5_route,5_route)
+
+$(FLOW_DIR)/eco/kiviuq_lzwd.def: $(FLOW_DIR)/eco/kiviuq_lzwd.odb
+
+# ----------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ----------------------------------------------------------------------------
 
@@ -130,7 +153,7 @@ $(FLOW_DIR)/route/kiviuq_lzwd.def: $(FLOW_DIR)/route/kiviuq_lzwd.odb
 # and the GDS is streamed from it with the platform's layer map.
 FINAL_FILES := odb def v sdc gds
 
-$(FLOW_DIR)/final/kiviuq_lzwd.odb: $(FLOW_DIR)/route/kiviuq_lzwd.odb flow/final_rc.tcl
+$(FLOW_DIR)/final/kiviuq_lzwd.odb: $(FLOW_DIR)/eco/kiviuq_lzwd.odb flow/final_rc.tcl
 	$(FLOW_MAKE) do-finish
 	$(FLOW_MAKE) do-gds
 	mkdir -p $(@D)
