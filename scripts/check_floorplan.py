@@ -202,6 +202,9 @@ def check_placed_utilization(report, design, lef, core, start_limit):
     area = 0.0
     missing = set()
     for component in design["components"].values():
+        # Fill fills the rows after routing and is not counted
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
         if component["master"] not in lef:
             missing.add(component["master"])
             continue
