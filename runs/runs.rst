@@ -8,7 +8,7 @@ Run Table
 
 Each run that decided something is listed below with the stage it reached.
 Slack is the worst setup (WNS, TNS) and hold slack at the slow and fast
-corners in mode func, in ps. Overflow is in global-route edges. The area is that of the standard cells.
+corners in mode func, in ps. Overflow is in global-route edges (adj.: over the adjusted capacity only). The area is that of the standard cells.
 
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
 Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cells (um2)  Record
@@ -17,4 +17,5 @@ Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cell
 02a   25 Dec 19:21    placement   -43.2    -702.7  -2.6    59        n/a    8,304        02_placement.rst (6 streams)
 02b   25 Dec 20:30    placement   -13.0    -90.1   -0.2    9         n/a    not kept     02_placement.rst
 02c   25 Dec 20:58    placement   +134.2   0       +3.5    5         n/a    9,982        02_placement.rst
+03    25 Dec 22:09    sign-off    +17.0    0       +17.7   28 adj.   0      10,505       03_route_and_signoff.rst
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================

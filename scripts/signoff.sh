@@ -40,7 +40,7 @@ step floorplan      python3 scripts/check_floorplan.py --def $final/kiviuq_lzwd.
 step rc-correlation make check-rc RC_DB=build/flow/route/kiviuq_lzwd.odb
 step stage-margins  make check-margins MARGIN_SIGNOFF=build/signoff/kiviuq_lzwd/report.json
 step idle-power     make check-idle-power POWER_NETLIST=$final/kiviuq_lzwd.v POWER_DEF=$final/kiviuq_lzwd.def \
-                      POWER_SPEF=build/signoff/kiviuq_lzwd/parasitics/SS.spef
+                      POWER_SPEF=build/signoff/kiviuq_lzwd/parasitics/TT.spef
 
 echo
 for name in "${failures[@]}"; do

@@ -8,25 +8,35 @@ returns the decoded bytes on a 64-bit AXI4-Stream. A shared chain engine
 walks 14 dictionary banks (fakeram7_2048x39), and each stream reverses its
 strings in its own 4 KB stack (fakeram_256x128).
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/final.png)
 
-The block is **not signed off**. The table below gives each target with the
-figure measured so far and the run that made it. Open items stand in
-`signoff/pending`.
+The sign-off command passes on the routed layout (SIGNOFF PASS, run 03,
+25 December 2026). The block is **not signed off**, because two of the
+project's own checks still miss their targets: the layer RC correlation and
+the stage margins. They stand with their figures in `signoff/pending`. The
+RTL is frozen. The table below gives each target with the figure measured
+and the run that made it (runs/ holds the records).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, 7 streams | >= 1.0 byte/cycle | 1.187 | testbench test=workload, commit 2fc7611 |
-| Four streams active | >= 1.0 byte/cycle | 1.325 | testbench test=four, commit 2fc7611 |
-| Lone stream | >= 0.25 byte/cycle | 0.380 | testbench test=lone, commit 2fc7611 |
-| Cells at synthesis | about 48,000 | 51,429 | synthesis of commit 2fc7611 |
-| Core clock at SS, func | 1.176 ns, WNS >= 0 | +134.2 ps placed | runs/02_placement.rst (20:58) |
-| Outline | 1.5:1, 52% at first synthesis | 433.8 x 289.2 um core, 51.99% | runs/02_placement.rst (20:30) |
-| Pin edges, macro orientation, layers | as specified | 27 of 27 checks pass | make check-floorplan, 20:42 |
-| SLVT share | <= 25% of cells | 1.66% at synthesis | scripts/slvt_share.py on commit 4b90c47 |
-| Idle standard-cell power | <= 15% of full load | 3.48% at synthesis, TT, no clock tree | make check-idle-power, commit 2fc7611 |
-| Coverage | >= 90% lines, branches | 99.78%, 99.37% | signoff --only coverage, commit 2fc7611 |
-| Mutants | 26 of 30, 14 of 20 | passed | signoff --only mutants, commit 2fc7611 |
+| Core clock at SS, both modes | 1.176 ns, setup and hold >= 0 | setup +17.0 ps, hold +17.7 ps | sign-off, run 03 |
+| Fabric clock | 1.876 ns | met (slack check, 42 of 42 items) | sign-off, run 03 |
+| Sustained throughput, 7 streams | >= 1.0 byte/cycle | 1.187 | sign-off bench, run 03 |
+| Four streams active | >= 1.0 byte/cycle | 1.325 | sign-off bench, run 03 |
+| Lone stream | >= 0.25 byte/cycle | 0.380 | sign-off bench, run 03 |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass | sign-off, run 03 |
+| Static IR drop | <= 2.5% per rail | 2.36% (16.5 mV) | sign-off, run 03 |
+| DRC, LVS, routing | clean | 0 markers, pass | sign-off, run 03 |
+| Outline | 1.5:1, 52% at first synthesis | core 433.782 x 289.170 um, die 128,578.6 um2, 51.99% | runs/02_placement.rst |
+| Pin edges, macro orientation, layers | as specified | all checks pass | make check-floorplan, run 03 |
+| SLVT share | <= 25% of cells | 0.10% | make check-slvt, run 03 |
+| Idle standard-cell power | <= 15% of full load | 11.02% (TT, extracted) | make check-idle-power, run 03 |
+| Scan | chains in one domain, <= 600 flops | 32 chains of 430 to 481, all shift | make check-scan, run 03 |
+| Four-state reset | no unknown control output | 0 | make check-four-state, run 03 |
+| Layer RC correlation | 1,000 paths within 5%, capacitance within 8% | 259 paths outside (worst 11.19%), capacitance -4.37% | make check-rc, run 03: **miss** |
+| Stage margins | WNS >= guard band at each stage | synthesis -183.5 ps, place -0.7 ps, grt -0.8 ps short | make check-margins, run 03: **miss** |
+| Cells at synthesis | about 48,000 | 50,699 | sign-off size, run 03 |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass | sign-off, run 03 |
 
 ## Building and testing
 
