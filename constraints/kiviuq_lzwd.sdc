@@ -64,7 +64,11 @@ foreach macro {fakeram7_2048x39 fakeram_256x128} {
 # Drivers and loads
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing models are written without the drivers, which would
+# otherwise be counted into every arc of the model.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # -----------------------------------------------------------------------------

@@ -48,7 +48,7 @@ define save_stage
 	  $(PNR_EXE) -no_init -exit flow/save_def.tcl > $(FLOW_DIR)/$(1)/save_def.log 2>&1
 endef
 
-.PHONY: floorplan place cts grt route eco final picture check-floorplan check-place
+.PHONY: floorplan place cts grt route eco final views picture check-floorplan check-place
 
 floorplan: $(FLOW_DIR)/floorplan/kiviuq_lzwd.def
 place: $(FLOW_DIR)/place/kiviuq_lzwd.def $(FLOW_DIR)/place/report.txt $(FLOW_DIR)/place/kiviuq_lzwd.png
@@ -162,6 +162,23 @@ $(FLOW_DIR)/final/kiviuq_lzwd.odb: $(FLOW_DIR)/eco/kiviuq_lzwd.odb flow/final_rc
 	done
 
 $(addprefix $(FLOW_DIR)/final/kiviuq_lzwd.,def v sdc gds): $(FLOW_DIR)/final/kiviuq_lzwd.odb
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR := $(BUILD)/views
+
+views: $(FLOW_DIR)/final/kiviuq_lzwd.odb flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow fast; do \
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	    $(FLOW_MAKE) CORNERS=$$corner RUN_SCRIPT=$(abspath flow/views.tcl) run \
+	    > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final/kiviuq_lzwd.gds $(FLOW_DIR)/final/kiviuq_lzwd.v $(FLOW_DIR)/final/kiviuq_lzwd.def \
+	  $(VIEWS_DIR)/
+	cp $(FLOW_SDC) $(VIEWS_DIR)/kiviuq_lzwd.sdc
 
 # ----------------------------------------------------------------------------
 # Stage reports
