@@ -34,7 +34,7 @@ step() {
 # ----------------------------------------------------------------------------
 
 step model        python3 -m pytest -q -p no:cacheprovider model
-step function     signoff run signoff/kiviuq_lzwd.toml --only lock,design,bench,mutants \
+step function     signoff run signoff/kiviuq_lzwd.toml --only lock,design,bench,coverage,mutants \
                     --out build/signoff/ci_function -j 8
 
 # ----------------------------------------------------------------------------

@@ -41,7 +41,7 @@ and the run that made it (runs/ holds the records).
 ## Building and testing
 
 The test command is `make test`. It runs the reference model's tests,
-sign-off's lock, design, bench and mutant checks, synthesis, the layout
+sign-off's lock, design, bench, coverage and mutant checks, synthesis, the layout
 flow through placement, the floorplan and scan check, the equivalence proof
 of the placed netlist and sign-off's early run on the placed DEF, in about
 ten minutes.
