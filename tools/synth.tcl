@@ -136,6 +136,41 @@ report_checks -path_count 40  > $out/paths.txt
 report_cell_usage -flat       > $out/cell_usage.txt
 report_self_check             > $out/self_check.txt
 
+# Stage slack for the stage-margin check, in the form that the layout stages
+# write. The stage's figure is the layout estimate: it times the buffers
+# that synthesis leaves to layout on wide nets, the wires and the clock
+# tree. The plain path report above times a net of a hundred loads on one
+# inverter, and is written beside it for reference.
+set estimate_slack ""
+set handle [open $out/estimate.txt]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Path from .*, slack (-?[0-9.]+)$} $line -> slack]} {
+        if {$estimate_slack eq "" || $slack < $estimate_slack} {
+            set estimate_slack $slack
+        }
+    }
+}
+close $handle
+if {$estimate_slack eq ""} {
+    error "synth.tcl: no path with a slack in $out/estimate.txt"
+}
+set handle [open $out/stage_slack.txt w]
+puts $handle "stage synthesis"
+puts $handle "netlist $out/kiviuq_lzwd.v"
+puts $handle "timing layout_estimate_with_synthesis_guard_band_in_the_clock_uncertainty"
+puts $handle [format "worst_slack_ps %.1f" $estimate_slack]
+set unbuffered ""
+set results [open $out/results.txt]
+foreach line [split [read $results] "\n"] {
+    regexp {^worst slack (-?[0-9.]+)$} $line -> unbuffered
+}
+close $results
+if {$unbuffered eq ""} {
+    error "synth.tcl: no worst slack in $out/results.txt"
+}
+puts $handle [format "unbuffered_worst_slack_ps %.1f" $unbuffered]
+close $handle
+
 # Unit of a register, macro pin or port: its instance path without the
 # wrappers and the generate indices.
 proc unit_of {name} {
