@@ -62,6 +62,17 @@ clock tree         the same, ``use_stage_margin cts``, before repair after the t
 global route       the same, ``use_stage_margin grt``, before repair after global route
 =================  ===================================================================
 
-``stage_margin_left`` in ``flow/margins.tcl`` reports the slack that is
-left over the band, which the run record takes for each stage. Hold repair
-is not part of this table.
+Timing repair aims ``REPAIR_AIM_PS`` (10 ps) above the band of its stage.
+Aimed at the band itself, repair in run 03 stopped 0.7 ps below it at
+placement and 0.8 ps below it at global route, and legalization after
+repair can take a little more.
+
+The synthesis figure is the layout estimate of the synthesized netlist. It
+times the wires, the clock tree and the buffers that synthesis leaves to
+the layout on nets of many loads. The plain path report of synthesis times
+such a net on the single gate that drives it (a reset net of 118 loads, for
+example, took 196 ps on one inverter in run 03), and is printed beside the
+estimate for reference only.
+
+``make check-margins`` compares each stage's worst setup slack with its band
+and fails where one is short. Hold repair is not part of this table.

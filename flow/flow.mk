@@ -83,7 +83,7 @@ $(FLOW_DIR)/floorplan/kiviuq_lzwd.def: $(FLOW_DIR)/floorplan/kiviuq_lzwd.odb
 # Placement
 # ----------------------------------------------------------------------------
 
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/margins.tcl
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/margins.tcl flow/margins.mk
 
 $(FLOW_DIR)/place/kiviuq_lzwd.odb: $(FLOW_DIR)/floorplan/kiviuq_lzwd.odb $(PLACE_SCRIPTS)
 	$(FLOW_MAKE) do-place
@@ -95,7 +95,7 @@ $(FLOW_DIR)/place/kiviuq_lzwd.def: $(FLOW_DIR)/place/kiviuq_lzwd.odb
 # Clock tree
 # ----------------------------------------------------------------------------
 
-CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/margins.tcl flow/layer_rc.tcl
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/margins.tcl flow/margins.mk flow/layer_rc.tcl
 
 $(FLOW_DIR)/cts/kiviuq_lzwd.odb: $(FLOW_DIR)/place/kiviuq_lzwd.odb $(CTS_SCRIPTS)
 	$(FLOW_MAKE) do-cts
@@ -111,7 +111,7 @@ $(FLOW_DIR)/cts/macro_clocks.txt: $(FLOW_DIR)/cts/kiviuq_lzwd.odb flow/clock_rep
 # Global and detailed route, fill
 # ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/grt/kiviuq_lzwd.odb: $(FLOW_DIR)/cts/kiviuq_lzwd.odb flow/route_margin.tcl
+$(FLOW_DIR)/grt/kiviuq_lzwd.odb: $(FLOW_DIR)/cts/kiviuq_lzwd.odb flow/route_margin.tcl flow/margins.tcl flow/margins.mk
 	$(FLOW_MAKE) do-5_1_grt
 	$(call save_stage,grt,5_1_grt,5_1_grt)
 

@@ -12,3 +12,8 @@ SYNTH_GUARD_PS = 150
 export PLACE_GUARD_PS = 100
 export CTS_GUARD_PS   = 60
 export GRT_GUARD_PS   = 40
+
+# Repair aims this far above each layout stage's band. Aimed at the band
+# itself, run 03 ended 0.7 ps under it at placement and 0.8 ps at global
+# route.
+export REPAIR_AIM_PS  = 10

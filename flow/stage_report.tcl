@@ -42,8 +42,17 @@ switch $stage {
     estimate_parasitics -global_routing
   }
   route - final {
+    # Extracted once and read back for each timing corner: annotated straight
+    # from the extraction, the fast corner kept part of the slow corner's
+    # parasitics and read hold some picoseconds below sign-off.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $reports/extracted_$mode.spef
+    write_spef $spef
+    foreach corner [sta::corners] {
+      read_spef -corner [$corner name] $spef
+    }
+    file delete $spef
   }
 }
 

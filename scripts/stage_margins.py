@@ -27,19 +27,7 @@ def read_guard_bands(path):
     return bands
 
 
-def synthesis_slack(path):
-    """Worst slack of the synthesis report, whose constraints already hold the band."""
-    slacks = []
-    for line in path.read_text().splitlines():
-        match = re.match(rf"^Endpoint \S+, slack ({NUMBER})$", line)
-        if match:
-            slacks.append(float(match.group(1)))
-    if not slacks:
-        raise Unreadable(f"{path}: no path with a slack")
-    return min(slacks)
-
-
-def stage_slack(path):
+def stage_fields(path):
     fields = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         parts = line.split(None, 1)
@@ -48,6 +36,22 @@ def stage_slack(path):
         fields[parts[0]] = parts[1]
     if "worst_slack_ps" not in fields:
         raise Unreadable(f"{path}: no worst_slack_ps")
+    return fields
+
+
+def stage_slack(path):
+    return float(stage_fields(path)["worst_slack_ps"])
+
+
+def synthesis_slack(path):
+    """Layout estimate of the synthesized netlist, whose constraints already hold the band."""
+    fields = stage_fields(path)
+    if fields.get("stage") != "synthesis":
+        raise Unreadable(f"{path}: not the synthesis stage's slack file")
+    if "unbuffered_worst_slack_ps" not in fields:
+        raise Unreadable(f"{path}: no unbuffered_worst_slack_ps")
+    print(f"synthesis: {fields.get('timing', 'timing not named')}; "
+          f"the path report before buffering reads {float(fields['unbuffered_worst_slack_ps']):.1f} ps")
     return float(fields["worst_slack_ps"])
 
 
@@ -62,7 +66,7 @@ def signoff_slack(path):
 def main():
     parser = argparse.ArgumentParser(description="Hold each stage's setup slack to its guard band.")
     parser.add_argument("--margins", type=Path, default=Path("flow/margins.mk"))
-    parser.add_argument("--synthesis", type=Path, required=True, help="synthesis timing report")
+    parser.add_argument("--synthesis", type=Path, required=True, help="synthesis stage slack file")
     parser.add_argument("--place", type=Path, required=True, help="slack file of the placed database")
     parser.add_argument("--cts", type=Path, required=True, help="slack file of the clock-tree database")
     parser.add_argument("--grt", type=Path, required=True, help="slack file of the global-route database")

@@ -53,7 +53,7 @@ rc-fit:
 # flow wrote beside it. Sign-off counts only once MARGIN_SIGNOFF names its
 # report.json.
 MARGIN_DIR      ?= $(BUILD)/checks/margins
-MARGIN_SYNTH    ?= $(SYNTH_DIR)/paths.txt
+MARGIN_SYNTH    ?= $(SYNTH_DIR)/stage_slack.txt
 MARGIN_PLACE_DB ?= $(FLOW_DIR)/place/kiviuq_lzwd.odb
 MARGIN_CTS_DB   ?= $(FLOW_DIR)/cts/kiviuq_lzwd.odb
 MARGIN_GRT_DB   ?= $(FLOW_RESULTS)/5_1_grt.odb
