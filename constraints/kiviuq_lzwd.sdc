@@ -202,3 +202,9 @@ set handshake_ports [get_ports {s_axis_tready s_axis_room[*] m_axis_tvalid}]
 set_max_delay $fab_period -ignore_clock_latency -from [get_clocks core_clk] -to $handshake_ports
 set_false_path -hold -from [get_clocks core_clk] -to $handshake_ports
 set_max_delay $fab_period -ignore_clock_latency -from $reset_ports -to $handshake_ports
+
+# In the flow, scan_mode reaches the same gates through the reset bypass and
+# gets the reset ports' bound to these ports.
+if {$mode eq "flow"} {
+    set_max_delay $fab_period -ignore_clock_latency -from [get_ports scan_mode] -to $handshake_ports
+}
