@@ -64,8 +64,16 @@ set unit_modules {
     lzwd_input_slice lzwd_unpacker lzwd_async_fifo lzwd_extractor lzwd_engine
     lzwd_walker lzwd_stack lzwd_packer lzwd_output_slice lzwd_sideband
 }
+
+# Each reversal stack keeps its border, so that its drain multiplexer stays
+# with its word registers at its own macro. Flattened, the packer's capture
+# select took the same word of three streams into each first gate, which
+# drew every stack's word registers into one cluster and sent the other
+# stacks' read and write data over the macros on M6.
 if {$units} {
     set_keep_hierarchy {*}$unit_modules
+} else {
+    set_keep_hierarchy lzwd_stack
 }
 
 read_rtl -top kiviuq_lzwd -parameter STREAMS=$streams [lsort [glob rtl/*.sv]]
@@ -124,7 +132,7 @@ if {$units} {
 
 synthesize -stages $out/stages
 
-write_netlist $out/kiviuq_lzwd.v
+write_netlist -flat $out/kiviuq_lzwd.v
 
 # -----------------------------------------------------------------------------
 # Reports
