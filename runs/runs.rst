@@ -9,6 +9,8 @@ Run Table
 Each run that decided something is listed below with the stage it reached.
 Slack is the worst setup (WNS, TNS) and hold slack at the slow and fast
 corners in mode func, in ps. Overflow is in global-route edges (adj.: over the adjusted capacity only). The area is that of the standard cells.
+Run 04 gives the flow's own final report, which reads hold per corner
+otherwise than sign-off (its record, section 4).
 
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
 Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cells (um2)  Record
@@ -18,4 +20,5 @@ Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cell
 02b   25 Dec 20:30    placement   -13.0    -90.1   -0.2    9         n/a    not kept     02_placement.rst
 02c   25 Dec 20:58    placement   +134.2   0       +3.5    5         n/a    9,982        02_placement.rst
 03    25 Dec 22:09    sign-off    +17.0    0       +17.7   28 adj.   0      10,505       03_route_and_signoff.rst
+04    26 Dec 00:26    final       +105.2   0       -14.5   0         0      10,836       04_global_route_overflow.rst
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
