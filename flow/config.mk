@@ -93,7 +93,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_finish.tcl
 
-# Unit clock gates beyond this radius (um) start the tree at the entry
+# The core_clk unit gates are held within this radius (um) of the entry.
+# fab_clk gates beyond it start the tree there.
 export CTS_GATE_RADIUS        = 40
 
 # Macro clock buffers. Every fakeram input needs 50 ps of hold, so the
