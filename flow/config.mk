@@ -100,9 +100,16 @@ export CTS_GATE_RADIUS        = 40
 # Macro clock buffers. Every fakeram input needs 50 ps of hold, so the
 # macros are clocked ahead of their address registers, which saved over
 # half of the hold buffers at the macro pins.
-export CTS_MACRO_REACH        = 130
 export CTS_MACRO_LEAD_PS      = 50
 export CTS_MACRO_TRIALS       = 6
+
+# Macro clock feeds from the trunk. Stage and buffer delays are the slow
+# corner's, as timed on this block's feeds after the tree.
+export CTS_MACRO_FEED_BUF     = BUFx12f_ASAP7_75t_L
+export CTS_MACRO_STEP         = 110
+export CTS_MACRO_STAGE_PS     = 42
+export CTS_MACRO_BUFFER_PS    = 65
+export CTS_MACRO_REPEATER_PS  = 4
 
 # Extraction after routing read hold up to 24 ps below the estimates that
 # repair works from (fast corner, refitted layer RC), so repair aims 25 ps

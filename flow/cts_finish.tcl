@@ -64,33 +64,92 @@ proc register_arrival { pins } {
 }
 
 # ----------------------------------------------------------------------------
-# A clock buffer of the register tree for each macro
+# A clock feed from the register tree for each macro
 # ----------------------------------------------------------------------------
 
 # The nearest leaf can lie 150 um away, and a macro hung on it was clocked
 # 400 ps after its address registers. Each macro therefore gets a buffer of
-# its own beside its clock pin, fed from the tree net within
-# CTS_MACRO_REACH um whose arrival, with that buffer and its wire, lands
-# CTS_MACRO_LEAD_PS before the mean arrival of the registers that drive its
-# address. The first choice goes by an estimate of that buffer and wire.
-proc pick_net { candidates target bias pin_x pin_y } {
-  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
-  set reach [expr {$::env(CTS_MACRO_REACH) * $dbu}]
-  set best ""
-  set nearest ""
+# its own beside its clock pin, fed from the free-running tree net whose
+# arrival, through that buffer, lands CTS_MACRO_LEAD_PS before the mean
+# arrival of the registers that drive its address. With the unit gates held
+# at the entry, the free-running nets near a dictionary bank are level-2
+# nets that already arrive at 180 to 205 ps with up to 110 ps of slew, so a
+# feed may start at the trunk and take repeaters. Their count follows from
+# the arrival wanted, and no segment is longer than CTS_MACRO_STEP um.
+proc least_repeaters { distance } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {max(0, int(ceil(double($distance) / ($::env(CTS_MACRO_STEP) * $dbu))) - 1)}]
+}
+
+# The square term stands for the wire of an unbuffered segment
+proc feed_estimate { arrival distance count } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set segment [expr {double($distance) / $dbu / ($count + 1)}]
+  return [expr {$arrival + $::env(CTS_MACRO_STAGE_PS) * $count + $::env(CTS_MACRO_BUFFER_PS) \
+    + 0.002 * $segment * $segment}]
+}
+
+# Feeds (net, repeater count) ranked by the miss of their estimate, each
+# repeater counted as CTS_MACRO_REPEATER_PS more
+proc rank_feeds { candidates target bias pin_x pin_y } {
+  set ranked {}
   foreach candidate $candidates {
     lassign $candidate net driver x y
+    set arrival  [get_property $driver arrival_max_rise]
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set estimate [expr {[get_property $driver arrival_max_rise] + 20.0 + 0.3 * $distance / $dbu}]
-    set miss [expr {abs($estimate + $bias - $target)}]
-    if { $nearest eq "" || $distance < [lindex $nearest 1] } {
-      set nearest [list $net $distance $miss $estimate]
-    }
-    if { $distance <= $reach && ($best eq "" || $miss < [lindex $best 2]) } {
-      set best [list $net $distance $miss $estimate]
-    }
+    set least    [least_repeaters $distance]
+    set wanted   [expr {round(($target - $bias - $arrival - $::env(CTS_MACRO_BUFFER_PS)) \
+                                / $::env(CTS_MACRO_STAGE_PS))}]
+    set count    [expr {max($least, $wanted)}]
+    set estimate [feed_estimate $arrival $distance $count]
+    set miss     [expr {abs($estimate + $bias - $target)}]
+    set score    [expr {$miss + $::env(CTS_MACRO_REPEATER_PS) * $count}]
+    lappend ranked [list $net $distance $score $count $x $y]
   }
-  return [expr {$best eq "" ? $nearest : $best}]
+  return [lsort -real -index 2 $ranked]
+}
+
+# Repeaters along an L from the feeding driver, across first and then up,
+# ending at the macro's buffer
+proc build_feed { index net x y count buffer } {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_MACRO_FEED_BUF)]
+  lassign [$buffer getLocation] end_x end_y
+  set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+  set across [expr {abs($end_x - $x)}]
+  set input $net
+  set repeaters {}
+  for { set step 1 } { $step <= $count } { incr step } {
+    set along [expr {$distance * $step / ($count + 1)}]
+    if { $along <= $across } {
+      set place_x [expr {$x + ($end_x > $x ? $along : -$along)}]
+      set place_y $y
+    } else {
+      set place_x $end_x
+      set place_y [expr {$y + ($end_y > $y ? 1 : -1) * ($along - $across)}]
+    }
+    set name "macro_clock_feed_${index}_$step"
+    set repeater [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $input
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation [expr {int($place_x)}] [expr {int($place_y)}]
+    $repeater setPlacementStatus PLACED
+    lappend repeaters $repeater
+    set input $output
+  }
+  [$buffer findITerm A] connect $input
+  return $repeaters
+}
+
+proc remove_feed { buffer repeaters } {
+  [$buffer findITerm A] disconnect
+  foreach repeater $repeaters {
+    set output [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+  }
 }
 
 set_propagated_clock [all_clocks]
@@ -136,62 +195,55 @@ foreach entry $::macro_clock_pins {
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [pick_net $candidates $target 0.0 $pin_x $pin_y] net distance miss estimate
-
   set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
   set macro_net [odb::dbNet_create $block "macro_clock_$index"]
   $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $macro_net
   $pin connect $macro_net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  lappend macros [list $inst_name $buffer $clock_pin $candidates $target $estimate $pin_x $pin_y \
-    $distance]
+  lappend macros [list $inst_name $index $buffer $clock_pin $candidates $target $pin_x $pin_y]
   incr index
 }
-detailed_placement
-estimate_parasitics -placement
 
-# The estimate misses by up to 100 ps where the feed is long, so the
-# CTS_MACRO_TRIALS nets that it ranks best are each tried and timed, and
-# the first choice stands unless one of them lands closer.
+# The estimate misses by 30 ps and more where the feed is long, so the
+# CTS_MACRO_TRIALS feeds that it ranks best are each built and timed, with
+# one repeater more and one less as well, and the one that lands closest,
+# repeaters counted, stands.
 foreach macro $macros {
-  lassign $macro inst_name buffer clock_pin candidates target estimate pin_x pin_y distance
-  set arrival [get_property $clock_pin arrival_max_rise]
-  set bias  [expr {$arrival - $estimate}]
-  set input [$buffer findITerm A]
-  set first [$input getNet]
-  set ranked {}
-  set far {}
-  foreach candidate $candidates {
-    set choice [pick_net [list $candidate] $target $bias $pin_x $pin_y]
-    if { [lindex $choice 1] <= $::env(CTS_MACRO_REACH) * $dbu } {
-      lappend ranked $choice
-    } else {
-      lappend far $choice
+  lassign $macro inst_name index buffer clock_pin candidates target pin_x pin_y
+  lassign [lindex [rank_feeds $candidates $target 0.0 $pin_x $pin_y] 0] net distance - count x y
+  set repeaters [build_feed $index $net $x $y $count $buffer]
+  estimate_parasitics -placement
+  set driver [lindex [lsearch -exact -inline -index 0 $candidates $net] 1]
+  set bias [expr {[get_property $clock_pin arrival_max_rise] \
+    - [feed_estimate [get_property $driver arrival_max_rise] $distance $count]}]
+  set best ""
+  foreach choice [lrange [rank_feeds $candidates $target $bias $pin_x $pin_y] 0 \
+                    [expr {$::env(CTS_MACRO_TRIALS) - 1}]] {
+    lassign $choice net distance - count x y
+    foreach trial [list $count [expr {$count + 1}] [expr {$count - 1}]] {
+      if { $trial < [least_repeaters $distance] } {
+        continue
+      }
+      remove_feed $buffer $repeaters
+      set repeaters [build_feed $index $net $x $y $trial $buffer]
+      estimate_parasitics -placement
+      set miss  [expr {[get_property $clock_pin arrival_max_rise] - $target}]
+      set score [expr {abs($miss) + $::env(CTS_MACRO_REPEATER_PS) * $trial}]
+      if { $best eq "" || $score < [lindex $best 3] } {
+        set best [list [list $net $distance $x $y] $miss $trial $score]
+      }
     }
   }
-  if { [llength $ranked] == 0 } {
-    set ranked $far
-  }
-  set best [list $first $distance [expr {$arrival - $target}]]
-  foreach choice [lrange [lsort -real -index 2 $ranked] 0 [expr {$::env(CTS_MACRO_TRIALS) - 1}]] {
-    lassign $choice net distance
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    set miss [expr {[get_property $clock_pin arrival_max_rise] - $target}]
-    if { abs($miss) < abs([lindex $best 2]) } {
-      set best [list $net $distance $miss]
-    }
-  }
-  lassign $best net distance miss
-  $input disconnect
-  $input connect $net
-  puts [format "cts_finish.tcl: %s clk by %s from %s, %.1f um away, %+.1f ps from the target" \
-    $inst_name [$buffer getName] [$net getName] [expr {double($distance) / $dbu}] $miss]
+  lassign $best choice miss count
+  lassign $choice net distance x y
+  remove_feed $buffer $repeaters
+  build_feed $index $net $x $y $count $buffer
+  puts [format "cts_finish.tcl: %s clk by %s from %s, %.1f um away, %d repeaters, %+.1f ps from the target" \
+    $inst_name [$buffer getName] [$net getName] [expr {double($distance) / $dbu}] $count $miss]
 }
+detailed_placement
 estimate_parasitics -placement
 puts "cts_finish.tcl: [llength $macros] macro clock pins joined to the register tree"
 
