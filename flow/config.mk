@@ -107,9 +107,11 @@ export CTS_MACRO_TRIALS       = 6
 # corner's, as timed on this block's feeds after the tree.
 export CTS_MACRO_FEED_BUF     = BUFx12f_ASAP7_75t_L
 export CTS_MACRO_STEP         = 110
+export CTS_MACRO_SPINE_GAP    = 5
 export CTS_MACRO_STAGE_PS     = 42
 export CTS_MACRO_BUFFER_PS    = 65
-export CTS_MACRO_REPEATER_PS  = 4
+export CTS_MACRO_TOLERANCE_PS = 15
+export CTS_MACRO_REPEATER_UM  = 60
 
 # Extraction after routing read hold up to 24 ps below the estimates that
 # repair works from (fast corner, refitted layer RC), so repair aims 25 ps

@@ -89,31 +89,71 @@ proc feed_estimate { arrival distance count } {
     + 0.002 * $segment * $segment}]
 }
 
-# Feeds (net, repeater count) ranked by the miss of their estimate, each
-# repeater counted as CTS_MACRO_REPEATER_PS more
+# A feed that lands within CTS_MACRO_TOLERANCE_PS of the target scores by
+# its new wire in um, each repeater counted as CTS_MACRO_REPEATER_UM more,
+# since the wire takes most of its power. One that misses scores worse than
+# any that lands, by the miss.
+proc feed_score { miss reach count } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if { abs($miss) <= $::env(CTS_MACRO_TOLERANCE_PS) } {
+    return [expr {double($reach) / $dbu + $::env(CTS_MACRO_REPEATER_UM) * $count}]
+  }
+  return [expr {1e6 + abs($miss)}]
+}
+
+# The point of a net's pin box nearest to a macro pin, where a feed taps it
+proc net_tap { net pin_x pin_y } {
+  set x_min ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if { $x_min eq "" } {
+      lassign [list $x $y $x $y] x_min y_min x_max y_max
+    }
+    set x_min [expr {min($x_min, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  return [list [expr {max($x_min, min($x_max, $pin_x))}] [expr {max($y_min, min($y_max, $pin_y))}]]
+}
+
+# Feeds (net, repeater count) ranked by the score of their estimate. The
+# delay is estimated from the driver, the new wire from the tap.
 proc rank_feeds { candidates target bias pin_x pin_y } {
   set ranked {}
   foreach candidate $candidates {
     lassign $candidate net driver x y
+    lassign [net_tap $net $pin_x $pin_y] tap_x tap_y
     set arrival  [get_property $driver arrival_max_rise]
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set least    [least_repeaters $distance]
+    set reach    [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]
+    set least    [least_repeaters $reach]
     set wanted   [expr {round(($target - $bias - $arrival - $::env(CTS_MACRO_BUFFER_PS)) \
                                 / $::env(CTS_MACRO_STAGE_PS))}]
     set count    [expr {max($least, $wanted)}]
     set estimate [feed_estimate $arrival $distance $count]
     set miss     [expr {abs($estimate + $bias - $target)}]
-    set score    [expr {$miss + $::env(CTS_MACRO_REPEATER_PS) * $count}]
-    lappend ranked [list $net $distance $score $count $x $y]
+    set score    [feed_score $miss $reach $count]
+    lappend ranked [list $net $reach $score $count $tap_x $tap_y]
   }
   return [lsort -real -index 2 $ranked]
+}
+
+proc add_repeater { name input x y } {
+  set block    [ord::get_db_block]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_FEED_BUF)] $name]
+  set output   [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$repeater findITerm A] connect $input
+  [$repeater findITerm Y] connect $output
+  $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+  $repeater setPlacementStatus PLACED
+  return [list $repeater $output]
 }
 
 # Repeaters along an L from the feeding driver, across first and then up,
 # ending at the macro's buffer
 proc build_feed { index net x y count buffer } {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(CTS_MACRO_FEED_BUF)]
   lassign [$buffer getLocation] end_x end_y
   set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
   set across [expr {abs($end_x - $x)}]
@@ -128,18 +168,25 @@ proc build_feed { index net x y count buffer } {
       set place_x $end_x
       set place_y [expr {$y + ($end_y > $y ? 1 : -1) * ($along - $across)}]
     }
-    set name "macro_clock_feed_${index}_$step"
-    set repeater [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block "${name}_net"]
-    $output setSigType CLOCK
-    [$repeater findITerm A] connect $input
-    [$repeater findITerm Y] connect $output
-    $repeater setLocation [expr {int($place_x)}] [expr {int($place_y)}]
-    $repeater setPlacementStatus PLACED
+    lassign [add_repeater "macro_clock_feed_${index}_$step" $input $place_x $place_y] repeater input
     lappend repeaters $repeater
-    set input $output
   }
   [$buffer findITerm A] connect $input
+  return $repeaters
+}
+
+# One straight leg of the spine, its last repeater at the far end
+proc spine_leg { name input from_x from_y to_x to_y } {
+  set step   [expr {$::env(CTS_MACRO_STEP) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count  [expr {max(1, int(ceil(double($length) / $step)))}]
+  set repeaters {}
+  for { set k 1 } { $k <= $count } { incr k } {
+    set x [expr {$from_x + ($to_x - $from_x) * $k / $count}]
+    set y [expr {$from_y + ($to_y - $from_y) * $k / $count}]
+    lassign [add_repeater "${name}_$k" $input $x $y] repeater input
+    lappend repeaters $repeater
+  }
   return $repeaters
 }
 
@@ -154,6 +201,49 @@ proc remove_feed { buffer repeaters } {
 
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock spine below the dictionary row
+# ----------------------------------------------------------------------------
+
+# A feed of its own from the entry to each macro cost 0.37 mW at idle,
+# mostly in its wire. One spine therefore runs from the earliest trunk net
+# up to CTS_MACRO_SPINE_GAP um below the dictionary row and along it both
+# ways, with a repeater every CTS_MACRO_STEP um at most. Its nets become
+# candidates for the feeds, and repeaters that no feed takes are removed.
+set trunk ""
+foreach candidate [tree_nets [[$block findBTerm core_clk] getNet]] {
+  set arrival [get_property [lindex $candidate 1] arrival_max_rise]
+  if { $trunk eq "" || $arrival < [lindex $trunk 4] } {
+    set trunk [concat $candidate $arrival]
+  }
+}
+lassign $trunk trunk_net - trunk_x trunk_y
+
+set row_y ""
+set west  ""
+set east  ""
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $::env(DICT_MACRO) } {
+    continue
+  }
+  set box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set row_y [expr {$row_y eq "" ? [[$inst getBBox] yMin] : min($row_y, [[$inst getBBox] yMin])}]
+  set west  [expr {$west eq "" ? $pin_x : min($west, $pin_x)}]
+  set east  [expr {$east eq "" ? $pin_x : max($east, $pin_x)}]
+}
+set spine_y [expr {$row_y - int($::env(CTS_MACRO_SPINE_GAP) * $dbu)}]
+
+set spine [spine_leg macro_clock_spine_up $trunk_net $trunk_x $trunk_y $trunk_x $spine_y]
+set corner [[[lindex $spine end] findITerm Y] getNet]
+lappend spine {*}[spine_leg macro_clock_spine_west $corner $trunk_x $spine_y $west $spine_y]
+lappend spine {*}[spine_leg macro_clock_spine_east $corner $trunk_x $spine_y $east $spine_y]
+set spine_names {}
+foreach repeater $spine {
+  lappend spine_names [$repeater getName]
+}
 estimate_parasitics -placement
 
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
@@ -208,16 +298,19 @@ foreach entry $::macro_clock_pins {
 
 # The estimate misses by 30 ps and more where the feed is long, so the
 # CTS_MACRO_TRIALS feeds that it ranks best are each built and timed, with
-# one repeater more and one less as well, and the one that lands closest,
-# repeaters counted, stands.
+# one repeater more and one less as well, and the best by its timed score
+# stands.
 foreach macro $macros {
   lassign $macro inst_name index buffer clock_pin candidates target pin_x pin_y
   lassign [lindex [rank_feeds $candidates $target 0.0 $pin_x $pin_y] 0] net distance - count x y
   set repeaters [build_feed $index $net $x $y $count $buffer]
   estimate_parasitics -placement
-  set driver [lindex [lsearch -exact -inline -index 0 $candidates $net] 1]
+  lassign [lsearch -exact -inline -index 0 $candidates $net] - driver driver_x driver_y
+  set from_driver [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
   set bias [expr {[get_property $clock_pin arrival_max_rise] \
-    - [feed_estimate [get_property $driver arrival_max_rise] $distance $count]}]
+    - [feed_estimate [get_property $driver arrival_max_rise] $from_driver $count]}]
+  remove_feed $buffer $repeaters
+  set repeaters {}
   set best ""
   foreach choice [lrange [rank_feeds $candidates $target $bias $pin_x $pin_y] 0 \
                     [expr {$::env(CTS_MACRO_TRIALS) - 1}]] {
@@ -230,7 +323,7 @@ foreach macro $macros {
       set repeaters [build_feed $index $net $x $y $trial $buffer]
       estimate_parasitics -placement
       set miss  [expr {[get_property $clock_pin arrival_max_rise] - $target}]
-      set score [expr {abs($miss) + $::env(CTS_MACRO_REPEATER_PS) * $trial}]
+      set score [feed_score $miss $distance $trial]
       if { $best eq "" || $score < [lindex $best 3] } {
         set best [list [list $net $distance $x $y] $miss $trial $score]
       }
@@ -243,6 +336,32 @@ foreach macro $macros {
   puts [format "cts_finish.tcl: %s clk by %s from %s, %.1f um away, %d repeaters, %+.1f ps from the target" \
     $inst_name [$buffer getName] [$net getName] [expr {double($distance) / $dbu}] $count $miss]
 }
+
+# Spine repeaters that no feed takes, from the ends inward
+set removed 1
+while { $removed } {
+  set removed 0
+  foreach name $spine_names {
+    set repeater [$block findInst $name]
+    if { $repeater eq "NULL" } {
+      continue
+    }
+    set output [[$repeater findITerm Y] getNet]
+    if { [llength [$output getITerms]] == 1 } {
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $output
+      set removed 1
+    }
+  }
+}
+set kept 0
+foreach name $spine_names {
+  if { [$block findInst $name] ne "NULL" } {
+    incr kept
+  }
+}
+puts "cts_finish.tcl: $kept of [llength $spine_names] spine repeaters kept"
+
 detailed_placement
 estimate_parasitics -placement
 puts "cts_finish.tcl: [llength $macros] macro clock pins joined to the register tree"
