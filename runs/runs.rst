@@ -18,4 +18,5 @@ Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cell
 02b   25 Dec 20:30    placement   -13.0    -90.1   -0.2    9         n/a    not kept     02_placement.rst
 02c   25 Dec 20:58    placement   +134.2   0       +3.5    5         n/a    9,982        02_placement.rst
 03    25 Dec 22:09    sign-off    +17.0    0       +17.7   28 adj.   0      10,505       03_route_and_signoff.rst
+04    26 Dec 00:24    final       +67.6    0       +18.4   38 adj.   0      11,057 flow  04_clock_gates_at_entry.rst
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
