@@ -443,4 +443,20 @@ foreach left [lrange $stacks_by_x 0 end-1] right [lrange $stacks_by_x 1 end] {
   cut_rows [$left_box xMax] [$core yMin] [$right_box xMin] [expr {$bottom + $mouth_depth}]
   incr mouths
 }
+# The lone west stack faces the open logic area, and its pin wires turn
+# north at its outer corner, where global route overflowed by a track with
+# cells packed up to the pins. The same pocket is cut there.
+foreach inst $stack_list {
+  if { [$inst getOrient] ne $stack_east_orient } {
+    continue
+  }
+  set box [$inst getBBox]
+  set west_side [lsearch -exact [lmap entry $stacks_by_x {lindex $entry 1}] $inst]
+  if { $west_side != 0 } {
+    continue
+  }
+  cut_rows [expr {[$box xMin] - $mouth_flare}] [expr {[$box yMax] - $mouth_depth}] [$box xMin] \
+    [expr {min([$box yMax] + $mouth_depth, [$core yMax])}]
+  incr mouths
+}
 utl::info FLW 904 "$mouths stack channel mouths kept free of rows"
