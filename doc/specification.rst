@@ -704,8 +704,14 @@ direction.
 The input stream is on the west edge, the output stream on the east edge,
 and clocks, resets, sideband and scan ports on the south edge.
 Configuration arrives in-band on the input stream. The core clock enters at
-the middle of the south edge below the engine. The unit clock gates sit near
-it, and the macro clock pins join the register tree in clock tree synthesis.
+the middle of the south edge below the engine. The 59 ``core_clk`` unit
+clock gates are held within 13 um of it through clock tree synthesis, and
+each gate drives a tree of its own. The macro clock pins are taken off the
+clock before the tree is built and fed afterwards from the free-running
+tree. A buffered spine runs from the trunk to just below the dictionary
+row and along it, and each macro is fed from the spine or from a nearby
+free-running net, timed to arrive about 50 ps ahead of the registers that
+drive its address.
 
 12 Power Grid and Layers
 ========================

@@ -79,7 +79,10 @@ export STACK_MOUTH_FLARE = 6
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.62
+# At 0.62 the placer packed the band between the stacks and the dictionary
+# row to the target, and global route left single M2 edges a track over
+# their adjusted capacity there. 0.58 lies closer to the 54% utilization.
+export PLACE_DENSITY          = 0.58
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(PROJECT_DIR)/flow/place_repair.tcl
 

@@ -28,8 +28,9 @@ step() {
   fi
 }
 
-# The sign-off command itself, both modes, every check
-step signoff        signoff run signoff/kiviuq_lzwd.toml -j 8
+# The sign-off command itself, both modes, every check. SIGNOFF_ARGS can
+# add --record once the figures have moved.
+step signoff        signoff run signoff/kiviuq_lzwd.toml -j 8 ${SIGNOFF_ARGS:-}
 
 # Own checks of the targets that the command does not measure
 step scan           make check-scan SCAN_STAGE=final
