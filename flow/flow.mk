@@ -57,7 +57,7 @@ grt:   $(FLOW_DIR)/grt/kiviuq_lzwd.def $(FLOW_DIR)/grt/report.txt
 route: $(FLOW_DIR)/route/kiviuq_lzwd.def $(FLOW_DIR)/route/report.txt
 eco: $(FLOW_DIR)/eco/kiviuq_lzwd.def
 final: $(addprefix $(FLOW_DIR)/final/kiviuq_lzwd.,odb def v sdc gds png) $(FLOW_DIR)/final/report.txt \
-       $(foreach stage,place cts grt route,$(FLOW_DIR)/$(stage)/report.txt)
+       $(foreach stage,place cts grt route,$(FLOW_DIR)/$(stage)/report.txt) $(FLOW_DIR)/cts/macro_clocks.txt
 
 # ----------------------------------------------------------------------------
 # Netlist in
