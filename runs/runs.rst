@@ -1,19 +1,29 @@
-.. ====================================================================.. runs.rst  Table of layout and sign-off runs
-.. ====================================================================
-====Run Table
-====
+.. ===========================================================================
+.. runs.rst  Table of layout and sign-off runs
+.. ===========================================================================
+
+===========
+Run Table
+===========
+
 Each run that decided something is listed below with the stage it reached.
 Slack is the worst setup (WNS, TNS) and hold slack at the slow and fast
-corners in mode func, in ps. Overflow is in global-route edges (adj.: over the adjusted capacity only). The area is that of the standard cells.
-Run 04 gives the flow's own final report, which reads hold per corner
-otherwise than sign-off (its record, section 4).
+corners in mode func, in ps. Overflow is in global-route edges (adj.: over
+the adjusted capacity only). The area is that of the standard cells, from
+sign-off where it ran and from the flow's report otherwise (flow). Run 04
+gives the flow's own final report from a single extraction, which read
+hold lower than sign-off (its record, section 4). Run 05 reads the same
+extraction into each corner, as every report has since run 06.
 
-====  ==============  ==========  =======  ======  ======  ========  =====  ===========  =====================Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cells (um2)  Record
-====  ==============  ==========  =======  ======  ======  ========  =====  ===========  =====================01    25 Dec 19:01    synthesis   -1 est.  n/a     n/a     n/a       n/a    6,720        01_synthesis_trial.rst
+====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
+Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cells (um2)  Record
+====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
+01    25 Dec 19:01    synthesis   -1 est.  n/a     n/a     n/a       n/a    6,720        01_synthesis_trial.rst
 02a   25 Dec 19:21    placement   -43.2    -702.7  -2.6    59        n/a    8,304        02_placement.rst (6 streams)
 02b   25 Dec 20:30    placement   -13.0    -90.1   -0.2    9         n/a    not kept     02_placement.rst
 02c   25 Dec 20:58    placement   +134.2   0       +3.5    5         n/a    9,982        02_placement.rst
 03    25 Dec 22:09    sign-off    +17.0    0       +17.7   28 adj.   0      10,505       03_route_and_signoff.rst
-04    26 Dec 00:26    final       +105.2   0       -14.5   0         0      10,836       04_global_route_overflow.rst
+04    26 Dec 00:26    final       +105.2   0       -14.5   0         0      10,836 flow  04_global_route_overflow.rst
 05    26 Dec 00:24    final       +67.6    0       +18.4   38 adj.   0      11,057 flow  05_clock_gates_at_entry.rst
-====  ==============  ==========  =======  ======  ======  ========  =====  ===========  =====================
+06    26 Dec 01:00    sign-off    +53.3    0       +17.8   0         0      10,722       06_signoff.rst
+====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================

@@ -10,33 +10,36 @@ strings in its own 4 KB stack (fakeram_256x128).
 
 ![Routed layout](doc/images/final.png)
 
-The sign-off command passes on the routed layout (SIGNOFF PASS, run 03,
-25 December 2026). The block is **not signed off**, because two of the
-project's own checks still miss their targets: the layer RC correlation and
-the stage margins. They stand with their figures in `signoff/pending`. The
-RTL is frozen. The table below gives each target with the figure measured
-and the run that made it (runs/ holds the records).
+The sign-off command passes on the routed layout (SIGNOFF PASS, run 06,
+26 December 2026, rebuilt with `make signoff` from a clean checkout of
+commit ea8d38f). The block is **not signed off**, because one of the
+project's own checks still misses its target: the layer RC correlation. It
+stands with its figures in `signoff/pending`. The RTL is frozen. The table
+below gives each target with the figure measured and the run and commit
+that made it (runs/ holds the records).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, both modes | 1.176 ns, setup and hold >= 0 | setup +17.0 ps, hold +17.7 ps | sign-off, run 03 |
-| Fabric clock | 1.876 ns | met (slack check, 42 of 42 items) | sign-off, run 03 |
-| Sustained throughput, 7 streams | >= 1.0 byte/cycle | 1.187 | sign-off bench, run 03 |
-| Four streams active | >= 1.0 byte/cycle | 1.325 | sign-off bench, run 03 |
-| Lone stream | >= 0.25 byte/cycle | 0.380 | sign-off bench, run 03 |
-| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass | sign-off, run 03 |
-| Static IR drop | <= 2.5% per rail | 2.36% (16.5 mV) | sign-off, run 03 |
-| DRC, LVS, routing | clean | 0 markers, pass | sign-off, run 03 |
+| Core clock at SS, both modes | 1.176 ns, setup and hold >= 0 | setup +53.3 ps, hold +17.8 ps | sign-off, run 06 (ea8d38f) |
+| Fabric clock | 1.876 ns | met (slack check, 42 of 42 items) | sign-off, run 06 (ea8d38f) |
+| Sustained throughput, 7 streams | >= 1.0 byte/cycle | 1.187 | sign-off bench, run 06 (ea8d38f) |
+| Four streams active | >= 1.0 byte/cycle | 1.325 | sign-off bench, run 06 (ea8d38f) |
+| Lone stream | >= 0.25 byte/cycle | 0.380 | sign-off bench, run 06 (ea8d38f) |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass | sign-off, run 06 (ea8d38f) |
+| Static IR drop | <= 2.5% per rail | 2.36% (16.5 mV) | sign-off, run 06 (ea8d38f) |
+| DRC, LVS, routing | clean | 0 markers, pass | sign-off, run 06 (ea8d38f) |
 | Outline | 1.5:1, 52% at first synthesis | core 433.782 x 289.170 um, die 128,578.6 um2, 51.99% | runs/02_placement.rst |
-| Pin edges, macro orientation, layers | as specified | all checks pass | make check-floorplan, run 03 |
-| SLVT share | <= 25% of cells | 0.10% | make check-slvt, run 03 |
-| Idle standard-cell power | <= 15% of full load | 11.02% (TT, extracted) | make check-idle-power, run 03 |
-| Scan | chains in one domain, <= 600 flops | 32 chains of 430 to 481, all shift | make check-scan, run 03 |
-| Four-state reset | no unknown control output | 0 | make check-four-state, run 03 |
-| Layer RC correlation | 1,000 paths within 5%, capacitance within 8% | 259 paths outside (worst 11.19%), capacitance -4.37% | make check-rc, run 03: **miss** |
-| Stage margins | WNS >= guard band at each stage | synthesis -183.5 ps, place -0.7 ps, grt -0.8 ps short | make check-margins, run 03: **miss** |
-| Cells at synthesis | about 48,000 | 50,699 | sign-off size, run 03 |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass | sign-off, run 03 |
+| Pin edges, macro orientation, layers | as specified | all checks pass | make check-floorplan, run 06 (ea8d38f) |
+| Unit clock gates | near the core clock entry | 59 gates within 12.6 um (median 7.8 um) | clock tree stage, run 06 (ea8d38f) |
+| Global route before detailed routing | no overflow | 0 edges | global-route stage, run 06 (ea8d38f) |
+| SLVT share | <= 25% of cells | 1.43% | make check-slvt, run 06 (ea8d38f) |
+| Idle standard-cell power | <= 15% of full load | 10.50% (TT, extracted) | make check-idle-power, run 06 (ea8d38f) |
+| Scan | chains in one domain, <= 600 flops | 32 chains of 430 to 481, all shift | make check-scan, run 06 (ea8d38f) |
+| Four-state reset | no unknown control output | 0 | make check-four-state, run 06 (ea8d38f) |
+| Layer RC correlation | 1,000 paths within 5%, capacitance within 8% | 136 paths outside (worst 11.05%), capacitance -0.55% | make check-rc, run 06 (ea8d38f): **miss** |
+| Stage margins | WNS >= guard band at each stage | synthesis +3.4, place +60.7, cts +12.0, grt +24.6, sign-off +53.3 ps over the bands | make check-margins, run 06 (ea8d38f) |
+| Cells at synthesis | about 48,000 | 49,695 | sign-off size, run 06 (ea8d38f) |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | lines 99.79%, branches 99.58%, mutants 26 of 30 and 18 of 20 | sign-off, run 06 (ea8d38f) |
 
 ## Building and testing
 
