@@ -3,47 +3,47 @@
 # =============================================================================
 
 # Resistance in kohm/um (via: kohm per cut), capacitance in fF/um.
-# Fitted to this block's extraction with make rc-fit on the seven-stream
-# route of run 03: capacitance and resistance of each layer by least squares
-# over every net, against its global-route length on each layer and its
-# cuts on each via layer. Every resistance is then scaled to 0.8 of the fit.
-# On that route the mean error of the 1,000 worst setup paths against
-# extraction was +3.46% with the fitted resistance, +0.34% at 0.8, -0.28% at
-# 0.75 and -2.50% at 0.5, and 0.8 left the fewest paths outside 5% (16).
-# The per-net fit weights short nets most, while the worst paths hang on
-# long rebuffered nets. The values are effective ones for the estimate.
+# Capacitance of each layer is fitted to this block's extraction with make
+# rc-fit on the seven-stream route of run 03, by least squares over every
+# net against its global-route length on each layer. Resistance is half the
+# platform's value for each layer and via. A resistance fitted the same way
+# matched each net's total but shared it out against the layers' thickness
+# (M2 below M4, M7 above M6), and the worst setup paths, which run long
+# nets on a few layers, then missed extraction by up to 11% either way
+# (run 06: 136 of the 1,000 worst outside 5%). With half the platform's
+# values the same route read 51 outside (-6.9 to +5.7%), and a trial layout
+# built with them 2 (worst 7.0%, mean +0.18%). The values are effective
+# ones for the estimate.
 
 # -----------------------------------------------------------------------------
 # Signal layers
 # -----------------------------------------------------------------------------
 
-set_layer_rc -layer M2 -resistance 1.57814e-02 -capacitance 1.82468e-01
-set_layer_rc -layer M3 -resistance 1.89597e-02 -capacitance 1.43956e-01
-set_layer_rc -layer M4 -resistance 1.49197e-02 -capacitance 1.73478e-01
-set_layer_rc -layer M5 -resistance 1.75588e-02 -capacitance 1.43417e-01
-set_layer_rc -layer M6 -resistance 1.05691e-02 -capacitance 1.48650e-01
-set_layer_rc -layer M7 -resistance 1.64733e-02 -capacitance 1.47862e-01
+set_layer_rc -layer M2 -resistance 2.31155e-02 -capacitance 1.82468e-01
+set_layer_rc -layer M3 -resistance 1.81625e-02 -capacitance 1.43956e-01
+set_layer_rc -layer M4 -resistance 1.01542e-02 -capacitance 1.73478e-01
+set_layer_rc -layer M5 -resistance 9.65025e-03 -capacitance 1.43417e-01
+set_layer_rc -layer M6 -resistance 5.93095e-03 -capacitance 1.48650e-01
+set_layer_rc -layer M7 -resistance 6.26555e-03 -capacitance 1.47862e-01
 
 # -----------------------------------------------------------------------------
 # Vias
 # -----------------------------------------------------------------------------
 
-# V4 to V6 have too few cuts to be fitted and keep the earlier table's value
-# (scaled as above).
-set_layer_rc -via V1 -resistance 5.295e-03
-set_layer_rc -via V2 -resistance 1.237e-02
-set_layer_rc -via V3 -resistance 1.198e-02
-set_layer_rc -via V4 -resistance 1.302e-03
-set_layer_rc -via V5 -resistance 4.720e-03
-set_layer_rc -via V6 -resistance 3.280e-03
+set_layer_rc -via V1 -resistance 8.600e-03
+set_layer_rc -via V2 -resistance 8.600e-03
+set_layer_rc -via V3 -resistance 8.600e-03
+set_layer_rc -via V4 -resistance 5.900e-03
+set_layer_rc -via V5 -resistance 5.900e-03
+set_layer_rc -via V6 -resistance 4.100e-03
 
 # -----------------------------------------------------------------------------
 # Placement estimates
 # -----------------------------------------------------------------------------
 
-# Signals use the mix of the fitted layers, weighted by the global-route
-# length on each.
-set_wire_rc -signal -resistance 1.50838e-02 -capacitance 1.55142e-01
+# Signals use the mix of the layers, weighted by the global-route length on
+# each in run 03.
+set_wire_rc -signal -resistance 1.15943e-02 -capacitance 1.55142e-01
 
 # Clock wires are taken as M5. The platform's clock figure of 51 ohm/um lies
 # well above it and overstates the tree's insertion delay.
