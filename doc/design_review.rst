@@ -141,7 +141,7 @@ results.
        takes the long wire in the access cycle.
      - ``flow/clock_report.tcl`` after clock tree synthesis reports slew and
        arrival at every macro clock pin against its address registers
-       (worst slew 63.8 ps in run 06), and ``signoff run`` checks slack and
+       (worst slew 63.6 ps in run 07), and ``signoff run`` checks slack and
        electrical rules on the routed layout.
    * - 11
      - With ``scan_en`` held at 1 in the flow no clock passes the ICGs, and

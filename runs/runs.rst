@@ -26,4 +26,5 @@ Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cell
 04    26 Dec 00:26    final       +105.2   0       -14.5   0         0      10,836 flow  04_global_route_overflow.rst
 05    26 Dec 00:24    final       +67.6    0       +18.4   38 adj.   0      11,057 flow  05_clock_gates_at_entry.rst
 06    26 Dec 01:00    sign-off    +53.3    0       +17.8   0         0      10,722       06_signoff.rst
+07    26 Dec 02:23    sign-off    +78.3    0       +12.0   0         0      10,686       07_signoff.rst
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================

@@ -10,9 +10,9 @@ strings in its own 4 KB stack (fakeram_256x128).
 
 ![Routed layout](doc/images/final.png)
 
-The sign-off command passes on the routed layout (SIGNOFF PASS, run 06,
+The sign-off command passes on the routed layout (SIGNOFF PASS, run 07,
 26 December 2026, rebuilt with `make signoff` from a clean checkout of
-commit ea8d38f). The block is **not signed off**, because one of the
+commit 9345692). The block is **not signed off**, because one of the
 project's own checks still misses its target: the layer RC correlation. It
 stands with its figures in `signoff/pending`. The RTL is frozen. The table
 below gives each target with the figure measured and the run and commit
@@ -20,26 +20,26 @@ that made it (runs/ holds the records).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, both modes | 1.176 ns, setup and hold >= 0 | setup +53.3 ps, hold +17.8 ps | sign-off, run 06 (ea8d38f) |
-| Fabric clock | 1.876 ns | met (slack check, 42 of 42 items) | sign-off, run 06 (ea8d38f) |
-| Sustained throughput, 7 streams | >= 1.0 byte/cycle | 1.187 | sign-off bench, run 06 (ea8d38f) |
-| Four streams active | >= 1.0 byte/cycle | 1.325 | sign-off bench, run 06 (ea8d38f) |
-| Lone stream | >= 0.25 byte/cycle | 0.380 | sign-off bench, run 06 (ea8d38f) |
-| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass | sign-off, run 06 (ea8d38f) |
-| Static IR drop | <= 2.5% per rail | 2.36% (16.5 mV) | sign-off, run 06 (ea8d38f) |
-| DRC, LVS, routing | clean | 0 markers, pass | sign-off, run 06 (ea8d38f) |
+| Core clock at SS, both modes | 1.176 ns, setup and hold >= 0 | setup +78.3 ps, hold +12.0 ps | sign-off, run 07 (9345692) |
+| Fabric clock | 1.876 ns | met (slack check, 42 of 42 items) | sign-off, run 07 (9345692) |
+| Sustained throughput, 7 streams | >= 1.0 byte/cycle | 1.187 | sign-off bench, run 07 (9345692) |
+| Four streams active | >= 1.0 byte/cycle | 1.325 | sign-off bench, run 07 (9345692) |
+| Lone stream | >= 0.25 byte/cycle | 0.380 | sign-off bench, run 07 (9345692) |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass | sign-off, run 07 (9345692) |
+| Static IR drop | <= 2.5% per rail | 2.39% (16.7 mV) | sign-off, run 07 (9345692) |
+| DRC, LVS, routing | clean | 0 markers, pass | sign-off, run 07 (9345692) |
 | Outline | 1.5:1, 52% at first synthesis | core 433.782 x 289.170 um, die 128,578.6 um2, 51.99% | runs/02_placement.rst |
-| Pin edges, macro orientation, layers | as specified | all checks pass | make check-floorplan, run 06 (ea8d38f) |
-| Unit clock gates | near the core clock entry | 59 gates within 12.6 um (median 7.8 um) | clock tree stage, run 06 (ea8d38f) |
-| Global route before detailed routing | no overflow | 0 edges | global-route stage, run 06 (ea8d38f) |
-| SLVT share | <= 25% of cells | 1.43% | make check-slvt, run 06 (ea8d38f) |
-| Idle standard-cell power | <= 15% of full load | 10.50% (TT, extracted) | make check-idle-power, run 06 (ea8d38f) |
-| Scan | chains in one domain, <= 600 flops | 32 chains of 430 to 481, all shift | make check-scan, run 06 (ea8d38f) |
-| Four-state reset | no unknown control output | 0 | make check-four-state, run 06 (ea8d38f) |
-| Layer RC correlation | 1,000 paths within 5%, capacitance within 8% | 136 paths outside (worst 11.05%), capacitance -0.55% | make check-rc, run 06 (ea8d38f): **miss** |
-| Stage margins | WNS >= guard band at each stage | synthesis +3.4, place +60.7, cts +12.0, grt +24.6, sign-off +53.3 ps over the bands | make check-margins, run 06 (ea8d38f) |
-| Cells at synthesis | about 48,000 | 49,695 | sign-off size, run 06 (ea8d38f) |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | lines 99.79%, branches 99.58%, mutants 26 of 30 and 18 of 20 | sign-off, run 06 (ea8d38f) |
+| Pin edges, macro orientation, layers | as specified | all checks pass | make check-floorplan, run 07 (9345692) |
+| Unit clock gates | near the core clock entry | 59 gates within 12.6 um (median 7.8 um) | clock tree stage, run 07 (9345692) |
+| Global route before detailed routing | no overflow | 0 edges | global-route stage, run 07 (9345692) |
+| SLVT share | <= 25% of cells | 0.49% | make check-slvt, run 07 (9345692) |
+| Idle standard-cell power | <= 15% of full load | 10.54% (TT, extracted) | make check-idle-power, run 07 (9345692) |
+| Scan | chains in one domain, <= 600 flops | 32 chains of 430 to 481, all shift | make check-scan, run 07 (9345692) |
+| Four-state reset | no unknown control output | 0 | make check-four-state, run 07 (9345692) |
+| Layer RC correlation | 1,000 paths within 5%, capacitance within 8% | 8 paths outside (worst 6.11%), capacitance -0.88% | make check-rc, run 07 (9345692): **miss** |
+| Stage margins | WNS >= guard band at each stage | synthesis +5.3, place +68.6, cts +12.2, grt +51.5, sign-off +78.3 ps over the bands | make check-margins, run 07 (9345692) |
+| Cells at synthesis | about 48,000 | 49,753 | sign-off size, run 07 (9345692) |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | lines 99.79%, branches 99.58%, mutants 26 of 30 and 18 of 20 | sign-off, run 07 (9345692) |
 
 ## Building and testing
 
