@@ -23,10 +23,9 @@ the check at 51 paths outside (-6.9 to +5.7%, mean -0.08%), against 136.
 Commit 9345692 was cloned into an empty folder and built with ``make
 signoff SIGNOFF_ARGS=--record`` on 26 December 2026: synthesis and layout
 to GDS from 02:23 to 02:26 UTC (8 threads), the sign-off command from 02:27
-to 03:11 UTC (``-j 8``), then the project's own checks, and ended after 68
-minutes. The make ended with
-7 of its 8 steps passed. The step that failed is the layer RC correlation
-(section 4).
+to 03:11 UTC (``-j 8``), then the project's own checks. The make ended
+after 68 minutes with 7 of its 8 steps passed. The step that failed is the
+layer RC correlation (section 4).
 
 2 Stages
 ========
