@@ -95,3 +95,9 @@ min    = 1.0
 [[goal]]
 figure = "bench_lone_bytes_per_cycle"
 min    = 0.25
+
+# Outline frozen at RTL freeze: 1.5:1 at 52% starting utilization on the
+# first seven-stream synthesis (core 433.782 x 289.170 um, die 438.102 x 293.490 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 128579
