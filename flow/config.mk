@@ -12,7 +12,13 @@ BUILD_DIR   ?= $(PROJECT_DIR)/build
 export DESIGN_NAME     = kiviuq_lzwd
 export DESIGN_NICKNAME = kiviuq_lzwd
 export PLATFORM        = asap7
-export STREAMS        ?= 6
+export STREAMS
+
+# The stream count comes from the project's Makefile, which holds its one
+# default.
+ifndef STREAMS
+$(error STREAMS is not set: run the layout through the project's Makefile)
+endif
 
 export FLOW_NETLIST        ?= $(BUILD_DIR)/synth/kiviuq_lzwd.v
 export FLOW_SDC            ?= $(PROJECT_DIR)/constraints/kiviuq_lzwd.sdc

@@ -3,7 +3,6 @@
 # ============================================================================
 
 BUILD   ?= build
-STREAMS ?= 6
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_DIR     := $(BUILD)/flow
