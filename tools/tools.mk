@@ -11,7 +11,6 @@ PYTHON  ?= python3
 # The layout flow runs the router as its OpenROAD executable
 PNR_EXE ?= $(shell command -v $(LAYPNR))
 
-STREAMS   ?= 7
 BUILD     ?= build
 TECH_DIR  := $(BUILD)/tech
 SYNTH_DIR := $(BUILD)/synth
