@@ -24,9 +24,15 @@ ROW_BYTES = 216
 # Word formats
 # ----------------------------------------------------------------------------
 
+class HeldBeat(Beat):
+    """A beat that the testbench's source keeps back until the run releases it."""
+    __slots__ = ()
+
+
 def input_word(beat):
     flags = int(beat.last) | (int(beat.user) << 1)
-    return "%02x%02x%02x00%016x" % (beat.dest, flags, beat.keep, beat.data)
+    hold = int(isinstance(beat, HeldBeat))
+    return "%02x%02x%02x%02x%016x" % (beat.dest, flags, beat.keep, hold, beat.data)
 
 
 def output_word(beat):
@@ -270,6 +276,29 @@ class Case:
 
     def codes(self, dest, codes, expected, **options):
         return self.packet(dest, pack_codes(codes, *self.setting(dest)), expected, **options)
+
+    def held_codes(self, dest, codes, holds, expected):
+        """One packet of codes whose beats break before each code index in holds.
+
+        The beat before a break ends with the byte that completes the last
+        code ahead of it, so nothing after the break can be decoded until
+        the held beat is sent.
+        """
+        early_change = self.setting(dest)[1]
+        payload = pack_codes(codes, *self.setting(dest))
+        cuts = [(code_bits(codes[:index], early_change) + 7) // 8 for index in holds]
+        bounds = [0] + cuts + [len(payload)]
+        beats = []
+        for part, (start, end) in enumerate(zip(bounds, bounds[1:])):
+            piece = pack_beats(dest, payload[start:end])
+            if end < len(payload):
+                piece[-1] = piece[-1]._replace(last=False)
+            if part:
+                piece[0] = HeldBeat(*piece[0])
+            beats.extend(piece)
+        self.beats.setdefault(dest, []).extend(beats)
+        self.expected.setdefault(dest, []).append(expected)
+        return beats
 
     def job(self, dest, data, leading_clear=True, clear_at=TIFF_CLEAR_AT, **options):
         codes = lzw_codes(data, leading_clear, clear_at)
@@ -584,6 +613,40 @@ def longstring():
     return case
 
 
+def stackfill():
+    case = Case("stackfill", 1010, "stacks filled with the sink held to six bytes "
+                "short of full, short KwK strings at the limit, then random jobs")
+    longest = 372
+    strings = 11
+    for dest in range(STREAMS):
+        byte = 0x11 * (dest + 1)
+        other = byte ^ 0xFF
+
+        # A run builds entry FIRST_ENTRY + k, the byte k + 2 times
+        codes = [byte] + [FIRST_ENTRY + k for k in range(longest - 1)]
+        data = b"".join(bytes([byte]) * size for size in range(1, longest + 1))
+
+        # The stack was drained by the held beat, and its next push address
+        # lies len(data) bytes below the first. Eleven strings then leave six
+        # bytes before the word of the oldest undrained byte. Root, KwK and
+        # KwK strings of one, two and three bytes of another value follow,
+        # and the three-byte string again after them must wait for the
+        # drain, or it overwrites the oldest string.
+        fill = 4096 - len(data) % 16 - 6
+        lengths = [fill // strings + (k < fill % strings) for k in range(strings)]
+        hold = len(codes)
+        codes += [FIRST_ENTRY + size - 2 for size in lengths]
+        entry = decoder_entry(codes + [other])
+        codes += [other, entry, entry + 1, entry + 1, EOI]
+        data += b"".join(bytes([byte]) * size for size in lengths)
+        data += bytes([other]) * 9
+        case.held_codes(dest, codes, [hold], (data, False))
+
+        # Input for the room probe
+        case.job(dest, case.source.random(900))
+    return case
+
+
 def resetload():
     case = Case("resetload", 909, "small seven-stream load for the reset runs")
     source = case.source
@@ -607,7 +670,7 @@ def resetload():
 
 
 CASES = (workload, four, lone, repeat, errors, config, backpressure,
-         longstring, resetload)
+         longstring, stackfill, resetload)
 
 
 def main(argv):

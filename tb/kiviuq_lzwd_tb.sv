@@ -44,6 +44,15 @@ module kiviuq_lzwd_tb;
   // is sent on a low flag, which uses the full allowance of three.
   localparam int LATE_BEATS = 1;
 
+  // Stack fill and room probe. The room flag falls with 3 places left in
+  // the stream's buffer. The input slice then holds one beat in its
+  // register and one in its skid slot before TREADY falls.
+  localparam int HOLD_QUIET  = 3000;     // fab, quiet ports before the sink is held
+  localparam int FILL_LANE   = 13000;    // core, one stack's fill of 4,090 bytes
+  localparam int PROBE_GAP   = 16;       // fab, between the beats of a paced source
+  localparam int PROBE_BEATS = 3 + 2;    // beats taken after a settled room flag falls
+  localparam int PROBE_WAIT  = 60;       // fab, TREADY low before the probe ends
+
   localparam int MAX_FAILS = 20;
   localparam int RESET_STEPS = 32;
 
@@ -244,6 +253,11 @@ module kiviuq_lzwd_tb;
   bit          packet_closed;
   int          burst_count;
   int          rr_lane;
+  int          holds_open   [LANES];
+  int          holds_passed [LANES];
+  int          probe_lane;
+  bit          probe_ignore_room;
+  longint      probe_last;
 
   // Sink
   int          sink_mode;
@@ -651,8 +665,16 @@ module kiviuq_lzwd_tb;
     return src_pos[lane] < lane_end(lane);
   endfunction
 
+  // A vector word with bit 64 set is a hold point. The source keeps it back
+  // until the run opens one more hold of that stream.
+  function automatic bit lane_held(int lane);
+    if (lane < STREAMS && inject_valid[lane])
+      return 1'b0;
+    return in_mem[in_list[lane][src_pos[lane]]][64] === 1'b1 && holds_passed[lane] >= holds_open[lane];
+  endfunction
+
   function automatic bit lane_eligible(int lane);
-    if (!lane_has_beat(lane))
+    if (!lane_has_beat(lane) || lane_held(lane))
       return 1'b0;
     if (lane >= STREAMS)
       return 1'b1;
@@ -669,6 +691,13 @@ module kiviuq_lzwd_tb;
 
   function automatic int pick_lane();
     int lane;
+    if (probe_lane >= 0) begin
+      if (fab_cycle - probe_last < PROBE_GAP || !lane_has_beat(probe_lane) || lane_held(probe_lane))
+        return -1;
+      if (!probe_ignore_room && room_q[probe_lane] !== 1'b1)
+        return -1;
+      return probe_lane;
+    end
     if (gap_percent > 0 && percent_roll() < gap_percent)
       return -1;
     if (cur_lane >= 0 && lane_eligible(cur_lane)) begin
@@ -737,6 +766,9 @@ module kiviuq_lzwd_tb;
     end
     word = in_mem[in_list[lane][src_pos[lane]]];
     src_pos[lane]++;
+    probe_last = fab_cycle;
+    if (word[64])
+      holds_passed[lane]++;
     if (lane >= STREAMS)
       return;
     last_accept_fab[lane] = fab_cycle;
@@ -1389,6 +1421,120 @@ module kiviuq_lzwd_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Stack limit and room flags
+  // --------------------------------------------------------------------------
+
+  // Wait until every stream's source stands at a hold point or has nothing
+  // left, and neither port has moved for HOLD_QUIET cycles. Seven streams
+  // that walk 372-byte strings in step deliver nothing for about 2,600
+  // core cycles, so the window is longer than that.
+  task automatic wait_at_holds();
+    int  quiet;
+    int  seen_in;
+    int  seen_out;
+    int  now_out;
+    bit  waiting;
+    quiet = 0;
+    seen_in = accepted_beats;
+    seen_out = 0;
+    while (quiet < HOLD_QUIET && !finished) begin
+      @(posedge fab_clk);
+      last_progress = $realtime;
+      now_out = 0;
+      waiting = 1'b0;
+      for (int s = 0; s < STREAMS; s++) begin
+        now_out += out_pos[s];
+        if (lane_has_beat(s) && !lane_held(s))
+          waiting = 1'b1;
+      end
+      if (waiting || src_valid || accepted_beats != seen_in || now_out != seen_out)
+        quiet = 0;
+      else
+        quiet++;
+      seen_in = accepted_beats;
+      seen_out = now_out;
+    end
+  endtask
+
+  // With the sink held, feed the stream one beat at a time on its room flag
+  // until it stalls. The flag then fell on the last beat, so the buffer has
+  // exactly 3 free places. Beats sent on regardless must fill those and the
+  // input slice, and the beat after that must wait.
+  task automatic probe_room(int lane);
+    int quiet;
+    int seen;
+    int taken;
+
+    sink_mode  = SINK_HOLD;
+    probe_lane = lane;
+    job_limit[lane] = job_count[lane];
+    quiet = 0;
+    seen  = accepted_beats;
+    while (quiet < 600 && !finished) begin
+      @(posedge fab_clk);
+      last_progress = $realtime;
+      quiet = (accepted_beats == seen) ? quiet + 1 : 0;
+      seen  = accepted_beats;
+    end
+    if (!lane_has_beat(lane) || s_axis_room[lane] !== 1'b0)
+      fail($sformatf("stream %0d: no stall for the room probe (room %b)", lane, s_axis_room[lane]));
+
+    room_rule_kept    = 1'b0;
+    probe_ignore_room = 1'b1;
+    quiet = 0;
+    while (quiet < PROBE_WAIT && !finished) begin
+      @(posedge fab_clk);
+      last_progress = $realtime;
+      quiet = (s_axis_tready === 1'b1 || !src_valid) ? 0 : quiet + 1;
+    end
+    taken = accepted_beats - seen;
+    if (taken != PROBE_BEATS)
+      fail($sformatf("stream %0d: %0d beats taken after its room flag fell, expected %0d",
+                     lane, taken, PROBE_BEATS));
+    $display("stream %0d: room probe took %0d beats after the flag fell", lane, taken);
+
+    // The rule holds again once the stream has drained to its flag
+    sink_mode = SINK_ALWAYS;
+    probe_ignore_room = 1'b0;
+    while (s_axis_room[lane] !== 1'b1 && !finished) begin
+      @(posedge fab_clk);
+      last_progress = $realtime;
+    end
+    wait_fab(GATE_GRACE);
+    probe_lane = -1;
+    room_rule_kept = 1'b1;
+  endtask
+
+  // Every stream builds its run's long strings, then fills its stack with
+  // the sink held to a few bytes short of full and ends on short KwK
+  // strings. The room probe follows on each stream's second job.
+  task automatic stack_fill_pass();
+    next_pass("stackfill", 0, 1'b0);
+    for (int s = 0; s < STREAMS; s++)
+      job_limit[s] = (job_count[s] > 0) ? 1 : 0;
+    source_policy = ROUND_ROBIN;
+    sink_mode     = SINK_ALWAYS;
+    tlast_stall   = 1'b0;
+    wait_at_holds();
+
+    // One stack fills at a time, so that the engine takes each short
+    // string's read in the cycle it is asked for
+    sink_mode = SINK_HOLD;
+    for (int s = 0; s < STREAMS; s++) begin
+      holds_open[s]++;
+      repeat (FILL_LANE) begin
+        @(posedge core_clk);
+        last_progress = $realtime;
+      end
+    end
+    sink_mode = SINK_ALWAYS;
+    wait_jobs();
+    for (int s = 0; s < STREAMS; s++)
+      probe_room(s);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Other runs
   // --------------------------------------------------------------------------
 
@@ -1403,8 +1549,11 @@ module kiviuq_lzwd_tb;
   // source restarts from the new lists.
   task automatic next_pass(string name, int rotation, bit scatter);
     pulse_reset(RESET_BOTH, 0.37 * FAB_PERIOD, 1'b0, 1'b0, 1'b0);
-    for (int l = 0; l < LANES; l++)
+    for (int l = 0; l < LANES; l++) begin
       src_pos[l] = 0;
+      holds_open[l] = 0;
+      holds_passed[l] = 0;
+    end
     for (int s = 0; s < STREAMS; s++) begin
       done_count[s] = 0;
       started[s]    = 0;
@@ -1513,8 +1662,14 @@ module kiviuq_lzwd_tb;
     tlast_stall   = 1'b0;
     tlast_wait    = 0;
     sink_force    = 1'b0;
-    for (int l = 0; l < LANES; l++)
+    probe_lane        = -1;
+    probe_ignore_room = 1'b0;
+    probe_last        = 0;
+    for (int l = 0; l < LANES; l++) begin
       src_pos[l] = 0;
+      holds_open[l] = 0;
+      holds_passed[l] = 0;
+    end
     for (int s = 0; s < STREAMS; s++) begin
       job_limit[s]       = 0;
       inject_valid[s]    = 1'b0;
@@ -1638,6 +1793,7 @@ module kiviuq_lzwd_tb;
         stall_until_full(600);
         sink_mode = SINK_ALWAYS;
         final_checks();
+        stack_fill_pass();
       end
 
       "reset_core": reset_run(RESET_CORE);
