@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk  Own checks: SLVT share, four-state reset, idle power
+# checks.mk  Own checks: SLVT share, four-state reset, idle power, walk limit
 # =============================================================================
 
 CHECKS_DIR         ?= $(BUILD)/checks
@@ -15,7 +15,7 @@ POWER_SPEF         ?=
 POWER_CORNER       ?= TT
 CHECKS_OPENROAD    ?= openroad
 
-.PHONY: check-slvt check-four-state check-idle-power
+.PHONY: check-slvt check-four-state check-idle-power check-walk-limit
 
 # The simulator's command line comes from the tool include
 define need_simulator
@@ -66,3 +66,19 @@ check-idle-power:
 	    $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	    --corner $(POWER_CORNER) --slow-libs "$(SLOW_LIB_FILES)" --openroad $(CHECKS_OPENROAD) \
 	    --simulate "$(call SIM_RUN,$(CHECKS_DIR)/idle_power/files.f,kiviuq_lzwd_tb activity_window)"
+
+# -----------------------------------------------------------------------------
+# Walk limit
+# -----------------------------------------------------------------------------
+
+# Error E4 needs a corrupted dictionary, which no port can make, so its
+# bench writes the dictionary macros' models directly.
+WALK_DIR := $(CHECKS_DIR)/walk_limit
+
+check-walk-limit:
+	$(need_simulator)
+	@mkdir -p $(WALK_DIR)
+	@$(call SIM_RUN,tb/walk_limit_tb.f,walk_limit_tb) > $(WALK_DIR)/sim.log 2>&1; status=$$?; \
+	    grep -E '^(BENCH|walk of)' $(WALK_DIR)/sim.log; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS$$' $(WALK_DIR)/sim.log \
+	    || { echo "check-walk-limit: simulator exit $$status, see $(WALK_DIR)/sim.log"; exit 1; }

@@ -36,6 +36,7 @@ step() {
 step model        python3 -m pytest -q -p no:cacheprovider model
 step function     signoff run signoff/kiviuq_lzwd.toml --only lock,design,bench,coverage,mutants \
                     --out build/signoff/ci_function -j 8
+step walk-limit   make check-walk-limit
 
 # ----------------------------------------------------------------------------
 # Synthesis, layout through placement, equivalence
