@@ -24,6 +24,7 @@ module walk_limit_tb;
   localparam int EOI         = 257;
   localparam int SETTLE      = 400;      // core, part of a packet decoded
   localparam int DONE_WAIT   = 40000;    // core, longest wait for a done pulse
+  localparam int MAX_BYTES   = 1024;
 
   // ==========================================================================
   // Ports
@@ -107,8 +108,12 @@ module walk_limit_tb;
   int          fails;
   int          walk_reads;
   bit          count_reads;
-  logic [7:0]  packet_bytes  [STREAMS][$];
-  logic [7:0]  expected      [STREAMS][$];
+  // Arrays of queues are avoided, as in the sign-off bench, because a push
+  // onto one element lands on every later one as well in Verilator 5.046
+  logic [7:0]  out_bytes     [STREAMS][MAX_BYTES];
+  int          out_count     [STREAMS];
+  logic [7:0]  expected      [STREAMS][MAX_BYTES];
+  int          expected_count[STREAMS];
   int          done_pulses   [STREAMS];
   int          error_pulses  [STREAMS];
   int          packets       [STREAMS];
@@ -214,6 +219,11 @@ module walk_limit_tb;
     end
   endtask
 
+  function automatic void expect_byte(int dest, logic [7:0] value);
+    if (expected_count[dest] < MAX_BYTES)
+      expected[dest][expected_count[dest]++] = value;
+  endfunction
+
   task automatic send_job(int dest, string text);
     logic [7:0] data  [$];
     logic [7:0] bytes [$];
@@ -223,7 +233,7 @@ module walk_limit_tb;
     lzw_codes(data, codes);
     pack_codes(codes, bytes, bits);
     foreach (data[i])
-      expected[dest].push_back(data[i]);
+      expect_byte(dest, data[i]);
     send_bytes(dest, bytes, 0, bytes.size(), 1'b1);
   endtask
 
@@ -239,8 +249,8 @@ module walk_limit_tb;
         fail($sformatf("m_axis beat with TDEST %0d", dest));
       end else begin
         for (int lane = 0; lane < 8; lane++)
-          if (m_axis_tkeep[lane])
-            packet_bytes[dest].push_back(m_axis_tdata[8*lane +: 8]);
+          if (m_axis_tkeep[lane] && out_count[dest] < MAX_BYTES)
+            out_bytes[dest][out_count[dest]++] = m_axis_tdata[8*lane +: 8];
         if (m_axis_tlast)
           packets[dest]++;
       end
@@ -290,13 +300,13 @@ module walk_limit_tb;
     if (done_pulses[dest] != count || error_pulses[dest] != errors)
       fail($sformatf("stream %0d: %0d done and %0d error pulses, expected %0d and %0d",
                      dest, done_pulses[dest], error_pulses[dest], count, errors));
-    if (packet_bytes[dest].size() != expected[dest].size())
+    if (out_count[dest] != expected_count[dest])
       fail($sformatf("stream %0d: %0d bytes out, expected %0d",
-                     dest, packet_bytes[dest].size(), expected[dest].size()));
-    for (int i = 0; i < expected[dest].size(); i++) begin
-      if (i < packet_bytes[dest].size() && packet_bytes[dest][i] !== expected[dest][i]) begin
+                     dest, out_count[dest], expected_count[dest]));
+    for (int i = 0; i < expected_count[dest]; i++) begin
+      if (i < out_count[dest] && out_bytes[dest][i] !== expected[dest][i]) begin
         fail($sformatf("stream %0d byte %0d: %h, expected %h",
-                       dest, i, packet_bytes[dest][i], expected[dest][i]));
+                       dest, i, out_bytes[dest][i], expected[dest][i]));
         break;
       end
     end
@@ -330,9 +340,11 @@ module walk_limit_tb;
     scan_mode     = 1'b0;
     scan_in       = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      done_pulses[s]  = 0;
-      error_pulses[s] = 0;
-      packets[s]      = 0;
+      done_pulses[s]    = 0;
+      error_pulses[s]   = 0;
+      packets[s]        = 0;
+      out_count[s]      = 0;
+      expected_count[s] = 0;
     end
 
     // Reset and input enable
@@ -362,7 +374,7 @@ module walk_limit_tb;
     // The walk of code 258, and another stream's job sent while it runs.
     // Only the bytes before the failing code come out.
     for (int i = 0; i < 5; i++)
-      expected[WALK_STREAM].push_back(8'h41 + 8'(i));
+      expect_byte(WALK_STREAM, 8'h41 + 8'(i));
     count_reads = 1'b1;
     send_bytes(WALK_STREAM, bytes, held, bytes.size(), 1'b1);
     send_job(OTHER, OTHER_TEXT);
