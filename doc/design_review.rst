@@ -62,7 +62,9 @@ results.
        for 4 more bytes, since its flag is registered (Kiviuq-LZWD
        Specification, section 4.3).
      - testbench run ``test=backpressure``, with string boundaries inside
-       stack words.
+       stack words, and its stack-limit pass, which fills every stack with
+       the sink held to six bytes short of full and ends on short KwK
+       strings.
    * - 4
      - Strings are written downward and read upward, so the drain needs each
        string's start. After a Clear, 4,096 one-byte strings can be held at
@@ -84,9 +86,13 @@ results.
        failed job's output packet ends, its input is dropped up to TLAST and
        the other streams go on.
      - testbench run ``test=errors``. The testbench on netlists from an
-       all-ones start, ``signoff run --only gatesim``. E4
-       cannot be reached from the ports once E1 and E2 are detected, so no
-       run provokes it.
+       all-ones start, ``signoff run --only gatesim``. E4 cannot be reached
+       from the ports once E1 and E2 are detected. The walk-limit bench
+       (``make check-walk-limit``, also run by CI) makes two entries name
+       each other as prefix in the dictionary macro's model and checks that
+       the walk ends in error after exactly 3,838 reads, that only the
+       bytes of earlier codes come out, and that the stream and another
+       stream go on. The sign-off runs do not provoke E4.
    * - 6
      - A unit whose clock gate is closed at idle gets no clock edge during a
        synchronous reset. After a reset of the minimum length it keeps its
@@ -192,7 +198,8 @@ results.
        after the flag falls.
      - testbench run ``test=workload``, with a registered source that keeps
        to the room flags, and the testbench check that TREADY never falls
-       for such a source.
+       for such a source. The room probe of ``test=backpressure`` checks on
+       every stream that a settled flag falls with exactly 3 free places.
    * - 17
      - ``sb_done`` and ``sb_idle`` were not tied to delivery of the last
        output beat, so a job could be reported finished while its bytes

@@ -44,7 +44,8 @@ that made it (runs/ holds the records).
 ## Building and testing
 
 The test command is `make test`. It runs the reference model's tests,
-sign-off's lock, design, bench, coverage and mutant checks, synthesis, the layout
+sign-off's lock, design, bench, coverage and mutant checks, the walk-limit
+bench, synthesis, the layout
 flow through placement, the floorplan and scan check, the equivalence proof
 of the placed netlist and sign-off's early run on the placed DEF, in about
 ten minutes.
@@ -55,6 +56,7 @@ ten minutes.
 | `make place`, `make cts`, `make route`, `make final` | stage databases and DEFs in build/flow/STAGE |
 | `make check-floorplan`, `make equiv-place` | floorplan, scan and equivalence checks |
 | `make check-slvt`, `make check-four-state`, `make check-idle-power` | own target checks |
+| `make check-walk-limit` | walk-limit error E4 on a corrupted dictionary (tb/README.rst) |
 | `make check-rc`, `make check-margins` | layer RC correlation and stage margins |
 | `make eco` | hold repair on the routed database, ahead of the final stage |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
