@@ -175,6 +175,7 @@ def build(platform, out):
 
     slow_files = library_files(config_text, "WC_NLDM_LIB_FILES_T", library_dir, "SS")
     fast_files = library_files(config_text, "BC_NLDM_LIB_FILES_T", library_dir, "FF")
+    typical_files = library_files(config_text, "TC_NLDM_LIB_FILES_T", library_dir, "TT")
     macro_libs = [library_dir / f"{name}.lib" for name in MACROS]
     macro_lefs = [lef_dir / f"{name}.lef" for name in MACROS]
     cell_lefs = [lef_dir / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in THRESHOLDS]
@@ -192,6 +193,9 @@ def build(platform, out):
     fast_names = set()
     for path in fast_files:
         fast_names |= set(liberty_cells(path))
+    typical_names = set()
+    for path in typical_files:
+        typical_names |= set(liberty_cells(path))
     placeable = set()
     for path in cell_lefs:
         placeable |= lef_macros(path)
@@ -225,10 +229,11 @@ def build(platform, out):
     for cell, (sequential, _, _) in cells.items():
         if sequential and threshold_of(cell) == "SLVT":
             remove(cell, "SLVT sequential")
-    # A cell that the flow could pick but not place or time at the fast corner
-    missing = sorted(cell for cell in cells if cell not in placeable or cell not in fast_names)
+    # A cell that the flow could pick but not place or time at another corner
+    missing = sorted(cell for cell in cells
+                     if cell not in placeable or cell not in fast_names or cell not in typical_names)
     if missing:
-        raise SetupError(f"cells without a LEF or fast-corner view: {' '.join(missing[:5])}")
+        raise SetupError(f"cells without a LEF, fast or typical view: {' '.join(missing[:5])}")
 
     # Removed on clock nets
     clock_barred = {}
@@ -262,6 +267,7 @@ def build(platform, out):
         "CLOCK_DONT_USE_CELLS": clock_dont_use,
         "SLOW_LIB_FILES": [str(path) for path in slow_files + macro_libs],
         "FAST_LIB_FILES": [str(path) for path in fast_files + macro_libs],
+        "TYPICAL_LIB_FILES": [str(path) for path in typical_files + macro_libs],
         "SYNTH_LIB_FILES": [str(path) for path in slow_files + macro_libs],
         "TECH_LEF_FILE": [str(tech_lef)],
         "CELL_LEF_FILES": [str(path) for path in cell_lefs],
