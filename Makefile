@@ -24,6 +24,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
+include scripts/views.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and vectors
