@@ -28,6 +28,10 @@ step() {
   fi
 }
 
+# The views go first, because sign-off compares the committed ones with
+# them.
+step views          make views
+
 # The sign-off command itself, both modes, every check. SIGNOFF_ARGS can
 # add --record once the figures have moved.
 step signoff        signoff run signoff/kiviuq_lzwd.toml -j 8 ${SIGNOFF_ARGS:-}
@@ -40,6 +44,7 @@ step floorplan      python3 scripts/check_floorplan.py --def $final/kiviuq_lzwd.
                       --streams 7 --outline build/flow/outline.txt --lef-dir "$FLOW_HOME/platforms/asap7/lef"
 step rc-correlation make check-rc RC_DB=build/flow/route/kiviuq_lzwd.odb
 step stage-margins  make check-margins MARGIN_SIGNOFF=build/signoff/kiviuq_lzwd/report.json
+step views-check    make check-views
 step idle-power     make check-idle-power POWER_NETLIST=$final/kiviuq_lzwd.v POWER_DEF=$final/kiviuq_lzwd.def \
                       POWER_SPEF=build/signoff/kiviuq_lzwd/parasitics/TT.spef
 

@@ -16,6 +16,18 @@ def   = "build/flow/final/kiviuq_lzwd.def"
 gds   = "build/flow/final/kiviuq_lzwd.gds"
 
 # ----------------------------------------------------------------------------
+# Committed views, rebuilt by make views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/kiviuq_lzwd.lef"
+built     = "build/views/kiviuq_lzwd.lef"
+
+[[rebuilt]]
+committed = "views/kiviuq_lzwd_*.lib"
+built     = "build/views/kiviuq_lzwd_*.lib"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

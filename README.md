@@ -57,7 +57,8 @@ ten minutes.
 | `make check-slvt`, `make check-four-state`, `make check-idle-power` | own target checks |
 | `make check-rc`, `make check-margins` | layer RC correlation and stage margins |
 | `make eco` | hold repair on the routed database, ahead of the final stage |
-| `make views` | hand-off views in build/views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views in build/views: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner, SDC per mode; the LEF and Liberty are also committed in views/ |
+| `make check-views` | the LEF against the layout and the models' port arcs against flat timing, after sign-off |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and every own check |
 | `make cases`, `make model` | test vectors and the model's tests |
 
