@@ -309,7 +309,7 @@ def check_arcs(report, arguments, signal, work):
 
     print()
     print(f"Arcs in ps, model less flat, bound {arguments.bound_ps:g} ps")
-    print(f"{'corner':<8} {'interface':<14} {'port':<17} {'arc':<8} {'model':>9} {'flat':>9} {'diff':>7}")
+    print(f"{'corner':<8} {'interface':<14} {'port':<17} {'arc':<12} {'model':>9} {'flat':>9} {'diff':>7}")
     worst = {}
     for corner, model, spef, libraries in arguments.corner:
         for path in (Path(model), Path(spef)):
@@ -338,7 +338,7 @@ def check_arcs(report, arguments, signal, work):
                 if kind not in worst or abs(difference) > abs(worst[kind][0]):
                     worst[kind] = (difference, corner, port)
             text = lambda figure: "none" if figure is None else f"{figure:.1f}"
-            print(f"{corner:<8} {interface[port]:<14} {port:<17} {kind:<8} {text(value):>9} {text(flat):>9} "
+            print(f"{corner:<8} {interface[port]:<14} {port:<17} {kind:<12} {text(value):>9} {text(flat):>9} "
                   f"{shown:>7}{'' if passed else '  FAIL'}")
             if not passed:
                 report.failures += 1

@@ -71,14 +71,14 @@ foreach entry $chosen {
 # Figures
 # ----------------------------------------------------------------------------
 
-# Worst slack of the paths from or to one port for one clock, in ps, or
-# "none" where no path is timed.
-proc port_slack { port clock side } {
+# Worst slack of the paths from or to one port for one clock and one port
+# transition (rise or fall), in ps, or "none" where no path is timed.
+proc port_slack { port clock side edge } {
   set object [get_ports $port]
   if { [sta::port_direction $object] eq "input" } {
-    set ends [find_timing_paths -from $object -to [get_clocks $clock] -path_delay $side]
+    set ends [find_timing_paths -${edge}_from $object -to [get_clocks $clock] -path_delay $side]
   } else {
-    set ends [find_timing_paths -from [get_clocks $clock] -to $object -path_delay $side]
+    set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to $object -path_delay $side]
   }
   if { [llength $ends] == 0 } {
     return none
@@ -90,17 +90,19 @@ set out [open $::env(VIEWS_OUT) w]
 foreach entry $chosen {
   lassign $entry port clock
   set period [sta::time_sta_ui [[get_clocks $clock] period]]
-  set late  [port_slack $port $clock max]
-  set early [port_slack $port $clock min]
-  if { [sta::port_direction [get_ports $port]] eq "input" } {
-    set figures [list setup [expr {$late eq "none" ? "none" : $period - $late}] \
-                      hold  [expr {$early eq "none" ? "none" : -$early}]]
-  } else {
-    set figures [list out_max [expr {$late eq "none" ? "none" : $period - $late}] \
-                      out_min $early]
-  }
-  foreach {kind value} $figures {
-    puts $out [join [list $port $clock $kind $value] \t]
+  foreach edge {rise fall} {
+    set late  [port_slack $port $clock max $edge]
+    set early [port_slack $port $clock min $edge]
+    if { [sta::port_direction [get_ports $port]] eq "input" } {
+      set figures [list setup [expr {$late eq "none" ? "none" : $period - $late}] \
+                        hold  [expr {$early eq "none" ? "none" : -$early}]]
+    } else {
+      set figures [list out_max [expr {$late eq "none" ? "none" : $period - $late}] \
+                        out_min $early]
+    }
+    foreach {kind value} $figures {
+      puts $out [join [list $port $clock ${kind}_$edge $value] \t]
+    }
   }
 }
 close $out
