@@ -26,8 +26,17 @@ SYNTH_NETLIST := $(SYNTH_DIR)/kiviuq_lzwd.v
 # Cell lists
 # -----------------------------------------------------------------------------
 
-$(TECH_DIR)/cells.mk $(TECH_DIR)/dont_use.txt &: flow/tech_setup.py
-	$(PYTHON) flow/tech_setup.py --out $(TECH_DIR)
+# The macros are those that the layout settings name. Like the stream count,
+# they are kept in a file that changes only when they do, so that a change
+# elsewhere in the settings does not redo the cell lists and synthesis.
+BLOCK_MACROS := $(shell sed -n -e 's/^export DICT_MACRO *= *//p' -e 's/^export STACK_MACRO *= *//p' flow/config.mk)
+
+$(TECH_DIR)/macros.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(BLOCK_MACROS) | cmp -s - $@ || echo $(BLOCK_MACROS) > $@
+
+$(TECH_DIR)/cells.mk $(TECH_DIR)/dont_use.txt &: flow/tech_setup.py $(TECH_DIR)/macros.txt
+	$(PYTHON) flow/tech_setup.py --out $(TECH_DIR) $(addprefix --macro ,$(BLOCK_MACROS))
 
 # -----------------------------------------------------------------------------
 # Synthesis
