@@ -2,20 +2,39 @@
 .. margins.rst  Setup guard band of each flow stage
 .. ===========================================================================
 
-=============================
-Kiviuq-LZWD Stage Margins
-=============================
+=============
+Stage Margins
+=============
 
 1 Design
 ========
 
-Kiviuq-LZWD is closed at 1.176 ns on ``core_clk`` and 1.876 ns on
-``fab_clk`` at the SS corner. Each stage before routing times the block
-with less than sign-off will see: synthesis has no placement, scan or
-clock tree, placement has an ideal clock, and the clock tree and global
-route still estimate their wires. Each of these stages therefore carries a
-setup guard band, and it is held to zero worst negative slack with that
-band added. Sign-off carries none.
+Each flow stage before routing times a block with less than sign-off will
+see: synthesis has no placement, scan or clock tree, placement has an
+ideal clock, and the clock tree and global route still estimate their
+wires. Each of these stages therefore carries a setup guard band, and it
+is held to zero worst negative slack with that band added. Sign-off
+carries none.
+
+The bands were set for Kiviuq-LZWD, an ASAP7 block closed at 1.176 ns and
+1.876 ns at the SS corner, before its first layout. The repair aim of
+section 3 was added after its run 03, and its run 07 (commit 9345692) met
+every band. The slack of each stage over its band in run 07, from ``make
+check-margins``, is given below.
+
+=================  ==========  ==================
+Stage              Guard (ps)  Over the band (ps)
+=================  ==========  ==================
+synthesis          150         +5.3
+placement          100         +68.6
+clock tree         60          +12.2
+global route       40          +51.5
+=================  ==========  ==================
+
+A later block takes this document and ``flow/margins.mk`` unchanged,
+applies the bands as section 3 describes and records its own stage slacks
+against them. The reasons in section 2 are those of the block they were
+set for.
 
 2 Guard Bands
 =============

@@ -3,6 +3,13 @@
 # tech_setup.py  Cell lists from the installed ASAP7 kit
 # =============================================================================
 
+# Writes the make include cells.mk (don't-use and clock cell lists, Liberty
+# at the slow, typical and fast corners, LEF files) and dont_use.txt from
+# the kit as installed. It was written for Kiviuq-LZWD and last ran
+# unchanged for its run 07 layout (commit 9345692). A later block takes the
+# file as it is, names its own macros with --macro, and includes the
+# cells.mk that it writes in synthesis and in the layout settings.
+
 import argparse
 import fnmatch
 import gzip
@@ -13,7 +20,6 @@ from pathlib import Path
 
 THRESHOLDS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
-MACROS = ["fakeram7_2048x39", "fakeram_256x128"]
 
 # Flops must map to DFFHQN, the only plain flop with a scan twin (SDFH)
 OWN_DONT_USE = ["DFFHQx4_ASAP7_75t_*"]
@@ -164,7 +170,7 @@ def library_files(config_text, template, library_dir, corner_tag):
 # Cell lists
 # -----------------------------------------------------------------------------
 
-def build(platform, out):
+def build(platform, out, macros):
     config_path = platform / "config.mk"
     library_dir = platform / "lib" / "NLDM"
     lef_dir = platform / "lef"
@@ -176,8 +182,8 @@ def build(platform, out):
     slow_files = library_files(config_text, "WC_NLDM_LIB_FILES_T", library_dir, "SS")
     fast_files = library_files(config_text, "BC_NLDM_LIB_FILES_T", library_dir, "FF")
     typical_files = library_files(config_text, "TC_NLDM_LIB_FILES_T", library_dir, "TT")
-    macro_libs = [library_dir / f"{name}.lib" for name in MACROS]
-    macro_lefs = [lef_dir / f"{name}.lef" for name in MACROS]
+    macro_libs = [library_dir / f"{name}.lib" for name in macros]
+    macro_lefs = [lef_dir / f"{name}.lef" for name in macros]
     cell_lefs = [lef_dir / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in THRESHOLDS]
     tech_words = make_assignments(config_text, "TECH_LEF")
     if len(tech_words) != 1 or not tech_words[0].startswith("$(PLATFORM_DIR)/"):
@@ -199,7 +205,7 @@ def build(platform, out):
     placeable = set()
     for path in cell_lefs:
         placeable |= lef_macros(path)
-    for name in MACROS:
+    for name in macros:
         if name not in lef_macros(lef_dir / f"{name}.lef") or name not in liberty_cells(library_dir / f"{name}.lib"):
             raise SetupError(f"macro {name} is missing from its LEF or Liberty")
 
@@ -314,9 +320,11 @@ def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser.add_argument("--platform", type=Path, default=Path(flow_home) / "platforms" / "asap7")
     parser.add_argument("--out", type=Path, default=Path("build/tech"))
+    parser.add_argument("--macro", action="append", required=True,
+                        help="a macro of the block, by its name in the platform's lef/ and lib/NLDM/")
     arguments = parser.parse_args()
     try:
-        build(arguments.platform, arguments.out)
+        build(arguments.platform, arguments.out, arguments.macro)
     except (SetupError, OSError) as error:
         for name in ("cells.mk", "dont_use.txt"):
             (arguments.out / name).unlink(missing_ok=True)
