@@ -3,6 +3,13 @@
 # tech_setup.py  Cell lists from the installed ASAP7 kit
 # =============================================================================
 
+# Writes the make include cells.mk (don't-use and clock cell lists, Liberty
+# at the slow, typical and fast corners, LEF files) and dont_use.txt from
+# the kit as installed. It was written for Kiviuq-LZWD and last ran
+# unchanged for its run 07 layout (commit 9345692). A later block takes the
+# file as it is, names its own macros with --macro, and includes the
+# cells.mk that it writes in synthesis and in the layout settings.
+
 import argparse
 import fnmatch
 import gzip
@@ -13,7 +20,6 @@ from pathlib import Path
 
 THRESHOLDS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
-MACROS = ["fakeram7_2048x39", "fakeram_256x128"]
 
 # Flops must map to DFFHQN, the only plain flop with a scan twin (SDFH)
 OWN_DONT_USE = ["DFFHQx4_ASAP7_75t_*"]
@@ -164,7 +170,7 @@ def library_files(config_text, template, library_dir, corner_tag):
 # Cell lists
 # -----------------------------------------------------------------------------
 
-def build(platform, out):
+def build(platform, out, macros):
     config_path = platform / "config.mk"
     library_dir = platform / "lib" / "NLDM"
     lef_dir = platform / "lef"
@@ -175,8 +181,9 @@ def build(platform, out):
 
     slow_files = library_files(config_text, "WC_NLDM_LIB_FILES_T", library_dir, "SS")
     fast_files = library_files(config_text, "BC_NLDM_LIB_FILES_T", library_dir, "FF")
-    macro_libs = [library_dir / f"{name}.lib" for name in MACROS]
-    macro_lefs = [lef_dir / f"{name}.lef" for name in MACROS]
+    typical_files = library_files(config_text, "TC_NLDM_LIB_FILES_T", library_dir, "TT")
+    macro_libs = [library_dir / f"{name}.lib" for name in macros]
+    macro_lefs = [lef_dir / f"{name}.lef" for name in macros]
     cell_lefs = [lef_dir / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in THRESHOLDS]
     tech_words = make_assignments(config_text, "TECH_LEF")
     if len(tech_words) != 1 or not tech_words[0].startswith("$(PLATFORM_DIR)/"):
@@ -192,10 +199,13 @@ def build(platform, out):
     fast_names = set()
     for path in fast_files:
         fast_names |= set(liberty_cells(path))
+    typical_names = set()
+    for path in typical_files:
+        typical_names |= set(liberty_cells(path))
     placeable = set()
     for path in cell_lefs:
         placeable |= lef_macros(path)
-    for name in MACROS:
+    for name in macros:
         if name not in lef_macros(lef_dir / f"{name}.lef") or name not in liberty_cells(library_dir / f"{name}.lib"):
             raise SetupError(f"macro {name} is missing from its LEF or Liberty")
 
@@ -225,10 +235,11 @@ def build(platform, out):
     for cell, (sequential, _, _) in cells.items():
         if sequential and threshold_of(cell) == "SLVT":
             remove(cell, "SLVT sequential")
-    # A cell that the flow could pick but not place or time at the fast corner
-    missing = sorted(cell for cell in cells if cell not in placeable or cell not in fast_names)
+    # A cell that the flow could pick but not place or time at another corner
+    missing = sorted(cell for cell in cells
+                     if cell not in placeable or cell not in fast_names or cell not in typical_names)
     if missing:
-        raise SetupError(f"cells without a LEF or fast-corner view: {' '.join(missing[:5])}")
+        raise SetupError(f"cells without a LEF, fast or typical view: {' '.join(missing[:5])}")
 
     # Removed on clock nets
     clock_barred = {}
@@ -262,6 +273,7 @@ def build(platform, out):
         "CLOCK_DONT_USE_CELLS": clock_dont_use,
         "SLOW_LIB_FILES": [str(path) for path in slow_files + macro_libs],
         "FAST_LIB_FILES": [str(path) for path in fast_files + macro_libs],
+        "TYPICAL_LIB_FILES": [str(path) for path in typical_files + macro_libs],
         "SYNTH_LIB_FILES": [str(path) for path in slow_files + macro_libs],
         "TECH_LEF_FILE": [str(tech_lef)],
         "CELL_LEF_FILES": [str(path) for path in cell_lefs],
@@ -308,9 +320,11 @@ def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser.add_argument("--platform", type=Path, default=Path(flow_home) / "platforms" / "asap7")
     parser.add_argument("--out", type=Path, default=Path("build/tech"))
+    parser.add_argument("--macro", action="append", required=True,
+                        help="a macro of the block, by its name in the platform's lef/ and lib/NLDM/")
     arguments = parser.parse_args()
     try:
-        build(arguments.platform, arguments.out)
+        build(arguments.platform, arguments.out, arguments.macro)
     except (SetupError, OSError) as error:
         for name in ("cells.mk", "dont_use.txt"):
             (arguments.out / name).unlink(missing_ok=True)
