@@ -102,6 +102,18 @@ signoff: final
 	bash scripts/signoff.sh
 
 # ----------------------------------------------------------------------------
+# Hand-off documentation
+# ----------------------------------------------------------------------------
+
+# The pin map of the integration notes, from a final DEF. DOC_RUN names the
+# run and commit that made the DEF, as the notes cite them.
+.PHONY: pin-table
+pin-table:
+	@test -n "$(DOC_RUN)" || { echo "pin-table: give DOC_RUN, the run and commit of $(FINAL_DEF)"; exit 1; }
+	$(PYTHON) scripts/pin_table.py --def $(FINAL_DEF) --sdc $(FLOW_SDC) --run "$(DOC_RUN)" \
+	  --output doc/pin_table.rst
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
