@@ -76,3 +76,33 @@ check-margins:
 	@set -o pipefail; $(PYTHON) scripts/stage_margins.py --margins flow/margins.mk --synthesis $(MARGIN_SYNTH) \
 	    --place $(MARGIN_DIR)/place.txt --cts $(MARGIN_DIR)/cts.txt --grt $(MARGIN_DIR)/grt.txt \
 	    $(if $(MARGIN_SIGNOFF),--signoff $(MARGIN_SIGNOFF)) | tee $(MARGIN_DIR)/summary.txt
+
+# -----------------------------------------------------------------------------
+# Clock latency
+# -----------------------------------------------------------------------------
+
+# Latency from the clock ports to the register and macro clock pins of the
+# final layout, one corner a session, with sign-off's SPEF of that corner.
+# The macros have a typical view only, so every corner reads that one.
+LATENCY_DIR       ?= $(BUILD)/checks/latency
+LATENCY_DB        ?= $(FLOW_RESULTS)/6_final.odb
+LATENCY_SPEF_DIR  ?= $(BUILD)/signoff/kiviuq_lzwd/parasitics
+TYPICAL_LIB_FILES  = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
+
+.PHONY: clock-latency
+
+clock-latency:
+	@rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
+	@for corner in SS TT FF; do \
+	  case $$corner in \
+	    SS) libs="$(SLOW_LIB_FILES)" ;; \
+	    TT) libs="$(TYPICAL_LIB_FILES)" ;; \
+	    FF) libs="$(FAST_LIB_FILES)" ;; \
+	  esac; \
+	  LATENCY_CORNER=$$corner LATENCY_LIBS="$$libs" LATENCY_DB=$(LATENCY_DB) LATENCY_SDC=$(FLOW_SDC) \
+	  LATENCY_SPEF=$(LATENCY_SPEF_DIR)/$$corner.spef LATENCY_OUT=$(LATENCY_DIR)/$$corner.txt \
+	    $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/clock_latency.tcl \
+	    > $(LATENCY_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(LATENCY_DIR)/$$corner.log; echo "clock latency FAIL (cannot run: $$corner)"; exit 1; }; \
+	done
+	@cat $(LATENCY_DIR)/SS.txt && tail -q -n +2 $(LATENCY_DIR)/TT.txt $(LATENCY_DIR)/FF.txt
