@@ -78,31 +78,34 @@ check-margins:
 	    $(if $(MARGIN_SIGNOFF),--signoff $(MARGIN_SIGNOFF)) | tee $(MARGIN_DIR)/summary.txt
 
 # -----------------------------------------------------------------------------
-# Clock latency
+# Hand-off timing figures
 # -----------------------------------------------------------------------------
 
-# Latency from the clock ports to the register and macro clock pins of the
-# final layout, one corner a session, with sign-off's SPEF of that corner.
-# The macros have a typical view only, so every corner reads that one.
-LATENCY_DIR       ?= $(BUILD)/checks/latency
-LATENCY_DB        ?= $(FLOW_RESULTS)/6_final.odb
-LATENCY_SPEF_DIR  ?= $(BUILD)/signoff/kiviuq_lzwd/parasitics
+# Clock latency from the clock ports to the register and macro clock pins of
+# the final layout, and the worst slack of the paths at the macros, one
+# corner a session with sign-off's SPEF of that corner. The macros have a
+# typical view only, so every corner reads that one.
+HANDOFF_DIR       ?= $(BUILD)/checks/handoff
+HANDOFF_DB        ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_SPEF_DIR  ?= $(BUILD)/signoff/kiviuq_lzwd/parasitics
 TYPICAL_LIB_FILES  = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
 
-.PHONY: clock-latency
+.PHONY: handoff-timing
 
-clock-latency:
-	@rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
+handoff-timing:
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for corner in SS TT FF; do \
 	  case $$corner in \
 	    SS) libs="$(SLOW_LIB_FILES)" ;; \
 	    TT) libs="$(TYPICAL_LIB_FILES)" ;; \
 	    FF) libs="$(FAST_LIB_FILES)" ;; \
 	  esac; \
-	  LATENCY_CORNER=$$corner LATENCY_LIBS="$$libs" LATENCY_DB=$(LATENCY_DB) LATENCY_SDC=$(FLOW_SDC) \
-	  LATENCY_SPEF=$(LATENCY_SPEF_DIR)/$$corner.spef LATENCY_OUT=$(LATENCY_DIR)/$$corner.txt \
-	    $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/clock_latency.tcl \
-	    > $(LATENCY_DIR)/$$corner.log 2>&1 \
-	    || { tail -5 $(LATENCY_DIR)/$$corner.log; echo "clock latency FAIL (cannot run: $$corner)"; exit 1; }; \
+	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$(FLOW_SDC) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$$corner.spef \
+	  HANDOFF_LATENCY=$(HANDOFF_DIR)/latency_$$corner.txt HANDOFF_SLACK=$(HANDOFF_DIR)/macro_slack_$$corner.txt \
+	    $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/handoff_timing.tcl \
+	    > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_DIR)/$$corner.log; echo "hand-off timing FAIL (cannot run: $$corner)"; exit 1; }; \
 	done
-	@cat $(LATENCY_DIR)/SS.txt && tail -q -n +2 $(LATENCY_DIR)/TT.txt $(LATENCY_DIR)/FF.txt
+	@cd $(HANDOFF_DIR) && cat latency_SS.txt && tail -q -n +2 latency_TT.txt latency_FF.txt && echo && \
+	  cat macro_slack_SS.txt && tail -q -n +2 macro_slack_TT.txt macro_slack_FF.txt
