@@ -1,238 +1,340 @@
 .. ===========================================================================
-.. integration.rst  What the controller top must provide and expect
+.. integration.rst  Hand-off datasheet for chip integration
 .. ===========================================================================
 
 ==============================
-Kiviuq-LZWD Integration Notes
+Kiviuq-LZWD Integration
 ==============================
 
 1 Design
 ========
 
-Kiviuq-LZWD is a hardened block of the printer controller that decodes
-``STREAMS`` TIFF-style LZW streams at once (seven in this build). Compressed
-data comes from the DMA, which is across the die, on a 64-bit AXI4-Stream
-(``s_axis``). Decoded bytes go to the image pipeline, which is adjacent, on
-a second one (``m_axis``).
-Both streams are on ``fab_clk``. The controller sees the block through a
-sideband on ``core_clk``. The ports and their rules are given in Kiviuq-LZWD
-Interface, and the structure and budgets in Kiviuq-LZWD Specification. These
-notes give what the controller top, the source and the sink must do.
+Kiviuq-LZWD is a hardened block of the printer controller that decodes seven
+TIFF-style LZW streams at once. Compressed data arrives from the DMA on a
+64-bit AXI4-Stream at the west edge, and decoded bytes leave for the image
+pipeline on a second one at the east edge. Both streams run on ``fab_clk``
+(533 MHz), the decoder runs on ``core_clk`` (850 MHz), and the controller
+sees the block through a sideband on ``core_clk``. The two clocks are
+asynchronous. The block is one flat layout in ASAP7 with 21 SRAM macros
+(14 fakeram7_2048x39 dictionary banks and 7 fakeram_256x128 stacks), closed
+at the SS corner.
 
-2 Clocks
-========
+The transfer rules for the source, the sink and the controller are given in
+Kiviuq-LZWD Interface, and the structure and budgets behind the figures here
+in Kiviuq-LZWD Specification. Every figure here was read from run 07
+(commit 9345692), the latest routed layout to pass the sign-off command,
+unless another source is named.
 
-The block needs the two clocks below. They are asynchronous to each other,
-and no phase relation between them is assumed.
+The main physical figures of run 07 are listed below.
 
-=========  ============  ============  ==========================================
-Clock      Functional    Scan shift    Serves
-=========  ============  ============  ==========================================
-core_clk   850 MHz       100 MHz       decoder and sideband (``sb_*``)
-fab_clk    533 MHz       100 MHz       ``s_axis``, ``m_axis``
-=========  ============  ============  ==========================================
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+die (outline)                   438.102 x 293.490 um, 128,578.6 um2
+core                            433.782 x 289.170 um, 2.160 um inside
+cells at synthesis              49,753
+placed cells (sign-off count)   68,956
+utilization                     54.48%
+routing layers                  M2 to M7 for signals, M8 and M9 for power
+==============================  ==========================================
 
-Both clocks must run whenever a reset is asserted or released and while the
-block works. The source and the sink must be clocked by ``fab_clk``, and the
-controller's sideband logic by ``core_clk``.
+2 Hand-off Files
+================
 
-The top must meet the port budgets below. Each is the part of the period
-that lies outside the block.
+``make views`` writes the hand-off files from the final layout into
+``build/views``. The abstract LEF and the three Liberty files are also
+committed under ``views/``, so that the top can be built without a layout
+run. The files are listed below. At run 07 the views had not yet been
+written, so the figures in sections 3 to 10 were read from the routed layout
+and from sign-off's outputs, and nothing is committed under ``views/`` yet.
 
-===================  =========  ==================================
-Ports                Clock      Budget outside the block
-===================  =========  ==================================
-``s_axis_*``         fab_clk    0.90 ns in and out
-``m_axis_*``         fab_clk    0.75 ns in and out
-``sb_idle``,         core_clk   0.47 ns
-``sb_done``,
-``sb_error``
-``sb_enable``        core_clk   40% of the period
-scan ports           both       40% of the period, in either mode
-===================  =========  ==================================
+=========  ==============================  ===========  ===============================================
+View       File in ``build/views``         Committed    Contents
+=========  ==============================  ===========  ===============================================
+GDS        ``kiviuq_lzwd.gds``             no           layout with standard cells and macros merged
+LEF        ``kiviuq_lzwd.lef``             yes          abstract with outline, pins and obstructions
+Liberty    ``kiviuq_lzwd_<corner>.lib``    yes          timing model, one a corner, mode func
+netlist    ``kiviuq_lzwd.v``               no           final flat netlist with scan and clock tree
+SPEF       ``kiviuq_lzwd_<corner>.spef``   no           parasitics of the final layout, one a corner
+SDC        ``kiviuq_lzwd_<mode>.sdc``      no           the block's constraints, one a mode
+=========  ==============================  ===========  ===============================================
 
-The block's inputs are timed with a BUFx4_ASAP7_75t_R driver, and its
-outputs with a 5 fF load.
+The corners are named as below. The macros have a typical view only, which
+every corner reads (section 10). ASAP7 has one set of extraction rules, so
+the three SPEF files carry the same parasitics and differ only in the corner
+they are read with.
 
-3 Resets
-========
+=========  ==============  =======  ===========
+Corner     Cell library    Supply   Temperature
+=========  ==============  =======  ===========
+slow       SS              0.63 V   100 C
+typical    TT              0.70 V   25 C
+fast       FF              0.77 V   0 C
+=========  ==============  =======  ===========
 
-``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Either one
-resets the whole block, both clock domains. A reset must be held low for at
-least 8 ns, with both clocks running. A shorter pulse is not supported.
+Each Liberty file is written in a session that loads its corner alone,
+because with several corners loaded the fast model takes the slow
+clock-to-output and hides hold misses at the top. Its arcs count from the
+clock ports, so they include the block's own clock tree (section 4). It is
+written from the constraints without their input drivers, which would
+otherwise be counted into every arc. The top then applies its own drivers.
 
-While either reset is asserted, ``s_axis_tready``, every ``s_axis_room``
-flag and ``m_axis_tvalid`` are low, so no beat is transferred. ``sb_done``
-and ``sb_error`` are low, and so is ``sb_idle``, which rises a few
-``core_clk`` cycles after the reset ends. After the reset, input
-stays disabled until ``sb_enable`` has been low and then high.
+The LEF is the abstract of the whole outline (``CLASS BLOCK``, origin at the
+lower left corner). Its pins are those of the pin map in section 3, and its
+obstructions are described in section 7. The netlist and the SPEF of a corner
+serve flat timing across the hierarchy, with the SPEF read at the block's
+instance path. The SDC of a mode is the block's constraints as sign-off reads
+them in that mode.
 
-A reset aborts everything in flight. The controller recovers as below.
+3 Pin Map
+=========
 
-1. Drive ``sb_enable`` low, before the reset where it can.
-2. Assert the reset for at least 8 ns.
-3. Have the source abandon its open packets on every stream, so that each
-   stream restarts at the first beat of a packet.
-4. Have the sink discard any output packet that was open at the reset. It
-   may have ended without TLAST.
-5. Raise ``sb_enable``.
-6. Send each stream's configuration beat, where it differs from the reset
-   values, ahead of that stream's first data beat. No beat, configuration
-   included, is accepted before ``sb_enable`` rises.
+The pins lie on the west, south and east edges, and none on the north edge,
+along which the dictionary macros run. The map below is generated from the
+final DEF and the constraints.
 
-Jobs whose done pulse had not been given at the reset are lost and must be
-sent again.
+.. include:: pin_table.rst
 
-4 Input Source
+The power pins are described in section 6. ``make pin-table`` writes the map
+again from a new final DEF, with ``DOC_RUN`` naming its run and commit.
+
+4 Clocks and Latency
+====================
+
+The clocks are listed below. They have no phase relation, and every path
+between them is bounded as the Kiviuq-LZWD Specification, section 10,
+describes.
+
+=========  ===========  ============  ===================  ==================
+Clock      Period func  Period shift  Setup uncertainty    Hold uncertainty
+=========  ===========  ============  ===================  ==================
+core_clk   1.176 ns     10 ns         35 ps                8 ps
+fab_clk    1.876 ns     10 ns         55 ps                8 ps
+=========  ===========  ============  ===================  ==================
+
+The block has its own clock tree from each clock port. Its latency, from the
+port to the clock pins of the registers and of the macros, is given below at
+each corner for run 07. It was read with the router's timer on the final
+layout, with sign-off's SPEF of each corner (``make handoff-timing``). Each
+pin counts midway between its early and late arrival, so the derates of the
+constraints cancel. The mean at the registers equals sign-off's clock
+arrival figure at every corner.
+
+=========  ======  =========  ======  =========  =========  =============
+Clock      Corner  Sinks      Count   Least ps   Mean ps    Greatest ps
+=========  ======  =========  ======  =========  =========  =============
+core_clk   SS      registers  10,087  253.4      270.3      296.8
+core_clk   SS      macros     21      217.5      270.7      291.5
+fab_clk    SS      registers  4,737   207.5      217.4      238.8
+core_clk   TT      registers  10,087  183.8      200.8      227.5
+core_clk   TT      macros     21      160.3      206.6      224.2
+fab_clk    TT      registers  4,737   149.5      160.6      180.6
+core_clk   FF      registers  10,087  144.4      162.2      188.8
+core_clk   FF      macros     21      128.7      171.0      186.5
+fab_clk    FF      registers  4,737   117.7      129.5      148.1
+=========  ======  =========  ======  =========  =========  =============
+
+The top's clock tree should treat each clock port as a sink whose insertion
+delay is the mean latency at the registers, so that the block's registers
+are clocked together with the top's. The port budgets of section 5 count
+from that mean arrival. The macro clock pins are fed apart from the register
+tree, timed to arrive about 50 ps ahead of the registers that drive their
+addresses, which is why their range starts earlier.
+
+5 Port Budgets
 ==============
 
-A source may interleave the beats of different streams freely, but must keep
-each stream's beats in order. Each job is one packet (TLAST on its last
-beat), holding one code stream that ends with EOI (257). A packet that ends
-without EOI ends the job in error. Bits after EOI up to TLAST are dropped
-without error. A beat with TDEST of ``STREAMS`` or above is accepted and
-discarded.
+The budget of every port in each mode is given in the pin map of section 3.
+A budget is the maximum delay allowed outside the block. It counts from the
+mean clock arrival at the block's registers (section 4), at every corner,
+and not from the clock port. The minimum delay is 0 in both modes, so an
+input must not change before the clock edge has reached the block's
+registers, and the top's paths from an output must meet their own hold with
+the output changing no earlier than that edge.
 
-4.1 Room Flags
---------------
+The two modes and their rules are set as below. Ports without a budget of
+their own take 40% of their clock's period.
 
-``s_axis_room[s]`` is high while stream ``s`` can take at least 4 more
-beats. A source that registers the flag may send up to 3 more beats to that
-stream after the flag falls, and ``s_axis_tready`` then stays high. A source
-that ignores the room flags can fill one stream's buffer, and a beat for
-that stream then holds ``s_axis_tready`` low for every stream until the
-decoder has made room in the full one. A stream that is slow to decode
-(a halftone strip beside a blank page, for example) then blocks all the
-others. The throughput of the block is stated only for a source that keeps
-to the room rule.
+=======  ===========  =============  ========================================================
+Mode     ``scan_en``  ``scan_mode``  Budgets
+=======  ===========  =============  ========================================================
+func     0            0              ``s_axis_*`` 0.90 ns and ``m_axis_*`` 0.75 ns of 1.876 ns,
+                                     ``sb_*`` outputs 0.47 ns of 1.176 ns, the rest 40%
+shift    1            1              every budgeted port 4.0 ns, 40% of 10 ns
+=======  ===========  =============  ========================================================
 
-The DMA should keep at least four streams supplied to reach the aggregate
-throughput of one decoded byte per ``core_clk`` cycle. A lone stream decodes
-at least one byte per four ``core_clk`` cycles.
+The budgets hold for an input driven by a BUFx4_ASAP7_75t_R and an output
+loaded with 5 fF. A weaker driver or a larger load must be timed at the top
+with the block's Liberty or flat. Each port has a buffer of its own inside
+the block.
 
-4.2 Configuration Beats
------------------------
+The resets have no budget. They are asynchronous at the ports, and the block
+bounds its own paths from them to one ``core_clk`` period to its reset
+synchronizers and one ``fab_clk`` period to the handshake outputs, whose
+forcing low on reset is described in Kiviuq-LZWD Interface, section 7.1.
+``scan_mode`` is static in every mode.
 
-A beat with ``s_axis_tuser`` high configures stream TDEST. Bit 0 selects the
-bit order (0 for most significant bit first, as in TIFF) and bit 1 the
-early-change rule (1 for on, as in TIFF). Both reset values are the TIFF
-ones. A configuration beat takes effect at the start of the stream's next
-job, so it is sent before the first data beat of the job that needs it. The
-field definitions are in Kiviuq-LZWD Interface, section 3.4.
+6 Power Connection
+==================
 
-5 Output Sink
+The block has one supply pair, VDD and VSS, whose only pins are ten straps
+each on M9. The straps are 1.6 um wide and run north to south from
+y 2.151 um to 291.339 um, one of each net every 43.2 um, with each VSS strap
+2.6 um west of a VDD strap. Their x positions are in the pin map. The top
+connects its supply to these straps and to nothing else in the block.
+
+The block's grid is built as below (run 07). The M1 and M2 rails follow the
+standard-cell rows, M5 straps also cross each macro to reach its M4 supply
+pins, and via stacks join every layer to the next.
+
+=====  ==========  =========  ===========  ==============================
+Layer  Direction   Width um   Pitch um     Role
+=====  ==========  =========  ===========  ==============================
+M1     horizontal  0.018      0.54         cell rails
+M2     horizontal  0.018      0.54         cell rails
+M5     vertical    0.120      2.16, 4.32   core straps, macro straps
+M6     horizontal  0.288      8.64         core straps
+M7     vertical    0.544      21.6         core straps
+M8     horizontal  1.600      43.2         mesh
+M9     vertical    1.600      43.2         mesh and supply pins
+=====  ==========  =========  ===========  ==============================
+
+Sign-off analysed the static drop with the workload's power at the typical
+corner (130.2 mW at 0.70 V, of which the macros take 118.8 mW) and with each
+net held at its ideal voltage along the full length of its ten M9 straps.
+Its figures for run 07 are below.
+
+=====  ===============  ================  =================================
+Rail   Drop             Left of 2.5%      Worst point
+=====  ===============  ================  =================================
+VDD    2.39% (16.7 mV)  0.11% (0.78 mV)   stream 6 stack macro (423.6, 44.1)
+VSS    2.37% (16.6 mV)  0.13% (0.93 mV)   stream 6 stack macro (423.6, 44.1)
+=====  ===============  ================  =================================
+
+The block's drop counts from its straps, so the top's drop up to each point
+of the straps adds to it. Where the chip holds the whole path from its supply
+to the cells to the same 2.5% per rail, the top's grid may drop at most the
+amount left above. Because the block was analysed with its straps held along
+their whole length, a top that feeds them only at a few points or at their
+ends will also raise the drop inside the block above sign-off's figure. The
+straps should therefore be fed at a pitch along their length, and M9 is thin
+enough (0.4 ohm a square in sign-off) that the spacing of those feeds counts.
+
+7 Keep-outs and Pin Access
+==========================
+
+The abstract obstructs every layer from M1 to M9 over the whole outline, so
+the top must route nothing across the block. This follows from the layout,
+in which M2 to M7 carry the block's signals over its macros as well, and M8
+and M9 carry its power mesh over the whole area. Above M7 the top reaches the
+block only at the VDD and VSS straps of section 6. An abstract written from
+the run 07 layout in the way ``make views`` writes it showed these
+obstructions, and the implant layers over the outline as well.
+
+The block's cells and macros keep 2.16 um from the outline, and the power
+straps stop 2.15 um short of the north and south edges. The top should hold
+its own cells off the outline by a placement halo. The block keeps 2 um
+around each of its own macros, and the same 2 um is proposed around the
+block, but no top has been placed with it yet.
+
+Every signal pin is a shape on the outline, on M4 on the west and east edges
+and on M5 on the south edge, as the pin map shows. Each is reached from
+outside the outline on its own layer and in that layer's direction (M4
+horizontal, M5 vertical). The least distance between neighbouring pins on
+each edge, given with the pin map, leaves each pin a track of its own. The
+top must keep the area just outside each pin free of its own blockages on
+that layer.
+
+8 Reset, Enable and Restart
+===========================
+
+The top follows the sequence of Kiviuq-LZWD Interface, section 7 (Resets),
+with the minimum reset length of section 7.2 and the recovery of
+section 7.3, and the input enable rule of section 6.3 (Input enable). Either
+reset port resets the whole block, so the top may drive ``core_rst_n`` and
+``fab_rst_n`` from one source or from two. Neither needs a synchronizer at
+the top, because the block synchronizes the release to each of its clocks.
+
+9 Scan Hookup
 =============
 
-The sink receives the beats of all streams interleaved on one port and must
-sort them by TDEST. Within one stream, beats arrive in order and packets
-never overlap. Every beat of a packet holds 8 bytes except the last, which
-carries TLAST and 1 to 8 bytes in its low lanes. A job with no output gives
-one beat with TKEEP ``0x00`` and TLAST high. A packet of a job that ended in
-error carries the bytes decoded before the error and ends normally with
-TLAST. The error is shown only on ``sb_error``, so the controller must pass
-it on to the sink's owner.
+The block has full scan in 32 chains, each inside one clock domain, on the
+ports ``scan_in[31:0]`` and ``scan_out[31:0]``. The chains of run 07 are
+listed below, from the chain report of the layout flow
+(``build/flow/reports/asap7/kiviuq_lzwd/base/scan_chains.txt``, with the
+flop order in ``scan_order.txt`` beside it). They hold 14,820 flops. The
+four flops of the two reset synchronizers have an asynchronous reset, which
+no scan flop of the kit has, and are not on a chain.
 
-The sink may hold ``m_axis_tready`` low for any time. Nothing is lost. The
-decoder stops each stream whose reversal stack fills, and the room flags then
-fall at the input. To reach the throughput of the block the sink must keep
-``m_axis_tready`` high. The port can carry 8 bytes per ``fab_clk`` cycle,
-which is 5.0 bytes per ``core_clk`` cycle, against a sustained decode rate
-of about one byte.
+=========  ========  ========================================  =====  ========
+Chains     Clock     Ports                                     Flops  Output
+=========  ========  ========================================  =====  ========
+0 to 4     core_clk  ``scan_in[4:0]``, ``scan_out[4:0]``       481    inverted
+5 to 20    core_clk  ``scan_in[20:5]``, ``scan_out[20:5]``     480    true
+21 to 25   fab_clk   ``scan_in[25:21]``, ``scan_out[25:21]``   431    inverted
+26 to 31   fab_clk   ``scan_in[31:26]``, ``scan_out[31:26]``   430    true
+=========  ========  ========================================  =====  ========
 
-6 Sideband
-==========
+Every scan flop of the kit passes its inverted output to the next, so a
+chain of odd length delivers the complement of the bit shifted in. The
+project's shift check (``make check-scan``) shifted every chain of the
+run 07 netlist for 1,701 cycles at 10 ns and read each one back with its
+parity.
 
-The sideband signals are on ``core_clk`` and are listed below. Done and idle
-refer to delivery at ``m_axis``, not to the end of decoding.
+The test signals are set and timed as below. Both resets must be held high
+in shift.
 
-=============  ====  ==========================================================
-Signal         Dir   Meaning
-=============  ====  ==========================================================
-sb_done[s]     out   One-cycle pulse per job of stream ``s``, at most 5
-                     ``core_clk`` cycles after its TLAST beat was accepted at
-                     ``m_axis``. Pulses of one stream follow its job order.
-sb_error[s]    out   High with ``sb_done[s]`` when that job ended in error.
-sb_idle        out   High while the block holds no accepted input beat, no
-                     undelivered output beat and no done pulse still to give.
-                     It falls at most 6 ``core_clk`` cycles after a beat is
-                     accepted at ``s_axis``.
-sb_enable      in    Enables input. While low, ``s_axis_tready`` and every
-                     room flag are low. A change reaches the input port at most
-                     5 ``fab_clk`` cycles after the ``core_clk`` edge that
-                     samples it, and beats accepted in that time are decoded as
-                     usual.
-=============  ====  ==========================================================
+=============  ====  =====  =======  ================================================
+Signal         func  shift  capture  Timing
+=============  ====  =====  =======  ================================================
+``scan_mode``  0     1      1        static in each test, held by case analysis
+``scan_en``    0     1      0        budget on both clocks (pin map), moved only
+                                     between shift and capture, on the shift clock
+=============  ====  =====  =======  ================================================
 
-Because of the delay in ``sb_idle``, the controller should track jobs by
-``sb_done``. It can take ``sb_idle`` high as the end of all work only once
-the source has sent its last beat and 6 ``core_clk`` cycles have passed.
+``scan_mode`` bypasses the reset synchronizers, so the internal resets then
+follow the reset ports. Capture with ``scan_en`` low and ``scan_mode`` high
+is not timed as a mode of its own. Apart from the reset bypass its paths are
+those of func at a longer period. The hold of ``scan_en`` into the scan
+multiplexers is set by the tester's timing, not by the layout.
 
-7 Test
-======
+10 Estimates from the SRAM Models
+=================================
 
-The block has full scan in ``SCAN_CHAINS = 32`` chains, on the ports
-``scan_in[31:0]`` and ``scan_out[31:0]``. Its two modes are set as below.
+The macros (fakeram7_2048x39 and fakeram_256x128) have a timing and power
+view at the typical corner only (0.70 V, 25 C). At every corner the
+constraints derate that view by 10% each way (Kiviuq-LZWD Specification,
+section 10). The figures that rest on it are therefore estimates at the slow
+and fast corners. The worst slack of the paths that start or end at a macro
+is given below in ps for run 07, read with ``make handoff-timing`` as in
+section 4.
 
-=======  ===========  =============  ================================
-Mode     ``scan_en``  ``scan_mode``  Clocks
-=======  ===========  =============  ================================
-func     0            0              850 MHz and 533 MHz
-shift    1            1              both 10 ns
-=======  ===========  =============  ================================
+=====  ================  ======  ======  ======
+Check  Paths             SS      TT      FF
+=====  ================  ======  ======  ======
+setup  into the macros   211.4   518.5   687.9
+setup  from the macros   393.8   553.4   638.4
+hold   into the macros   104.7   51.2    17.8
+hold   from the macros   130.5   137.2   140.3
+=====  ================  ======  ======  ======
 
-In functional operation the top ties ``scan_mode`` low and holds
-``scan_en`` low, and ``scan_out`` carries no function. In shift both resets
-must be held high. ``scan_mode`` bypasses the reset synchronizers, so the
-internal resets then follow the reset ports. Each chain is clocked by one of
-the two clocks and holds at most 600 flops, and the list of chains with
-their clocks and lengths comes with the netlist. Capture cycles are run with
-``scan_en`` low and ``scan_mode`` high. That setting is not timed as a mode
-of its own, because apart from the reset bypass its paths are those of
-``func`` at a longer period.
+The least of them, hold at the fast corner into the write data of a
+dictionary macro (stream 2, bank 0, ``wd_in[3]``), has 17.8 ps over the
+50 ps of hold that the typical view asks at that pin.
 
-8 Physical Hand-off
-===================
+The estimates are these:
 
-8.1 Views
----------
+* the slack of every path into or out of a macro, above all the hold into the
+  dictionary macros at the fast corner;
+* the macro clock feed, which clocks each macro ahead of its address
+  registers to meet the view's 50 ps of hold at every corner;
+* the macros' share of the power (118.8 mW of 130.2 mW) and so the static
+  drop of section 6.
 
-``make views`` builds the views below from a clean checkout into
-``build/views/``. None of them is committed.
-
-==========  =====================  ===================================================
-View        File                   Contents
-==========  =====================  ===================================================
-GDS         kiviuq_lzwd.gds        layout, standard cells and macros merged
-LEF         kiviuq_lzwd.lef        abstract with outline, pins and obstructions
-Liberty     kiviuq_lzwd_ss.lib,    timing model at the slow and fast sign-off corners
-            kiviuq_lzwd_ff.lib
-netlist     kiviuq_lzwd.v          final netlist with scan
-SPEF        kiviuq_lzwd.spef       parasitics extracted from the final layout
-SDC         kiviuq_lzwd.sdc        the block's constraints for both modes
-==========  =====================  ===================================================
-
-The paths from the ports to the first registers and from the last registers
-to the ports pass through no SRAM macro, so the Liberty model does not rest
-on the macros' typical-only views.
-
-8.2 Outline, Pins and Supply
-----------------------------
-
-The outline is a 1.5:1 landscape rectangle, set at the first synthesis and
-frozen at RTL freeze. It is estimated at a 434 x 289 um core for seven
-streams, and the LEF gives the final size. Pins are placed by edge as below.
-
-===========  =====================================================
-Edge         Ports
-===========  =====================================================
-west         ``s_axis_*``, including the room flags
-east         ``m_axis_*``
-south        clocks, resets, ``sb_*``, ``scan_*``
-===========  =====================================================
-
-Signals inside the block use M2 to M7, and M8 and M9 carry its power mesh.
-The top should treat the block as covering every routing layer except at
-its pins. The supply pins (VDD and VSS) are on M9, and the top connects its
-grid to them. The block's static drop is held to 2.5% per rail from these
-pins. The drop in the top's own grid adds to it, so the top's share of the
-chip's limit must allow for the block's.
+The port timing does not rest on the macros. On the run 07 layout no macro
+lies in the fan-in of any output or in the fan-out of any input other than
+the clocks (``make handoff-timing``), so the arcs of the Liberty files at the ports do not depend on
+the macro views. Sign-off's worst setup path (+78.3 ps, from ``scan_in[5]``)
+and worst hold path (+12.0 ps, inside the packer) pass through no macro
+either. The clock latency of section 4 counts the macro clock pins only as
+sinks.

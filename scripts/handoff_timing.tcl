@@ -83,6 +83,16 @@ if { [llength $macro_pins_in] == 0 || [llength $macro_pins_out] == 0 } {
   error "handoff_timing: no macro pins found"
 }
 
+proc macros_among {cells} {
+  set count 0
+  foreach cell $cells {
+    if { [get_full_name $cell] ne "" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
+      incr count
+    }
+  }
+  return $count
+}
+
 set file [open $slack_file w]
 puts $file [format "%-6s  %-5s  %-18s  %9s  %s" corner check paths slack_ps endpoint]
 foreach check {max min} {
@@ -95,4 +105,17 @@ foreach check {max min} {
       $paths [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
 }
+
+# Macros behind the ports. The walk takes every delay arc, so that case
+# analysis hides nothing, and it must find a macro behind a register that a
+# macro feeds, or its zero at the ports proves nothing.
+set probe [get_property [lindex [find_timing_paths -through $macro_pins_out -path_delay max] 0] endpoint]
+if { [macros_among [get_fanin -to $probe -only_cells -trace_arcs all]] == 0 } {
+  error "handoff_timing: no macro found behind [get_full_name $probe]"
+}
+set clocks [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set inputs [lmap port [all_inputs] { if { [get_full_name $port] in $clocks } continue; set port }]
+puts $file [format "%-6s  ports  macros in the fan-out of the inputs %d, in the fan-in of the outputs %d" $corner \
+  [macros_among [get_fanout -from $inputs -only_cells -trace_arcs all]] \
+  [macros_among [get_fanin -to [all_outputs] -only_cells -trace_arcs all]]]
 close $file

@@ -318,12 +318,21 @@ def main():
                      for pin in pins if pin["use"] == "signal" for box in pin["boxes"]})
     depths = sorted({f"{max(box[1][1] - box[1][0], box[2][1] - box[2][0]):.3f}"
                      for pin in pins if pin["use"] == "signal" for box in pin["boxes"]})
+    spacing = {}
+    for row in signal_rows:
+        spacing.setdefault(row["edge"], []).append(row["position"])
+    gaps = []
+    for edge in ("west", "south", "east", "north"):
+        positions = sorted(spacing.get(edge, []))
+        if len(positions) > 1:
+            gaps.append(f"{min(b - a for a, b in zip(positions, positions[1:])):.3f} um on the {edge} edge")
     periods = facts["func"]["periods"]
     intro = (
         f"The die is {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um with its origin at the lower left corner, "
         f"and positions are pin centres in um ({args.run}). A bus is one row, whose first position is bit 0 "
         f"and whose step is the mean pitch between bits. Every signal pin is a shape {' or '.join(widths)} um "
-        f"wide that reaches {' or '.join(depths)} um into the block. A budget is the maximum delay outside the "
+        f"wide that reaches {' or '.join(depths)} um into the block. The least distance between neighbouring "
+        f"pins is {', '.join(gaps[:-1])} and {gaps[-1]}. A budget is the maximum delay outside the "
         f"block in ns, in mode func / mode shift, and its minimum is 0 in both modes. In func, core_clk has a "
         f"period of {periods['core_clk'] / 1000:.3f} ns and fab_clk {periods['fab_clk'] / 1000:.3f} ns, and in "
         f"shift both have {facts['shift']['periods']['core_clk'] / 1000:.3f} ns.")

@@ -58,6 +58,7 @@ ten minutes.
 | `make check-rc`, `make check-margins` | layer RC correlation and stage margins |
 | `make eco` | hold repair on the routed database, ahead of the final stage |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make pin-table`, `make handoff-timing` | pin map of the integration notes, clock latency and macro path slack per corner |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and every own check |
 | `make cases`, `make model` | test vectors and the model's tests |
 
@@ -73,7 +74,7 @@ are listed in `tools/README.rst`.
 |---|---|
 | doc/specification.rst | function, units, dictionary loop, memories, clocks, resets, scan, floorplan, power grid, sizes |
 | doc/interface.rst | ports, transfers, configuration, errors, sideband and ordering rules |
-| doc/integration.rst | what the controller and the fabric must do |
+| doc/integration.rst | hand-off files, pin map, clock latency, port budgets, power, keep-outs, scan hookup |
 | doc/design_review.rst | review findings with their fixes and covering runs |
 | doc/margins.rst | stage guard bands |
 | runs/ | run table and records |
