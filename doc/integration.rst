@@ -325,11 +325,11 @@ dictionary macro (stream 2, bank 0, ``wd_in[3]``), has 17.8 ps over the
 The estimates are these:
 
 * the slack of every path into or out of a macro, above all the hold into the
-  dictionary macros at the fast corner;
+  dictionary macros at the fast corner
 * the macro clock feed, which clocks each macro ahead of its address
-  registers to meet the view's 50 ps of hold at every corner;
-* the macros' share of the power (118.8 mW of 130.2 mW) and so the static
-  drop of section 6.
+  registers to meet the view's 50 ps of hold at every corner
+* the macros' share of the power (118.8 mW of 130.2 mW at the typical
+  corner) and so the static drop of section 6
 
 The port timing does not rest on the macros. On the run 07 layout no macro
 lies in the fan-in of any output or in the fan-out of any input other than
