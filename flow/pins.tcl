@@ -85,7 +85,7 @@ proc port_names { patterns } {
 # reaches them from the south edge within the crossing bound less the port
 # budget.
 spread [port_names {s_axis_tready s_axis_room* s_axis_tvalid s_axis_tlast s_axis_tuser s_axis_tdest*
-                    s_axis_tkeep* s_axis_tdata* sb_enable}] \
+                    s_axis_tkeep* s_axis_tdata*}] \
   west M4 [expr {$core_ly + $clear}] [expr {$row_ly - $clear}]
 
 # ----------------------------------------------------------------------------
@@ -108,7 +108,7 @@ place_pin -pin_name core_clk -layer M5 -location [list $centre $die_ly] -force_t
 
 spread [port_names {scan_in* scan_out* scan_mode fab_clk fab_rst_n core_rst_n scan_en}] south M5 \
   [expr {$core_lx + $clear}] [expr {$centre - $clear}]
-spread [port_names {sb_idle sb_done* sb_error*}] south M5 \
+spread [port_names {sb_enable sb_idle sb_done* sb_error*}] south M5 \
   [expr {$centre + $clear}] [expr {$stack_lx - $clear}]
 
 # ----------------------------------------------------------------------------

@@ -14,9 +14,9 @@ ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
 TURNED = {"R90", "R270", "MX90", "MY90"}
 
 PIN_SIDES = [
-    ("west",  [r"s_axis_\w+", r"sb_enable"]),
+    ("west",  [r"s_axis_\w+"]),
     ("east",  [r"m_axis_\w+"]),
-    ("south", [r"core_clk", r"fab_clk", r"core_rst_n", r"fab_rst_n", r"sb_idle",
+    ("south", [r"core_clk", r"fab_clk", r"core_rst_n", r"fab_rst_n", r"sb_enable", r"sb_idle",
                r"sb_done", r"sb_error", r"scan_\w+"]),
 ]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
