@@ -102,7 +102,7 @@ def path_delay(entry):
 
 
 # ----------------------------------------------------------------------------
-# Net loads and SPEF
+# Net loads
 # ----------------------------------------------------------------------------
 
 def read_loads(path):
@@ -116,45 +116,6 @@ def read_loads(path):
     if not loads:
         raise Unparsed(f"{path}: no nets")
     return loads
-
-
-def spef_resistance(path):
-    """Sum of each net's resistors in a SPEF file, in ohms."""
-    names = {}
-    totals = {}
-    scale = None
-    net = None
-    section = None
-    with open(path) as stream:
-        for line in stream:
-            if line.startswith("*R_UNIT"):
-                value, unit = line.split()[1:3]
-                scale = float(value) * {"OHM": 1.0, "KOHM": 1e3}[unit]
-            elif line.startswith("*NAME_MAP"):
-                section = "map"
-            elif line.startswith("*D_NET"):
-                key = line.split()[1]
-                net = names.get(key, key).replace("\\", "")
-                totals[net] = 0.0
-                section = None
-            elif line.startswith("*RES"):
-                section = "res"
-            elif line.startswith("*CONN") or line.startswith("*CAP"):
-                section = None
-            elif line.startswith("*END"):
-                net = None
-                section = None
-            elif section == "map" and line.startswith("*"):
-                fields = line.split()
-                if len(fields) == 2:
-                    names[fields[0]] = fields[1]
-                else:
-                    section = None
-            elif section == "res" and net is not None and line.strip():
-                totals[net] += float(line.split()[3])
-    if scale is None:
-        raise Unparsed(f"{path}: no *R_UNIT")
-    return {net: value * scale for net, value in totals.items()}
 
 
 # ----------------------------------------------------------------------------
@@ -261,103 +222,8 @@ def compare(directory, count, delay_limit, cap_limit):
 
 
 # ----------------------------------------------------------------------------
-# Refit of the layer table
+# Command line
 # ----------------------------------------------------------------------------
-
-def least_squares(rows, targets):
-    """Non-negative least squares by dropping negative terms and solving again."""
-    import numpy
-
-    matrix = numpy.array(rows)
-    vector = numpy.array(targets)
-    active = list(range(matrix.shape[1]))
-    while True:
-        solution, *_ = numpy.linalg.lstsq(matrix[:, active], vector, rcond=None)
-        if (solution >= 0).all():
-            break
-        active.pop(int(numpy.argmin(solution)))
-    result = [0.0] * matrix.shape[1]
-    for index, value in zip(active, solution):
-        result[index] = float(value)
-    return result
-
-
-def fit(directory, table_out, old_table):
-    lengths = {layer: read_loads(directory / f"probe_{layer}.txt") for layer in SIGNAL_LAYERS}
-    cuts = {}
-    for via in VIA_LAYERS:
-        print(f"read {directory / f'probe_{via}.spef'}")
-        cuts[via] = {net: ohms / 1000.0 for net, ohms in spef_resistance(directory / f"probe_{via}.spef").items()}
-    capacitance = read_loads(directory / "nets_extracted.txt")
-    print(f"read {directory / 'extracted.spef'}")
-    resistance = spef_resistance(directory / "extracted.spef")
-
-    old = {}
-    for line in old_table.read_text().splitlines():
-        match = re.match(rf"^set_layer_rc\s+-(layer|via)\s+(\S+)\s+-resistance\s+({NUMBER})(?:\s+-capacitance\s+({NUMBER}))?", line)
-        if match:
-            kind, layer, r_value, c_value = match.groups()
-            old[layer] = (float(r_value), float(c_value) if c_value else None)
-    if any(layer not in old for layer in SIGNAL_LAYERS + VIA_LAYERS):
-        raise Unparsed(f"{old_table}: a layer or via of M2..M7, V1..V6 is missing")
-
-    # Nets that the global routes and the extraction both carry
-    nets = [net for net in lengths["M2"]
-            if net in capacitance and net in resistance and capacitance[net] > 0
-            and sum(lengths[layer][net] for layer in SIGNAL_LAYERS) > 0]
-
-    rows = [[lengths[layer][net] for layer in SIGNAL_LAYERS] for net in nets]
-    c_fit = least_squares(rows, [capacitance[net] for net in nets])
-
-    # A via layer with too few cuts to be fitted (its term drops out at zero)
-    # keeps the old table's value, and the rest is fitted again around it.
-    held = []
-    while True:
-        free = [via for via in VIA_LAYERS if via not in held]
-        rows = [[lengths[layer][net] for layer in SIGNAL_LAYERS] + [cuts[via].get(net, 0.0) for via in free]
-                for net in nets]
-        targets = [resistance[net] / 1000.0 - sum(old[via][0] * cuts[via].get(net, 0.0) for via in held)
-                   for net in nets]
-        solution = least_squares(rows, targets)
-        zero = [via for via, value in zip(free, solution[6:]) if value == 0.0]
-        if not zero:
-            break
-        held += zero
-    fitted = dict(zip(free, solution[6:]))
-    r_fit = solution[:6] + [fitted.get(via, old[via][0]) for via in VIA_LAYERS]
-
-    length_total = {layer: sum(lengths[layer][net] for net in nets) for layer in SIGNAL_LAYERS}
-    cut_total = {via: sum(cuts[via].get(net, 0.0) for net in nets) for via in VIA_LAYERS}
-    estimate_old = sum(old[layer][1] * length_total[layer] for layer in SIGNAL_LAYERS)
-    estimate_new = sum(c * length_total[layer] for c, layer in zip(c_fit, SIGNAL_LAYERS))
-    extracted = sum(capacitance[net] for net in nets)
-
-    print()
-    print(f"Fit over {len(nets)} nets: extracted wire capacitance and resistance against "
-          f"global-route length by layer and cuts by via layer")
-    print()
-    print(f"{'layer':<6} {'length um':>11} {'cuts':>9} {'R old':>11} {'R fit':>11} {'C old':>11} {'C fit':>11}")
-    for index, layer in enumerate(SIGNAL_LAYERS):
-        print(f"{layer:<6} {length_total[layer]:>11.0f} {'':>9} {old[layer][0]:>11.4e} {r_fit[index]:>11.4e} "
-              f"{old[layer][1]:>11.4e} {c_fit[index]:>11.4e}")
-    for index, via in enumerate(VIA_LAYERS):
-        note = "  held at the old value" if via in held else ""
-        print(f"{via:<6} {'':>11} {cut_total[via]:>9.0f} {old[via][0]:>11.4e} {r_fit[6 + index]:>11.4e}{note}")
-    print()
-    print(f"total capacitance: extracted {extracted / 1000:.3f} pF, old table {estimate_old / 1000:.3f} pF, "
-          f"fit {estimate_new / 1000:.3f} pF")
-
-    signal_length = sum(length_total.values())
-    signal_r = sum(r * length_total[layer] for r, layer in zip(r_fit, SIGNAL_LAYERS)) / signal_length
-    signal_c = estimate_new / signal_length
-    lines = [f"set_layer_rc -layer {layer} -resistance {r_fit[index]:.5e} -capacitance {c_fit[index]:.5e}"
-             for index, layer in enumerate(SIGNAL_LAYERS)]
-    lines += [f"set_layer_rc -via {via} -resistance {r_fit[6 + index]:.3e}" for index, via in enumerate(VIA_LAYERS)]
-    lines += [f"set_wire_rc -signal -resistance {signal_r:.5e} -capacitance {signal_c:.5e}",
-              "set_wire_rc -clock -layers {M4 M5}"]
-    table_out.write_text("\n".join(lines) + "\n")
-    print(f"wrote {table_out}")
-
 
 def main():
     parser = argparse.ArgumentParser(description="Compare global-route estimates with extraction.")
@@ -365,14 +231,9 @@ def main():
     parser.add_argument("--paths", type=int, default=1000)
     parser.add_argument("--delay-limit", type=float, default=5.0, help="per path, in percent")
     parser.add_argument("--cap-limit", type=float, default=8.0, help="total net capacitance, in percent")
-    parser.add_argument("--fit", type=Path, help="write a refitted layer table here")
-    parser.add_argument("--table", type=Path, default=Path("flow/layer_rc.tcl"), help="table of the estimates")
     arguments = parser.parse_args()
 
     try:
-        if arguments.fit:
-            fit(arguments.directory, arguments.fit, arguments.table)
-            return 0
         return 0 if compare(arguments.directory, arguments.paths, arguments.delay_limit, arguments.cap_limit) else 1
     except (Unparsed, OSError, ValueError, KeyError) as error:
         print(f"rc_correlation.py: {error}")

@@ -124,7 +124,10 @@ if { [info exists ::env(RC_CANDIDATES)] && $::env(RC_CANDIDATES) ne "" } {
   set candidates $::env(RC_CANDIDATES)
 }
 
-if { $side eq "estimate" } {
+# RC_KEEP_SELECTION = 1 times the paths of a selection already in RC_OUT,
+# as the refit's trial tables do.
+set keep_selection [expr {[info exists ::env(RC_KEEP_SELECTION)] && $::env(RC_KEEP_SELECTION) eq "1"}]
+if { $side eq "estimate" && !$keep_selection } {
   set selection [open $out/selection.txt w]
   foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count $candidates \
                       -endpoint_path_count 1 -sort_by_slack] {

@@ -36,14 +36,74 @@ check-rc:
 	@set -o pipefail; $(PYTHON) scripts/rc_correlation.py $(RC_DIR) --paths $(RC_PATHS) \
 	    | tee $(RC_DIR)/summary.txt
 
-# The refit writes a proposed table to $(RC_DIR)/layer_rc_fit.tcl and then
-# compares the estimate of the table given as RC_TABLE.
+# The refit extracts a routed database once per layer and fits each layer
+# alone, then fits the resistance factor from two trial tables timed on the
+# same paths, and writes RC_FIT_OUT. RC_FIT_SOURCE names the run and commit
+# that built RC_FIT_DB and RC_FIT_DEF.
+RC_FIT_DB     ?= $(FLOW_DIR)/route/kiviuq_lzwd.odb
+RC_FIT_DEF    ?= $(FLOW_DIR)/route/kiviuq_lzwd.def
+RC_FIT_DIR    ?= $(BUILD)/checks/rc_fit
+RC_FIT_OUT    ?= flow/layer_rc.tcl
+RC_FIT_SOURCE ?=
+RC_FIT_LOW    := 0.4
+RC_FIT_HIGH   := 0.6
+RC_FIT_PROBES := M1 M2 M3 M4 M5 M6 M7 cuts
+
+rc_trial = mkdir -p $(RC_FIT_DIR)/$(1) && cp $(RC_FIT_DIR)/selection.txt $(RC_FIT_DIR)/$(1)/ && \
+  $(PYTHON) scripts/rc_fit.py table --fit $(RC_FIT_DIR)/fit.json --factor $(2) --source trial \
+    --out $(RC_FIT_DIR)/$(1)/layer_rc.tcl > /dev/null && \
+  RC_SIDE=estimate RC_OUT=$(RC_FIT_DIR)/$(1) RC_DB=$(RC_FIT_DB) RC_LIBS="$(SLOW_LIB_FILES)" \
+  RC_SDC=$(FLOW_SDC) RC_MODE=func RC_LAYER_RC=$(RC_FIT_DIR)/$(1)/layer_rc.tcl RC_CLOCKS=propagated \
+  RC_KEEP_SELECTION=1 $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/rc_correlation.tcl \
+  > $(RC_FIT_DIR)/$(1).log 2>&1 || { tail -5 $(RC_FIT_DIR)/$(1).log; echo "rc-fit FAIL ($(1) table)"; exit 1; }
+
 rc-fit:
-	@rm -rf $(RC_DIR) && mkdir -p $(RC_DIR)
-	@echo "Layer RC refit on $(RC_DB) from $(RC_TABLE), in $(RC_DIR)"
+	@test -n "$(RC_FIT_SOURCE)" || { echo "rc-fit: give RC_FIT_SOURCE, the run and commit of $(RC_FIT_DB)"; exit 1; }
+	@rm -rf $(RC_FIT_DIR) && mkdir -p $(RC_FIT_DIR)
+	@echo "Layer RC fit on $(RC_FIT_DB) ($(RC_FIT_SOURCE)), in $(RC_FIT_DIR)"
+	@$(MAKE) --no-print-directory rc-sides RC_DIR=$(RC_FIT_DIR) RC_DB=$(RC_FIT_DB)
+	@$(PYTHON) scripts/rc_fit.py rules --source $(RC_RULES) --out $(RC_FIT_DIR)/rules
+	@RC_DB=$(RC_FIT_DB) RC_OUT=$(RC_FIT_DIR) RC_PROBES="$(RC_FIT_PROBES)" \
+	  $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/rc_layer_extract.tcl \
+	  > $(RC_FIT_DIR)/layers.log 2>&1 || { tail -5 $(RC_FIT_DIR)/layers.log; echo "rc-fit FAIL (layer extraction)"; exit 1; }
+	@set -o pipefail; $(PYTHON) scripts/rc_fit.py fit --dir $(RC_FIT_DIR) --def $(RC_FIT_DEF) \
+	  --out $(RC_FIT_DIR)/fit.json | tee $(RC_FIT_DIR)/fit.txt
+	@$(call rc_trial,low,$(RC_FIT_LOW))
+	@$(call rc_trial,high,$(RC_FIT_HIGH))
+	@set -o pipefail; $(PYTHON) scripts/rc_fit.py factor --low $(RC_FIT_DIR)/low --high $(RC_FIT_DIR)/high \
+	  --low-factor $(RC_FIT_LOW) --high-factor $(RC_FIT_HIGH) --order $(RC_FIT_DIR)/paths_estimate.rpt \
+	  --extracted $(RC_FIT_DIR)/paths_extracted.rpt --paths $(RC_PATHS) --out $(RC_FIT_DIR)/factor.json \
+	  | tee -a $(RC_FIT_DIR)/fit.txt
+	@$(PYTHON) scripts/rc_fit.py table --fit $(RC_FIT_DIR)/fit.json --factor-file $(RC_FIT_DIR)/factor.json \
+	  --source "$(RC_FIT_SOURCE)" --out $(RC_FIT_OUT)
+
+# Both sides of the comparison with the probes, for the refit
+.PHONY: rc-sides
+rc-sides:
 	@$(call rc_side,estimate,1)
 	@$(call rc_side,extracted,0)
-	@$(PYTHON) scripts/rc_correlation.py $(RC_DIR) --fit $(RC_DIR)/layer_rc_fit.tcl --table $(RC_TABLE)
+
+# -----------------------------------------------------------------------------
+# Hold estimate against extraction
+# -----------------------------------------------------------------------------
+
+# Fast-corner hold slack by endpoint on a routed database, from the
+# global-route estimate that repair works from and from extraction. The
+# shortfall near zero slack sets the flow's hold margin.
+HC_DIR ?= $(BUILD)/checks/hold
+HC_DB  ?= $(FLOW_DIR)/route/kiviuq_lzwd.odb
+
+hold_side = HC_SIDE=$(1) HC_OUT=$(HC_DIR) HC_DB=$(HC_DB) HC_LIBS="$(FAST_LIB_FILES)" HC_SDC=$(FLOW_SDC) \
+  HC_MODE=func HC_LAYER_RC=flow/layer_rc.tcl HC_RULES=$(RC_RULES) \
+  $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/hold_correlation.tcl > $(HC_DIR)/$(1).log 2>&1 \
+  || { tail -5 $(HC_DIR)/$(1).log; echo "hold correlation FAIL (cannot run: $(1) side)"; exit 1; }
+
+.PHONY: check-hold-estimate
+check-hold-estimate:
+	@rm -rf $(HC_DIR) && mkdir -p $(HC_DIR)
+	@$(call hold_side,estimate)
+	@$(call hold_side,extracted)
+	@set -o pipefail; $(PYTHON) scripts/hold_correlation.py $(HC_DIR) | tee $(HC_DIR)/summary.txt
 
 # -----------------------------------------------------------------------------
 # Stage margins

@@ -1,0 +1,423 @@
+#!/usr/bin/env python3
+# ============================================================================
+# rc_fit.py  Layer RC table fitted to a routed block's extraction
+# ============================================================================
+
+import argparse
+import json
+import re
+import statistics
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from rc_correlation import SKIPPED_GROUPS, Unparsed, parse_paths, path_delay, read_loads  # noqa: E402
+
+SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+VIA_LAYERS = ["V1", "V2", "V3", "V4", "V5", "V6"]
+PROBES = ["M1"] + SIGNAL_LAYERS + ["cuts"]
+
+# Rules values below this are taken as the probe's negligible ones
+NEGLIGIBLE = "1e-12"
+NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
+
+
+# ----------------------------------------------------------------------------
+# Probe rules
+# ----------------------------------------------------------------------------
+
+def write_rules(source, out_dir):
+    """One rules file per probe: one metal layer kept, the others negligible."""
+    lines = source.read_text().splitlines()
+    out_dir.mkdir(parents=True, exist_ok=True)
+    row = re.compile(rf"^\s*{NUMBER}(\s+{NUMBER}){{3}}\s*$")
+    for probe in PROBES:
+        keep = probe[1:] if probe.startswith("M") else None
+        metal = None
+        section = None
+        kept = []
+        changed = 0
+        for line in lines:
+            match = re.match(r"^Metal (\d+) (\S+)", line)
+            if match:
+                metal, section = match.groups()
+            elif metal is not None and metal != keep and row.match(line):
+                fields = line.split()
+                if section == "RESOVER":
+                    line = " ".join(fields[:3] + [NEGLIGIBLE])
+                else:
+                    line = " ".join([fields[0], NEGLIGIBLE, NEGLIGIBLE, NEGLIGIBLE])
+                changed += 1
+            kept.append(line)
+        if changed == 0:
+            raise Unparsed(f"{source}: no table rows found to set aside for probe {probe}")
+        (out_dir / f"{probe}.rules").write_text("\n".join(kept) + "\n")
+        print(f"wrote {out_dir / (probe + '.rules')} ({changed} rows set aside)")
+
+
+# ----------------------------------------------------------------------------
+# SPEF and DEF
+# ----------------------------------------------------------------------------
+
+def read_spef(path):
+    """Per net: total capacitance (fF), resistance into pins and between
+    inner nodes (ohm)."""
+    names = {}
+    nets = {}
+    section = None
+    net = None
+    c_scale = r_scale = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                c_scale = float(value) * {"PF": 1e3, "FF": 1.0}[unit]
+            elif line.startswith("*R_UNIT"):
+                value, unit = line.split()[1:3]
+                r_scale = float(value) * {"OHM": 1.0, "KOHM": 1e3}[unit]
+            elif line.startswith("*NAME_MAP"):
+                section = "map"
+            elif line.startswith("*D_NET"):
+                fields = line.split()
+                net = names.get(fields[1], fields[1]).replace("\\", "")
+                nets[net] = [float(fields[2]) * c_scale, 0.0, 0.0]
+                section = None
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith("*CONN") or line.startswith("*CAP"):
+                section = None
+            elif line.startswith("*END"):
+                net = None
+                section = None
+            elif section == "map" and line.startswith("*"):
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = fields[1]
+                else:
+                    section = None
+            elif section == "res" and net is not None and line.strip():
+                fields = line.split()
+                if len(fields) != 4:
+                    raise Unparsed(f"{path}: unparsed resistor line: {line.strip()}")
+                inner = all(re.search(r":\d+$", node) for node in fields[1:3])
+                nets[net][2 if inner else 1] += float(fields[3]) * r_scale
+    if c_scale is None or r_scale is None or not nets:
+        raise Unparsed(f"{path}: no units or no nets")
+    return nets
+
+
+def read_def_routes(path):
+    """Per net: routed length (um) by layer and cuts by via layer."""
+    lengths = defaultdict(Counter)
+    cuts = defaultdict(Counter)
+    point = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)")
+    dbu = None
+    inside = False
+    net = None
+    with open(path) as stream:
+        for line in stream:
+            if not inside:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    dbu = float(line.split()[3])
+                elif line.startswith("NETS "):
+                    inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            text = line.strip()
+            if text.startswith("- "):
+                net = text.split()[1].replace("\\", "")
+                continue
+            match = re.match(r"^(?:\+ ROUTED|NEW)\s+(\S+)\s+(.*?);?$", text)
+            if not match:
+                continue
+            layer, rest = match.groups()
+            if "RECT" in rest or "VIRTUAL" in rest:
+                continue
+            points = []
+            x = y = None
+            for px, py in point.findall(rest):
+                x = x if px == "*" else int(px)
+                y = y if py == "*" else int(py)
+                points.append((x, y))
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                lengths[net][layer] += (abs(x2 - x1) + abs(y2 - y1)) / dbu
+            for word in point.sub(" ", rest).split():
+                if word in ("TAPER", "TAPERRULE", "STYLE", "MASK", "+", ";"):
+                    continue
+                via = re.match(r"^VIA(\d)(\d)", word)
+                if not via:
+                    raise Unparsed(f"{path}: net {net}: cannot tell the layer of via {word}")
+                cuts[net][f"V{via.group(1)}"] += 1
+    if dbu is None or not lengths:
+        raise Unparsed(f"{path}: no units or no routed nets")
+    return lengths, cuts
+
+
+def read_grt_cuts(path):
+    """The estimate's cuts of one via layer, probed at 1 kohm a cut."""
+    counts = {}
+    for net, values in read_spef(path).items():
+        counts[net] = (values[1] + values[2]) / 1000.0
+    return counts
+
+
+# ----------------------------------------------------------------------------
+# Fit
+# ----------------------------------------------------------------------------
+
+def spread(values):
+    """RMS and 90th percentile of relative residuals, in percent."""
+    if not values:
+        return float("nan"), float("nan")
+    ordered = sorted(abs(value) for value in values)
+    rms = (sum(value * value for value in values) / len(values)) ** 0.5
+    return 100.0 * rms, 100.0 * ordered[int(0.9 * (len(ordered) - 1))]
+
+
+def fit(directory, def_path):
+    print(f"read {def_path}")
+    routed, routed_cuts = read_def_routes(def_path)
+    global_lengths = {layer: read_loads(directory / f"probe_{layer}.txt") for layer in SIGNAL_LAYERS}
+    global_cuts = {via: read_grt_cuts(directory / f"probe_{via}.spef") for via in VIA_LAYERS}
+    probes = {}
+    for probe in PROBES:
+        print(f"read {directory / f'layer_{probe}.spef'}")
+        probes[probe] = read_spef(directory / f"layer_{probe}.spef")
+    nets = [net for net in probes["cuts"] if net in routed]
+    if len(nets) < 0.9 * len(probes["cuts"]):
+        raise Unparsed(f"only {len(nets)} of {len(probes['cuts'])} extracted nets found in {def_path}")
+
+    result = {"nets": len(nets), "layers": {}, "vias": {}}
+    print()
+    print(f"Fit over {len(nets)} routed nets: each layer's extracted resistance and capacitance "
+          f"against its routed length")
+    print()
+    print(f"{'layer':<6} {'routed um':>10} {'global um':>10} {'ratio':>6} {'R ohm/um':>9} {'C fF/um':>8} "
+          f"{'R rms %':>8} {'R p90 %':>8} {'C rms %':>8} {'C p90 %':>8}")
+    for layer in ["M1"] + SIGNAL_LAYERS:
+        resistance = {net: probes[layer][net][1] + probes[layer][net][2]
+                      - probes["cuts"][net][1] - probes["cuts"][net][2] for net in nets}
+        capacitance = {net: probes[layer][net][0] for net in nets}
+        length = {net: routed[net].get(layer, 0.0) for net in nets}
+        total_length = sum(length.values())
+        if layer == "M1":
+            print(f"{layer:<6} {total_length:>10.0f} {'':>10} {'':>6} "
+                  f"total {sum(resistance.values()):.0f} ohm, {sum(capacitance.values()):.1f} fF "
+                  f"(ways into pins, left out of the table)")
+            result["M1"] = {"length_um": total_length, "resistance_ohm": sum(resistance.values()),
+                            "capacitance_ff": sum(capacitance.values())}
+            continue
+        if total_length <= 0:
+            raise Unparsed(f"no routed length on {layer}")
+        global_total = sum(global_lengths[layer].values())
+        rho = sum(resistance.values()) / total_length
+        kappa = sum(capacitance.values()) / total_length
+        used = [net for net in nets if length[net] >= 2.0]
+        r_rms, r_p90 = spread([(resistance[net] - rho * length[net]) / (rho * length[net]) for net in used])
+        c_rms, c_p90 = spread([(capacitance[net] - kappa * length[net]) / (kappa * length[net]) for net in used])
+        print(f"{layer:<6} {total_length:>10.0f} {global_total:>10.0f} {total_length / global_total:>6.3f} "
+              f"{rho:>9.3f} {kappa:>8.4f} {r_rms:>8.1f} {r_p90:>8.1f} {c_rms:>8.1f} {c_p90:>8.1f}")
+        result["layers"][layer] = {
+            "routed_um": total_length, "global_um": global_total, "resistance_ohm_per_um": rho,
+            "capacitance_ff_per_um": kappa, "nets": len(used), "r_rms_pct": r_rms, "r_p90_pct": r_p90,
+            "c_rms_pct": c_rms, "c_p90_pct": c_p90}
+
+    # With every layer negligible, a resistor into a pin holds the way into
+    # that pin (V1 and the pin's own metal), and a resistor between inner
+    # nodes the cuts above V1.
+    pin_ohms = sum(probes["cuts"][net][1] for net in nets)
+    inner_ohms = sum(probes["cuts"][net][2] for net in nets)
+    routed_count = Counter()
+    for net in nets:
+        routed_count.update(routed_cuts[net])
+    global_count = {via: sum(global_cuts[via].values()) for via in VIA_LAYERS}
+    upper = sum(routed_count[via] for via in VIA_LAYERS[1:])
+    print()
+    print(f"{'via':<6} {'routed cuts':>12} {'global cuts':>12} {'R ohm/cut':>10}")
+    for via in VIA_LAYERS:
+        ohms = pin_ohms / routed_count[via] if via == "V1" else inner_ohms / upper
+        print(f"{via:<6} {routed_count[via]:>12d} {global_count[via]:>12.0f} {ohms:>10.4f}")
+        result["vias"][via] = {"routed_cuts": routed_count[via], "global_cuts": global_count[via],
+                               "resistance_ohm": ohms}
+    print(f"V2 to V6 share the extraction's resistance between inner nodes, {inner_ohms:.0f} ohm "
+          f"over {upper} cuts")
+    result["pin_ohms"] = pin_ohms
+    result["inner_ohms"] = inner_ohms
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Resistance factor
+# ----------------------------------------------------------------------------
+
+def mean_error(estimate_file, extracted_file, order_file, count):
+    """Mean signed error of the worst paths, in percent. The paths are those
+    that order_file, the first estimate, ranks worst."""
+    order = parse_paths(order_file)
+    estimate = parse_paths(estimate_file)
+    extracted = parse_paths(extracted_file)
+    if not (len(order) == len(estimate) == len(extracted)):
+        raise Unparsed(f"{order_file}, {estimate_file} and {extracted_file} hold different path counts")
+    ranked = []
+    for index, entry in enumerate(order):
+        if entry is None or entry["group"] in SKIPPED_GROUPS:
+            continue
+        if estimate[index] is None or extracted[index] is None:
+            raise Unparsed(f"path {index + 1} missing from a report")
+        ranked.append((entry["slack"], index))
+    ranked.sort()
+    if len(ranked) < count:
+        raise Unparsed(f"only {len(ranked)} setup paths, {count} wanted")
+    errors = []
+    for _, index in ranked[:count]:
+        actual = path_delay(extracted[index])
+        errors.append(100.0 * (path_delay(estimate[index]) - actual) / actual)
+    return statistics.mean(errors)
+
+
+def factor(args):
+    low = mean_error(args.low / "paths_estimate.rpt", args.extracted, args.order, args.paths)
+    high = mean_error(args.high / "paths_estimate.rpt", args.extracted, args.order, args.paths)
+    if abs(high - low) < 1e-3:
+        raise Unparsed("the mean error does not move with the factor")
+    value = args.low_factor + (0.0 - low) * (args.high_factor - args.low_factor) / (high - low)
+    print(f"mean error {low:+.2f}% at factor {args.low_factor}, {high:+.2f}% at {args.high_factor}: "
+          f"factor {value:.3f}")
+    if not 0.2 <= value <= 1.5:
+        raise Unparsed(f"factor {value:.3f} lies outside 0.2 to 1.5")
+    Path(args.out).write_text(json.dumps({"factor": value, "low": [args.low_factor, low],
+                                           "high": [args.high_factor, high]}) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+def write_table(args):
+    fitted = json.loads(args.fit.read_text())
+    scale = args.factor
+    if args.factor_file:
+        scale = json.loads(args.factor_file.read_text())["factor"]
+    layers = fitted["layers"]
+    vias = fitted["vias"]
+    global_total = sum(layers[layer]["global_um"] for layer in SIGNAL_LAYERS)
+    signal_r = sum(scale * layers[layer]["resistance_ohm_per_um"] * layers[layer]["global_um"]
+                   for layer in SIGNAL_LAYERS) / global_total
+    signal_c = sum(layers[layer]["capacitance_ff_per_um"] * layers[layer]["global_um"]
+                   for layer in SIGNAL_LAYERS) / global_total
+
+    lines = [
+        "# " + "=" * 77,
+        "# layer_rc.tcl  Wire and via RC used before routing",
+        "# " + "=" * 77,
+        "",
+        f"# Generated by make rc-fit (scripts/rc_fit.py) from the routed database",
+        f"# of {args.source}, {fitted['nets']} nets. Regenerate it with make rc-fit",
+        "# on a block's own routed database; a later block starts from it as it is.",
+        "",
+        "# Each layer is fitted alone, from an extraction whose rules keep only",
+        "# that layer: capacitance and resistance per routed micron. V1 holds the",
+        "# extracted resistance of the ways into the pins, and V2 to V6 the small",
+        "# rest between inner nodes. Wire resistance is taken times the factor",
+        "# below, fitted so that the estimate's mean delay error over the worst",
+        "# setup paths is zero, because the detailed router moves slack-critical",
+        "# wires from the layers that global routing gave them to upper ones.",
+        "",
+        f"# Resistance factor {scale:.3f}",
+        "#",
+        "# layer  routed um  global um  R ohm/um  C fF/um  R rms %  C rms %",
+    ]
+    for layer in SIGNAL_LAYERS:
+        value = layers[layer]
+        lines.append(f"# {layer:<5} {value['routed_um']:>10.0f} {value['global_um']:>10.0f} "
+                     f"{value['resistance_ohm_per_um']:>9.3f} {value['capacitance_ff_per_um']:>8.4f} "
+                     f"{value['r_rms_pct']:>8.1f} {value['c_rms_pct']:>8.1f}")
+    lines += [
+        "",
+        "# Resistance in kohm/um (via: kohm per cut), capacitance in fF/um",
+        "",
+        "# " + "-" * 77,
+        "# Signal layers",
+        "# " + "-" * 77,
+        "",
+    ]
+    for layer in SIGNAL_LAYERS:
+        value = layers[layer]
+        lines.append(f"set_layer_rc -layer {layer} -resistance {scale * value['resistance_ohm_per_um'] / 1000:.5e} "
+                     f"-capacitance {value['capacitance_ff_per_um']:.5e}")
+    lines += ["", "# " + "-" * 77, "# Vias", "# " + "-" * 77, ""]
+    for via in VIA_LAYERS:
+        ohms = max(vias[via]["resistance_ohm"], 1e-3)
+        lines.append(f"set_layer_rc -via {via} -resistance {ohms / 1000:.5e}")
+    lines += [
+        "",
+        "# " + "-" * 77,
+        "# Placement estimates",
+        "# " + "-" * 77,
+        "",
+        "# Signals take the mix of the layers, weighted by global-route length.",
+        f"set_wire_rc -signal -resistance {signal_r / 1000:.5e} -capacitance {signal_c:.5e}",
+        "",
+        "# Clock wires are taken as M5, where the tree's trunks run.",
+        "set_wire_rc -clock -layer M5",
+    ]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"wrote {args.out} (resistance factor {scale:.3f})")
+
+
+# ----------------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Fit the layer RC table to a routed block's extraction.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    rules = commands.add_parser("rules", help="write the probe rules")
+    rules.add_argument("--source", type=Path, required=True)
+    rules.add_argument("--out", type=Path, required=True)
+
+    fitting = commands.add_parser("fit", help="fit each layer from the probe extractions")
+    fitting.add_argument("--dir", type=Path, required=True)
+    fitting.add_argument("--def", dest="def_path", type=Path, required=True)
+    fitting.add_argument("--out", type=Path, required=True)
+
+    scaling = commands.add_parser("factor", help="resistance factor from two trial tables")
+    scaling.add_argument("--low", type=Path, required=True)
+    scaling.add_argument("--high", type=Path, required=True)
+    scaling.add_argument("--low-factor", type=float, required=True)
+    scaling.add_argument("--high-factor", type=float, required=True)
+    scaling.add_argument("--order", type=Path, required=True)
+    scaling.add_argument("--extracted", type=Path, required=True)
+    scaling.add_argument("--paths", type=int, default=1000)
+    scaling.add_argument("--out", type=Path, required=True)
+
+    table = commands.add_parser("table", help="write the layer table")
+    table.add_argument("--fit", type=Path, required=True)
+    table.add_argument("--factor", type=float, default=1.0)
+    table.add_argument("--factor-file", type=Path)
+    table.add_argument("--source", required=True, help="run and commit of the routed database")
+    table.add_argument("--out", type=Path, required=True)
+
+    args = parser.parse_args()
+    try:
+        if args.command == "rules":
+            write_rules(args.source, args.out)
+        elif args.command == "fit":
+            result = fit(args.dir, args.def_path)
+            args.out.write_text(json.dumps(result, indent=1) + "\n")
+            print(f"wrote {args.out}")
+        elif args.command == "factor":
+            factor(args)
+        else:
+            write_table(args)
+    except (Unparsed, OSError, KeyError, ValueError, ZeroDivisionError) as error:
+        print(f"rc_fit.py: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
