@@ -16,13 +16,17 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
+
+# The cell lists hold here too: the flow's steps set them, a run script
+# does not.
+set_dont_use $::env(DONT_USE_CELLS)
 foreach corner [sta::corners] {
   read_spef -corner [$corner name] $::env(ECO_SPEF)
 }
 
 set report [open $::env(ECO_REPORT) w]
 puts $report [format "%-28s %10s" "hold WNS before (ps)" \
-  [format %.1f [sta::worst_slack_cmd min]]]
+  [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]]
 
 # Cells and places before the repair
 set block [ord::get_db_block]
@@ -69,6 +73,6 @@ check_placement
 
 puts $report [format "%-28s %10d" "cells after" [llength [$block getInsts]]]
 puts $report [format "%-28s %10s" "hold WNS after routing (ps)" \
-  [format %.1f [sta::worst_slack_cmd min]]]
+  [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]]
 close $report
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

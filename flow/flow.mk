@@ -130,12 +130,14 @@ $(FLOW_DIR)/route/kiviuq_lzwd.def: $(FLOW_DIR)/route/kiviuq_lzwd.odb
 # It starts from the saved routed database each time, extracts it in one
 # session and repairs hold on that extraction in another.
 ECO_HOLD_MARGIN_PS ?= 5
+ECO_EXTRACTOR      ?= openroad
 
-$(FLOW_DIR)/eco/kiviuq_lzwd.odb: $(FLOW_DIR)/route/kiviuq_lzwd.odb flow/eco_extract.tcl flow/eco_hold.tcl
+$(FLOW_DIR)/eco/kiviuq_lzwd.odb: $(FLOW_DIR)/route/kiviuq_lzwd.odb $(FLOW_DIR)/route/kiviuq_lzwd.def \
+                                  flow/eco_extract.tcl flow/eco_hold.tcl
 	mkdir -p $(@D)
 	cp $(FLOW_DIR)/route/kiviuq_lzwd.odb $(FLOW_RESULTS)/5_route.odb
-	ECO_SPEF=$(abspath $(@D))/route.spef \
-	  $(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) run > $(@D)/extract.log 2>&1 \
+	ECO_SPEF=$(abspath $(@D))/route.spef ECO_DEF=$(abspath $(FLOW_DIR)/route/kiviuq_lzwd.def) \
+	  $(call flow_make,$(ECO_EXTRACTOR)) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) run > $(@D)/extract.log 2>&1 \
 	  || { tail -20 $(@D)/extract.log; exit 1; }
 	ECO_SPEF=$(abspath $(@D))/route.spef ECO_REPORT=$(abspath $(@D))/eco.txt \
 	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
