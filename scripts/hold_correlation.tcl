@@ -33,6 +33,11 @@ source $::env(HC_LAYER_RC)
 set side $::env(HC_SIDE)
 if { $side eq "estimate" } {
   estimate_parasitics -global_routing
+} elseif { [info exists ::env(HC_SPEF)] && $::env(HC_SPEF) ne "" } {
+  if { ![file readable $::env(HC_SPEF)] } {
+    error "hold_correlation.tcl: cannot read $::env(HC_SPEF)"
+  }
+  read_spef $::env(HC_SPEF)
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(HC_RULES)

@@ -17,6 +17,7 @@ from rc_correlation import SKIPPED_GROUPS, Unparsed, parse_paths, path_delay, re
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 VIA_LAYERS = ["V1", "V2", "V3", "V4", "V5", "V6"]
 PROBES = ["M1"] + SIGNAL_LAYERS + ["cuts"]
+EXTRACTIONS = ["M1"] + SIGNAL_LAYERS + VIA_LAYERS
 
 # Rules values below this are taken as the probe's negligible ones
 NEGLIGIBLE = "1e-12"
@@ -182,12 +183,12 @@ def fit(directory, def_path):
     global_lengths = {layer: read_loads(directory / f"probe_{layer}.txt") for layer in SIGNAL_LAYERS}
     global_cuts = {via: read_grt_cuts(directory / f"probe_{via}.spef") for via in VIA_LAYERS}
     probes = {}
-    for probe in PROBES:
+    for probe in EXTRACTIONS:
         print(f"read {directory / f'layer_{probe}.spef'}")
         probes[probe] = read_spef(directory / f"layer_{probe}.spef")
-    nets = [net for net in probes["cuts"] if net in routed]
-    if len(nets) < 0.9 * len(probes["cuts"]):
-        raise Unparsed(f"only {len(nets)} of {len(probes['cuts'])} extracted nets found in {def_path}")
+    nets = [net for net in probes["M2"] if net in routed]
+    if len(nets) < 0.9 * len(probes["M2"]):
+        raise Unparsed(f"only {len(nets)} of {len(probes['M2'])} extracted nets found in {def_path}")
 
     result = {"nets": len(nets), "layers": {}, "vias": {}}
     print()
@@ -197,8 +198,7 @@ def fit(directory, def_path):
     print(f"{'layer':<6} {'routed um':>10} {'global um':>10} {'ratio':>6} {'R ohm/um':>9} {'C fF/um':>8} "
           f"{'R rms %':>8} {'R p90 %':>8} {'C rms %':>8} {'C p90 %':>8}")
     for layer in ["M1"] + SIGNAL_LAYERS:
-        resistance = {net: probes[layer][net][1] + probes[layer][net][2]
-                      - probes["cuts"][net][1] - probes["cuts"][net][2] for net in nets}
+        resistance = {net: probes[layer][net][1] + probes[layer][net][2] for net in nets}
         capacitance = {net: probes[layer][net][0] for net in nets}
         length = {net: routed[net].get(layer, 0.0) for net in nets}
         total_length = sum(length.values())
@@ -224,27 +224,21 @@ def fit(directory, def_path):
             "capacitance_ff_per_um": kappa, "nets": len(used), "r_rms_pct": r_rms, "r_p90_pct": r_p90,
             "c_rms_pct": c_rms, "c_p90_pct": c_p90}
 
-    # With every layer negligible, a resistor into a pin holds the way into
-    # that pin (V1 and the pin's own metal), and a resistor between inner
-    # nodes the cuts above V1.
-    pin_ohms = sum(probes["cuts"][net][1] for net in nets)
-    inner_ohms = sum(probes["cuts"][net][2] for net in nets)
-    routed_count = Counter()
-    for net in nets:
-        routed_count.update(routed_cuts[net])
-    global_count = {via: sum(global_cuts[via].values()) for via in VIA_LAYERS}
-    upper = sum(routed_count[via] for via in VIA_LAYERS[1:])
     print()
-    print(f"{'via':<6} {'routed cuts':>12} {'global cuts':>12} {'R ohm/cut':>10}")
+    print(f"{'via':<6} {'routed cuts':>12} {'global cuts':>12} {'R ohm/cut':>10} {'R rms %':>8}")
     for via in VIA_LAYERS:
-        ohms = pin_ohms / routed_count[via] if via == "V1" else inner_ohms / upper
-        print(f"{via:<6} {routed_count[via]:>12d} {global_count[via]:>12.0f} {ohms:>10.4f}")
-        result["vias"][via] = {"routed_cuts": routed_count[via], "global_cuts": global_count[via],
-                               "resistance_ohm": ohms}
-    print(f"V2 to V6 share the extraction's resistance between inner nodes, {inner_ohms:.0f} ohm "
-          f"over {upper} cuts")
-    result["pin_ohms"] = pin_ohms
-    result["inner_ohms"] = inner_ohms
+        resistance = {net: probes[via][net][1] + probes[via][net][2] for net in nets}
+        count = {net: routed_cuts[net].get(via, 0) for net in nets}
+        total = sum(count.values())
+        if total == 0:
+            raise Unparsed(f"no routed cut on {via}")
+        ohms = sum(resistance.values()) / total
+        used = [net for net in nets if count[net] > 0]
+        rms, _ = spread([(resistance[net] - ohms * count[net]) / (ohms * count[net]) for net in used])
+        global_total = sum(global_cuts[via].values())
+        print(f"{via:<6} {total:>12d} {global_total:>12.0f} {ohms:>10.3f} {rms:>8.1f}")
+        result["vias"][via] = {"routed_cuts": total, "global_cuts": global_total, "resistance_ohm": ohms,
+                               "rms_pct": rms}
     return result
 
 
@@ -317,10 +311,10 @@ def write_table(args):
         f"# of {args.source}, {fitted['nets']} nets. Regenerate it with make rc-fit",
         "# on a block's own routed database; a later block starts from it as it is.",
         "",
-        "# Each layer is fitted alone, from an extraction whose rules keep only",
-        "# that layer: capacitance and resistance per routed micron. V1 holds the",
-        "# extracted resistance of the ways into the pins, and V2 to V6 the small",
-        "# rest between inner nodes. Wire resistance is taken times the factor",
+        "# Each layer is fitted alone, from an extraction as sign-off runs it whose",
+        "# rules keep only that layer: capacitance and resistance per routed",
+        "# micron. Each via layer is fitted from an extraction that keeps only its",
+        "# cuts' resistance, per routed cut. Wire resistance is taken times the factor",
         "# below, fitted so that the estimate's mean delay error over the worst",
         "# setup paths is zero, because the detailed router moves slack-critical",
         "# wires from the layers that global routing gave them to upper ones.",
@@ -349,7 +343,7 @@ def write_table(args):
                      f"-capacitance {value['capacitance_ff_per_um']:.5e}")
     lines += ["", "# " + "-" * 77, "# Vias", "# " + "-" * 77, ""]
     for via in VIA_LAYERS:
-        ohms = max(vias[via]["resistance_ohm"], 1e-3)
+        ohms = vias[via]["resistance_ohm"]
         lines.append(f"set_layer_rc -via {via} -resistance {ohms / 1000:.5e}")
     lines += [
         "",

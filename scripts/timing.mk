@@ -8,12 +8,13 @@ TIMING_THREADS ?= 4
 # Layer RC correlation
 # -----------------------------------------------------------------------------
 
-# RC_DB is a routed database. Give RC_SPEF to compare with a SPEF, such as
-# sign-off's, in place of the router's own extraction. RC_CLOCKS = ideal
-# serves a test route of a database without a clock tree.
+# RC_DB is a routed database and RC_SPEF its extraction as sign-off runs
+# it, which the ECO stage writes from the routed DEF. With RC_SPEF empty the
+# router's own extraction is read instead. RC_CLOCKS = ideal serves a test
+# route of a database without a clock tree.
 RC_DIR    ?= $(BUILD)/checks/rc
 RC_DB     ?= $(FLOW_DIR)/route/kiviuq_lzwd.odb
-RC_SPEF   ?=
+RC_SPEF   ?= $(FLOW_DIR)/eco/route.spef
 RC_TABLE  ?= flow/layer_rc.tcl
 RC_RULES  ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 RC_CLOCKS ?= propagated
@@ -36,18 +37,23 @@ check-rc:
 	@set -o pipefail; $(PYTHON) scripts/rc_correlation.py $(RC_DIR) --paths $(RC_PATHS) \
 	    | tee $(RC_DIR)/summary.txt
 
-# The refit extracts a routed database once per layer and fits each layer
-# alone, then fits the resistance factor from two trial tables timed on the
-# same paths, and writes RC_FIT_OUT. RC_FIT_SOURCE names the run and commit
-# that built RC_FIT_DB and RC_FIT_DEF.
-RC_FIT_DB     ?= $(FLOW_DIR)/route/kiviuq_lzwd.odb
-RC_FIT_DEF    ?= $(FLOW_DIR)/route/kiviuq_lzwd.def
-RC_FIT_DIR    ?= $(BUILD)/checks/rc_fit
-RC_FIT_OUT    ?= flow/layer_rc.tcl
-RC_FIT_SOURCE ?=
-RC_FIT_LOW    := 0.4
-RC_FIT_HIGH   := 0.6
-RC_FIT_PROBES := M1 M2 M3 M4 M5 M6 M7 cuts
+# The refit extracts a routed DEF once per metal layer and once per via
+# layer, as sign-off extracts, fits each layer alone, then fits the
+# resistance factor from two trial tables timed on the same paths, and
+# writes RC_FIT_OUT. RC_FIT_SOURCE names the run and commit that built
+# RC_FIT_DB and RC_FIT_DEF.
+RC_FIT_DB        ?= $(FLOW_DIR)/route/kiviuq_lzwd.odb
+RC_FIT_DEF       ?= $(FLOW_DIR)/route/kiviuq_lzwd.def
+RC_FIT_DIR       ?= $(BUILD)/checks/rc_fit
+RC_FIT_OUT       ?= flow/layer_rc.tcl
+RC_FIT_SOURCE    ?=
+RC_FIT_LOW       := 0.4
+RC_FIT_HIGH      := 0.6
+RC_EXTRACTOR     ?= openroad
+
+rc_probes = RC_DEF=$(abspath $(RC_FIT_DEF)) RC_OUT=$(abspath $(RC_FIT_DIR)) RC_PROBES="$(1)" \
+  RC_RULES=$(RC_RULES) $(call flow_make,$(RC_EXTRACTOR)) RUN_SCRIPT=$(abspath scripts/rc_layer_extract.tcl) \
+  run > $(RC_FIT_DIR)/layers_$(2).log 2>&1
 
 rc_trial = mkdir -p $(RC_FIT_DIR)/$(1) && cp $(RC_FIT_DIR)/selection.txt $(RC_FIT_DIR)/$(1)/ && \
   $(PYTHON) scripts/rc_fit.py table --fit $(RC_FIT_DIR)/fit.json --factor $(2) --source trial \
@@ -60,12 +66,15 @@ rc_trial = mkdir -p $(RC_FIT_DIR)/$(1) && cp $(RC_FIT_DIR)/selection.txt $(RC_FI
 rc-fit:
 	@test -n "$(RC_FIT_SOURCE)" || { echo "rc-fit: give RC_FIT_SOURCE, the run and commit of $(RC_FIT_DB)"; exit 1; }
 	@rm -rf $(RC_FIT_DIR) && mkdir -p $(RC_FIT_DIR)
-	@echo "Layer RC fit on $(RC_FIT_DB) ($(RC_FIT_SOURCE)), in $(RC_FIT_DIR)"
-	@$(MAKE) --no-print-directory rc-sides RC_DIR=$(RC_FIT_DIR) RC_DB=$(RC_FIT_DB)
-	@$(PYTHON) scripts/rc_fit.py rules --source $(RC_RULES) --out $(RC_FIT_DIR)/rules
-	@RC_DB=$(RC_FIT_DB) RC_OUT=$(RC_FIT_DIR) RC_PROBES="$(RC_FIT_PROBES)" \
-	  $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/rc_layer_extract.tcl \
-	  > $(RC_FIT_DIR)/layers.log 2>&1 || { tail -5 $(RC_FIT_DIR)/layers.log; echo "rc-fit FAIL (layer extraction)"; exit 1; }
+	@echo "Layer RC fit on $(RC_FIT_DEF) ($(RC_FIT_SOURCE)), in $(RC_FIT_DIR)"
+	@$(PYTHON) scripts/rc_fit.py rules --source $(RC_RULES) --out $(RC_FIT_DIR)/rules > $(RC_FIT_DIR)/rules.log
+	@$(call rc_probes,M1 M2 M3 M4 M5 M6 M7,metal) & pids=$$!; \
+	  for probe in V1 V2 V3 V4 V5 V6 full; do \
+	    $(call rc_probes,$$probe,$$probe) & pids="$$pids $$!"; \
+	  done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  test $$status -eq 0 || { tail -5 $(RC_FIT_DIR)/layers_*.log; echo "rc-fit FAIL (layer extraction)"; exit 1; }
+	@$(MAKE) --no-print-directory rc-sides RC_DIR=$(RC_FIT_DIR) RC_DB=$(RC_FIT_DB) RC_SPEF=$(RC_FIT_DIR)/layer_full.spef
 	@set -o pipefail; $(PYTHON) scripts/rc_fit.py fit --dir $(RC_FIT_DIR) --def $(RC_FIT_DEF) \
 	  --out $(RC_FIT_DIR)/fit.json | tee $(RC_FIT_DIR)/fit.txt
 	@$(call rc_trial,low,$(RC_FIT_LOW))
@@ -90,11 +99,12 @@ rc-sides:
 # Fast-corner hold slack by endpoint on a routed database, from the
 # global-route estimate that repair works from and from extraction. The
 # shortfall near zero slack sets the flow's hold margin.
-HC_DIR ?= $(BUILD)/checks/hold
-HC_DB  ?= $(FLOW_DIR)/route/kiviuq_lzwd.odb
+HC_DIR  ?= $(BUILD)/checks/hold
+HC_DB   ?= $(FLOW_DIR)/route/kiviuq_lzwd.odb
+HC_SPEF ?= $(FLOW_DIR)/eco/route.spef
 
 hold_side = HC_SIDE=$(1) HC_OUT=$(HC_DIR) HC_DB=$(HC_DB) HC_LIBS="$(FAST_LIB_FILES)" HC_SDC=$(FLOW_SDC) \
-  HC_MODE=func HC_LAYER_RC=flow/layer_rc.tcl HC_RULES=$(RC_RULES) \
+  HC_MODE=func HC_LAYER_RC=flow/layer_rc.tcl HC_RULES=$(RC_RULES) HC_SPEF=$(HC_SPEF) \
   $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/hold_correlation.tcl > $(HC_DIR)/$(1).log 2>&1 \
   || { tail -5 $(HC_DIR)/$(1).log; echo "hold correlation FAIL (cannot run: $(1) side)"; exit 1; }
 
