@@ -1,5 +1,5 @@
 # =============================================================================
-# timing.mk  Layer RC correlation and stage margin checks
+# timing.mk  RC correlation, stage margins, hold classes
 # =============================================================================
 
 TIMING_THREADS ?= 4
@@ -76,3 +76,26 @@ check-margins:
 	@set -o pipefail; $(PYTHON) scripts/stage_margins.py --margins flow/margins.mk --synthesis $(MARGIN_SYNTH) \
 	    --place $(MARGIN_DIR)/place.txt --cts $(MARGIN_DIR)/cts.txt --grt $(MARGIN_DIR)/grt.txt \
 	    $(if $(MARGIN_SIGNOFF),--signoff $(MARGIN_SIGNOFF)) | tee $(MARGIN_DIR)/summary.txt
+
+# -----------------------------------------------------------------------------
+# Hold buffers by path class
+# -----------------------------------------------------------------------------
+
+# HOLD_DB is any stage database with the flow's constraints beside it.
+HOLD_STAGE ?= cts
+HOLD_DB    ?= $(FLOW_DIR)/$(HOLD_STAGE)/kiviuq_lzwd.odb
+HOLD_SDC   ?= $(dir $(HOLD_DB))kiviuq_lzwd.sdc
+HOLD_DIR   ?= $(BUILD)/checks/hold/$(HOLD_STAGE)
+HOLD_LABEL ?= $(HOLD_DB)
+
+.PHONY: hold-classes
+
+hold-classes:
+	@mkdir -p $(HOLD_DIR)
+	@HOLD_DB=$(abspath $(HOLD_DB)) HOLD_SDC=$(abspath $(HOLD_SDC)) HOLD_NETS=$(abspath $(HOLD_DIR))/nets.txt \
+	  $(FLOW_MAKE) NUM_CORES=$(TIMING_THREADS) RUN_SCRIPT=$(abspath scripts/hold_classes.tcl) \
+	  RUN_LOG_NAME_STEM=hold_classes run > $(HOLD_DIR)/nets.log 2>&1; \
+	  grep -q '^hold_classes: .* written' $(HOLD_DIR)/nets.log \
+	  || { tail -5 $(HOLD_DIR)/nets.log; echo "hold classes FAIL (cannot read $(HOLD_DB))"; exit 1; }
+	@set -o pipefail; $(PYTHON) scripts/hold_classes.py $(HOLD_DIR)/nets.txt --label '$(HOLD_LABEL)' \
+	  | tee $(HOLD_DIR)/classes.txt
