@@ -529,9 +529,11 @@ sign-off modes set them.
 --------
 
 The design has full scan with mux-D flops (SDFH). They are swapped in after
-the floorplan and stitched by location after global placement, into
-``SCAN_CHAINS = 32`` chains. Each chain stays in one clock domain and holds
-at most 600 flops. No chain ends on the first stage of a synchronizer, to
+the floorplan and stitched after global placement, into ``SCAN_CHAINS = 32``
+chains. Each domain is cut by location into bands of equal flop count, one
+a chain, and inside its band a chain takes the flops of one leaf clock gate
+after another, so that nearly every hop shares its whole clock path. Each
+chain stays in one clock domain and holds at most 600 flops. No chain ends on the first stage of a synchronizer, to
 keep that stage's output, which can be metastable, off the ``scan_out``
 port.
 

@@ -56,6 +56,86 @@ proc scan_port_behind { net } {
   return ""
 }
 
+# Leaf clock gate above a clock net, through buffers and inverters. A flop
+# that no ICG clocks gets the name of its net's driver or port.
+proc scan_gate_behind { net } {
+  set key [$net getName]
+  if { [info exists ::scan_gate_of($key)] } {
+    return $::scan_gate_of($key)
+  }
+  set start $net
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+        break
+      }
+    }
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set ::scan_gate_of($key) [$inst getName]
+      return $::scan_gate_of($key)
+    }
+    if { ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] } {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net eq "NULL" } {
+      break
+    }
+  }
+  set ::scan_gate_of($key) "root [$net getName]"
+  return $::scan_gate_of($key)
+}
+
+# Flops of one chain, sorted by x, in stitch order. They are grouped by leaf
+# clock gate, so that a hop keeps its whole clock path in common and loses
+# no clock reconvergence pessimism. Groups that lie mostly in the west half
+# of the band go south to north, the others north to south, so that both
+# ends of the chain stay near the south edge. Each group is walked from the
+# end nearer to the previous flop.
+proc chain_order { group } {
+  set middle [expr { ([lindex $group 0 0] + [lindex $group end 0]) / 2 }]
+  set members [dict create]
+  foreach flop $group {
+    dict lappend members [lindex $flop 3] $flop
+  }
+
+  set west {}
+  set east {}
+  dict for { gate flops } $members {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $flops {
+      set sum_x [expr { $sum_x + [lindex $flop 0] }]
+      set sum_y [expr { $sum_y + [lindex $flop 1] }]
+    }
+    set count [llength $flops]
+    set entry [list [expr { $sum_y / $count }] [lsort -integer -index 1 $flops]]
+    if { $sum_x / $count < $middle } {
+      lappend west $entry
+    } else {
+      lappend east $entry
+    }
+  }
+
+  set order {}
+  set last_y ""
+  foreach entry [concat [lsort -real -index 0 $west] [lsort -real -decreasing -index 0 $east]] {
+    set flops [lindex $entry 1]
+    if { $last_y ne "" && abs([lindex $flops end 1] - $last_y) < abs([lindex $flops 0 1] - $last_y) } {
+      set flops [lreverse $flops]
+    }
+    lappend order {*}$flops
+    set last_y [lindex $flops end 1]
+  }
+  return $order
+}
+
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
@@ -85,6 +165,7 @@ set max_length 600
 # ----------------------------------------------------------------------------
 
 array unset ::scan_port_of
+array unset ::scan_gate_of
 set domains [dict create core_clk {} fab_clk {}]
 set strays {}
 foreach inst [$block getInsts] {
@@ -109,7 +190,8 @@ foreach inst [$block getInsts] {
 
   set box [$inst getBBox]
   dict lappend domains $clock \
-    [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $inst]
+    [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $inst \
+       [scan_gate_behind $clock_net]]
 }
 if { [llength $strays] > 0 } {
   foreach stray [lrange $strays 0 9] {
@@ -122,9 +204,8 @@ if { [llength $strays] > 0 } {
 # Chains by location
 # ----------------------------------------------------------------------------
 
-# Each domain is cut by x into equal groups, one a chain. A chain runs up the
-# west half of its group and back down the east half, so that both of its
-# ends lie near the south edge, where the scan ports are.
+# Each domain is cut by x into equal groups, one a chain, and each chain is
+# ordered by clock gate (chain_order).
 set first_stage {sync\w*\.stage1|\.meta\w*(\\?\[|\$|$)}
 set chain_list {}
 set chain 0
@@ -142,10 +223,7 @@ foreach { clock count } [list core_clk $core_chains fab_clk $fab_chains] {
   for { set index 0 } { $index < $count } { incr index } {
     set length [expr { ($total + $count - 1 - $index) / $count }]
     set group  [lrange $flops $start [expr { $start + $length - 1 }]]
-    set half   [expr { $length / 2 }]
-    set order  [concat \
-      [lsort -integer -index 1 [lrange $group 0 [expr { $half - 1 }]]] \
-      [lsort -integer -decreasing -index 1 [lrange $group $half end]]]
+    set order  [chain_order $group]
     incr start $length
 
     # The last flop drives scan_out, which must never see a metastable
@@ -190,6 +268,7 @@ if { $buffer_master eq "NULL" } {
 }
 
 set wire_um 0.0
+set gate_hops 0
 foreach entry $chain_list {
   lassign $entry chain clock order
 
@@ -217,6 +296,9 @@ foreach entry $chain_list {
     set link [$output getNet]
 
     if { $previous ne "" } {
+      if { [lindex $flop 3] ne [lindex $previous 3] } {
+        incr gate_hops
+      }
       set wire_um [expr { $wire_um + double(abs([lindex $flop 0] - [lindex $previous 0]) \
                                             + abs([lindex $flop 1] - [lindex $previous 1])) / $dbu }]
     }
@@ -313,4 +395,5 @@ foreach clock {core_clk fab_clk} {
   puts [format "Scan stitch: %-8s %2d chains, %5d flops, %3d to %3d a chain" $clock \
     [llength $lengths] [tcl::mathop::+ {*}$lengths] [lindex $lengths 0] [lindex $lengths end]]
 }
-puts [format "Scan stitch: %.0f um of flop-to-flop distance, chain list in %s" $wire_um $report_path]
+puts [format "Scan stitch: %.0f um of flop-to-flop distance, %d hops between clock gates, chain list in %s" \
+  $wire_um $gate_hops $report_path]
