@@ -92,12 +92,36 @@ proc scan_gate_behind { net } {
   return $::scan_gate_of($key)
 }
 
+# Flops of one gate's group from the one nearest to a point, each followed
+# by the nearest of those left
+proc nearest_walk { flops x y } {
+  set order {}
+  while { [llength $flops] > 0 } {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach flop $flops {
+      set distance [expr { abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y) }]
+      if { $best_distance eq "" || $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    lappend order $flop
+    lassign $flop x y
+  }
+  return $order
+}
+
 # Flops of one chain, sorted by x, in stitch order. They are grouped by leaf
 # clock gate, so that a hop keeps its whole clock path in common and loses
 # no clock reconvergence pessimism. Groups that lie mostly in the west half
 # of the band go south to north, the others north to south, so that both
 # ends of the chain stay near the south edge. Each group is walked from the
-# end nearer to the previous flop.
+# flop nearest to the previous one.
 proc chain_order { group } {
   set middle [expr { ([lindex $group 0 0] + [lindex $group end 0]) / 2 }]
   set members [dict create]
@@ -115,7 +139,7 @@ proc chain_order { group } {
       set sum_y [expr { $sum_y + [lindex $flop 1] }]
     }
     set count [llength $flops]
-    set entry [list [expr { $sum_y / $count }] [lsort -integer -index 1 $flops]]
+    set entry [list [expr { $sum_y / $count }] $flops]
     if { $sum_x / $count < $middle } {
       lappend west $entry
     } else {
@@ -124,14 +148,11 @@ proc chain_order { group } {
   }
 
   set order {}
-  set last_y ""
+  set x [lindex [lsort -integer -index 1 $group] 0 0]
+  set y 0
   foreach entry [concat [lsort -real -index 0 $west] [lsort -real -decreasing -index 0 $east]] {
-    set flops [lindex $entry 1]
-    if { $last_y ne "" && abs([lindex $flops end 1] - $last_y) < abs([lindex $flops 0 1] - $last_y) } {
-      set flops [lreverse $flops]
-    }
-    lappend order {*}$flops
-    set last_y [lindex $flops end 1]
+    lappend order {*}[nearest_walk [lindex $entry 1] $x $y]
+    lassign [lindex $order end] x y
   }
   return $order
 }
