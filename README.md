@@ -56,6 +56,7 @@ ten minutes.
 | `make check-floorplan`, `make equiv-place` | floorplan, scan and equivalence checks |
 | `make check-slvt`, `make check-four-state`, `make check-idle-power` | own target checks |
 | `make check-rc`, `make check-margins` | layer RC correlation and stage margins |
+| `make hold-classes` | hold buffers of a stage database (`HOLD_STAGE`, default cts) counted by path class |
 | `make eco` | hold repair on the routed database, ahead of the final stage |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and every own check |
