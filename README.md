@@ -58,6 +58,7 @@ ten minutes.
 | `make check-slvt`, `make check-four-state`, `make check-idle-power` | own target checks |
 | `make check-walk-limit` | walk-limit error E4 on a corrupted dictionary (tb/README.rst) |
 | `make check-rc`, `make check-margins` | layer RC correlation and stage margins |
+| `make hold-classes` | hold buffers of a stage database (`HOLD_STAGE`, default cts) counted by path class |
 | `make eco` | hold repair on the routed database, ahead of the final stage |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner, SDC per mode; the LEF and Liberty are also committed in views/ |
 | `make check-views` | the LEF against the layout and the models' port arcs against flat timing, after sign-off |
