@@ -122,10 +122,11 @@ export CTS_MACRO_BUFFER_PS    = 65
 export CTS_MACRO_TOLERANCE_PS = 15
 export CTS_MACRO_REPEATER_UM  = 60
 
-# Extraction after routing read hold up to 24 ps below the estimates that
-# repair works from (fast corner, refitted layer RC), so repair aims 25 ps
-# above zero.
-export HOLD_SLACK_MARGIN      = 25
+# Repair aims this far above zero hold. On trial layout 08a, 99.5% of the
+# endpoints within 50 ps of zero read at most 16.1 ps less after extraction
+# than the global-route estimate showed (make check-hold-estimate), and the
+# hold ECO on the extracted routed database repairs the rest.
+export HOLD_SLACK_MARGIN      = 17
 
 # ----------------------------------------------------------------------------
 # Routing
