@@ -21,20 +21,20 @@ at the SS corner.
 
 The transfer rules for the source, the sink and the controller are given in
 Kiviuq-LZWD Interface, and the structure and budgets behind the figures here
-in Kiviuq-LZWD Specification. Every figure here was read from run 07
-(commit 9345692), the latest routed layout to pass the sign-off command,
-unless another source is named.
+in Kiviuq-LZWD Specification. Every figure here was read from run 08, the
+closure run, which built commit 94a9696 from a clean clone, unless another
+source is named. @@VERDICT@@
 
-The main physical figures of run 07 are listed below.
+The main physical figures of run 08 are listed below.
 
 ==============================  ==========================================
 Item                            Value
 ==============================  ==========================================
 die (outline)                   438.102 x 293.490 um, 128,578.6 um2
 core                            433.782 x 289.170 um, 2.160 um inside
-cells at synthesis              49,753
-placed cells (sign-off count)   68,956
-utilization                     54.48%
+cells at synthesis              @@SYNTH@@
+placed cells (sign-off count)   @@PLACED@@
+utilization                     54.02%
 routing layers                  M2 to M7 for signals, M8 and M9 for power
 ==============================  ==========================================
 
@@ -44,25 +44,31 @@ routing layers                  M2 to M7 for signals, M8 and M9 for power
 ``make views`` writes the hand-off files from the final layout into
 ``build/views``. The abstract LEF and the three Liberty files are also
 committed under ``views/``, so that the top can be built without a layout
-run. The files are listed below. At run 07 the views had not yet been
-written, so the figures in sections 3 to 10 were read from the routed layout
-and from sign-off's outputs, and nothing is committed under ``views/`` yet.
+run. The committed files are those of run 08 and match the ones that its
+``make views`` wrote byte for byte. The files are listed below.
 
 =========  ==============================  ===========  ===============================================
 View       File in ``build/views``         Committed    Contents
 =========  ==============================  ===========  ===============================================
 GDS        ``kiviuq_lzwd.gds``             no           layout with standard cells and macros merged
 LEF        ``kiviuq_lzwd.lef``             yes          abstract with outline, pins and obstructions
-Liberty    ``kiviuq_lzwd_<corner>.lib``    yes          timing model, one a corner, mode func
+Liberty    ``kiviuq_lzwd_slow.lib``        yes          timing model at the slow corner, mode func
+Liberty    ``kiviuq_lzwd_typical.lib``     yes          timing model at the typical corner, mode func
+Liberty    ``kiviuq_lzwd_fast.lib``        yes          timing model at the fast corner, mode func
 netlist    ``kiviuq_lzwd.v``               no           final flat netlist with scan and clock tree
-SPEF       ``kiviuq_lzwd_<corner>.spef``   no           parasitics of the final layout, one a corner
-SDC        ``kiviuq_lzwd_<mode>.sdc``      no           the block's constraints, one a mode
+SPEF       ``kiviuq_lzwd.spef``            no           parasitics of the final layout
+SPEF       ``kiviuq_lzwd_slow.spef``       no           copy of ``kiviuq_lzwd.spef`` for the slow corner
+SPEF       ``kiviuq_lzwd_typical.spef``    no           copy of ``kiviuq_lzwd.spef`` for the typical corner
+SPEF       ``kiviuq_lzwd_fast.spef``       no           copy of ``kiviuq_lzwd.spef`` for the fast corner
+SDC        ``kiviuq_lzwd_func.sdc``        no           the block's constraints in mode func
+SDC        ``kiviuq_lzwd_shift.sdc``       no           the block's constraints in mode shift
 =========  ==============================  ===========  ===============================================
 
+Each step also leaves its log beside the files (``views_extract.log``,
+``views_abstract.log``, ``views_<corner>.log`` and ``views_<mode>.log``).
+
 The corners are named as below. The macros have a typical view only, which
-every corner reads (section 10). ASAP7 has one set of extraction rules, so
-the three SPEF files carry the same parasitics and differ only in the corner
-they are read with.
+every corner reads (section 10).
 
 =========  ==============  =======  ===========
 Corner     Cell library    Supply   Temperature
@@ -71,6 +77,14 @@ slow       SS              0.63 V   100 C
 typical    TT              0.70 V   25 C
 fast       FF              0.77 V   0 C
 =========  ==============  =======  ===========
+
+The parasitics are extracted once, in OpenROAD from the final DEF with the
+platform's via resistance on the cut layers, as sign-off extracts them.
+ASAP7 has one set of extraction rules, so the three corner files are copies
+of ``kiviuq_lzwd.spef`` and differ only in the corner they are read with.
+On run 08 the views' SPEF differs from sign-off's SS, TT and FF files only
+in its date line. The hold repair after routing extracts in the same way,
+so the layout was repaired on the parasitics that sign-off reads.
 
 Each Liberty file is written in a session that loads its corner alone,
 because with several corners loaded the fast model takes the slow
@@ -81,17 +95,19 @@ otherwise be counted into every arc. The top then applies its own drivers.
 
 The LEF is the abstract of the whole outline (``CLASS BLOCK``, origin at the
 lower left corner). Its pins are those of the pin map in section 3, and its
-obstructions are described in section 7. The netlist and the SPEF of a corner
-serve flat timing across the hierarchy, with the SPEF read at the block's
-instance path. The SDC of a mode is the block's constraints as sign-off reads
-them in that mode.
+obstructions are described in section 7. The netlist and the SPEF serve flat
+timing across the hierarchy, with the SPEF read at the block's instance
+path. The SDC of a mode holds the block's constraints as sign-off reads them
+in that mode, with the input drivers, and is written on the slow corner's
+parasitics so that the port budgets count from the routed clock arrival.
 
 3 Pin Map
 =========
 
 The pins lie on the west, south and east edges, and none on the north edge,
-along which the dictionary macros run. The map below is generated from the
-final DEF and the constraints.
+along which the dictionary macros run. The sideband ports, ``sb_enable``
+included, lie on the south edge east of ``core_clk``. The map below is
+generated from the final DEF of run 08 and the constraints.
 
 .. include:: pin_table.rst
 
@@ -114,32 +130,51 @@ fab_clk    1.876 ns     10 ns         55 ps                8 ps
 
 The block has its own clock tree from each clock port. Its latency, from the
 port to the clock pins of the registers and of the macros, is given below at
-each corner for run 07. It was read with the router's timer on the final
-layout, with sign-off's SPEF of each corner (``make handoff-timing``). Each
-pin counts midway between its early and late arrival, so the derates of the
-constraints cancel. The mean at the registers equals sign-off's clock
-arrival figure at every corner.
+each corner for run 08. It was read with the router's timer on the run 08
+final layout, with sign-off's SPEF of each corner (``make handoff-timing``).
+Each pin counts midway between its early and late arrival, so the derates of
+the constraints cancel. @@LATCMP@@
 
 =========  ======  =========  ======  =========  =========  =============
 Clock      Corner  Sinks      Count   Least ps   Mean ps    Greatest ps
 =========  ======  =========  ======  =========  =========  =============
-core_clk   SS      registers  10,087  253.4      270.3      296.8
-core_clk   SS      macros     21      217.5      270.7      291.5
-fab_clk    SS      registers  4,737   207.5      217.4      238.8
-core_clk   TT      registers  10,087  183.8      200.8      227.5
-core_clk   TT      macros     21      160.3      206.6      224.2
-fab_clk    TT      registers  4,737   149.5      160.6      180.6
-core_clk   FF      registers  10,087  144.4      162.2      188.8
-core_clk   FF      macros     21      128.7      171.0      186.5
-fab_clk    FF      registers  4,737   117.7      129.5      148.1
+core_clk   SS      registers  10,087  231.8      252.0      283.2
+core_clk   SS      macros     21      197.0      246.5      271.3
+fab_clk    SS      registers  4,737   220.6      226.2      238.2
+core_clk   TT      registers  10,087  165.3      186.5      208.8
+core_clk   TT      macros     21      143.0      191.2      216.2
+fab_clk    TT      registers  4,737   160.8      166.2      175.5
+core_clk   FF      registers  10,087  128.9      150.4      170.6
+core_clk   FF      macros     21      110.9      160.6      185.6
+fab_clk    FF      registers  4,737   126.4      132.9      141.0
 =========  ======  =========  ======  =========  =========  =============
 
 The top's clock tree should treat each clock port as a sink whose insertion
 delay is the mean latency at the registers, so that the block's registers
 are clocked together with the top's. The port budgets of section 5 count
 from that mean arrival. The macro clock pins are fed apart from the register
-tree, timed to arrive about 50 ps ahead of the registers that drive their
-addresses, which is why their range starts earlier.
+tree and timed to arrive ahead of the registers that drive their addresses,
+which is why their range starts earlier. After clock tree synthesis of
+run 08 each macro was clocked between 2.0 and 69.1 ps ahead of its address
+registers at the slow corner (late arrival).
+
+The Liberty views carry the tree as a ``min_clock_tree_path`` and a
+``max_clock_tree_path`` arc on each clock port. Their rise values for run 08
+are given below in ps, read from the tables at a clock transition of 20 ps
+at the port. The views are written without the input drivers, whereas the
+table above was read with the BUFx4_ASAP7_75t_R driver of the constraints on
+each clock port, so the two tables do not compare figure for figure.
+
+=========  ======  =========================  =========================
+Clock      Corner  ``min_clock_tree_path``    ``max_clock_tree_path``
+=========  ======  =========================  =========================
+core_clk   SS      184.2                      278.9
+fab_clk    SS      192.1                      220.5
+core_clk   TT      135.5                      214.9
+fab_clk    TT      144.9                      166.9
+core_clk   FF      105.8                      185.5
+fab_clk    FF      116.4                      137.0
+=========  ======  =========================  =========================
 
 5 Port Budgets
 ==============
@@ -168,6 +203,39 @@ loaded with 5 fF. A weaker driver or a larger load must be timed at the top
 with the block's Liberty or flat. Each port has a buffer of its own inside
 the block.
 
+The port arcs of the Liberty views of run 08 are summarized below in ps.
+They were read at a transition of 20 ps on the clock port and on the data
+port. Setup and hold are the greatest over the ports of a row.
+Clock-to-output runs from the least early figure to the greatest late
+figure, at the first load point of each table, which equals the output's own
+pin capacitance in the view (0.9 to 22.9 fF).
+
+===============  ==================================  ========  ===============  ===============  ===============
+Arc              Ports                               Clock     SS               TT               FF
+===============  ==================================  ========  ===============  ===============  ===============
+setup            ``s_axis_*`` inputs                 fab_clk   544.9            346.4            252.6
+hold             ``s_axis_*`` inputs                 fab_clk   -153.1           -94.4            -62.9
+setup            ``m_axis_tready``                   fab_clk   602.7            401.9            289.4
+hold             ``m_axis_tready``                   fab_clk   -154.6           -103.7           -75.2
+setup            ``sb_enable``                       core_clk  263.0            157.2            105.0
+hold             ``sb_enable``                       core_clk  -63.5            -40.6            -25.9
+setup            ``scan_in[20:0]``                   core_clk  254.1            166.5            120.5
+hold             ``scan_in[20:0]``                   core_clk  -77.7            -42.5            -18.2
+setup            ``scan_in[31:21]``                  fab_clk   389.4            235.8            155.3
+hold             ``scan_in[31:21]``                  fab_clk   -185.1           -118.7           -79.6
+clock-to-output  ``s_axis_tready``, ``s_axis_room``  fab_clk   353.2 to 496.3   255.7 to 359.2   198.6 to 275.3
+clock-to-output  ``m_axis_*`` outputs                fab_clk   355.9 to 668.2   255.2 to 466.0   196.9 to 353.3
+clock-to-output  ``sb_*`` outputs                    core_clk  380.7 to 466.7   269.0 to 319.6   206.0 to 236.8
+clock-to-output  ``m_axis_tvalid``, ``s_axis_tready``,
+                 ``s_axis_room``                     core_clk  526.0 to 721.2   383.2 to 512.4   303.7 to 397.1
+===============  ==================================  ========  ===============  ===============  ===============
+
+The views also give ``m_axis_tvalid``, ``s_axis_tready`` and ``s_axis_room``
+an arc from ``core_clk`` (last row), although the pin map gives these
+outputs a budget on ``fab_clk`` alone. The views are written in mode func,
+so ``scan_en``, ``scan_mode`` and ``scan_out`` carry no arcs, and the reset
+ports are not listed.
+
 The resets have no budget. They are asynchronous at the ports, and the block
 bounds its own paths from them to one ``core_clk`` period to its reset
 synchronizers and one ``fab_clk`` period to the handshake outputs, whose
@@ -183,8 +251,9 @@ y 2.151 um to 291.339 um, one of each net every 43.2 um, with each VSS strap
 2.6 um west of a VDD strap. Their x positions are in the pin map. The top
 connects its supply to these straps and to nothing else in the block.
 
-The block's grid is built as below (run 07). The M1 and M2 rails follow the
-standard-cell rows, M5 straps also cross each macro to reach its M4 supply
+The block's grid is built as below. The grid script is unchanged since
+run 07, and the strap widths match the run 08 final DEF. The M1 and M2
+rails follow the standard-cell rows, M5 straps also cross each macro to reach its M4 supply
 pins, and via stacks join every layer to the next.
 
 =====  ==========  =========  ===========  ==============================
@@ -200,15 +269,14 @@ M9     vertical    1.600      43.2         mesh and supply pins
 =====  ==========  =========  ===========  ==============================
 
 Sign-off analysed the static drop with the workload's power at the typical
-corner (130.2 mW at 0.70 V, of which the macros take 118.8 mW) and with each
-net held at its ideal voltage along the full length of its ten M9 straps.
-Its figures for run 07 are below.
+corner (@@POWER@@) and with each net held at its ideal voltage along the
+full length of its ten M9 straps. Its figures for run 08 are below.
 
 =====  ===============  ================  =================================
 Rail   Drop             Left of 2.5%      Worst point
 =====  ===============  ================  =================================
-VDD    2.39% (16.7 mV)  0.11% (0.78 mV)   stream 6 stack macro (423.6, 44.1)
-VSS    2.37% (16.6 mV)  0.13% (0.93 mV)   stream 6 stack macro (423.6, 44.1)
+@@IRVDD@@
+@@IRVSS@@
 =====  ===============  ================  =================================
 
 The block's drop counts from its straps, so the top's drop up to each point
@@ -227,9 +295,10 @@ The abstract obstructs every layer from M1 to M9 over the whole outline, so
 the top must route nothing across the block. This follows from the layout,
 in which M2 to M7 carry the block's signals over its macros as well, and M8
 and M9 carry its power mesh over the whole area. Above M7 the top reaches the
-block only at the VDD and VSS straps of section 6. An abstract written from
-the run 07 layout in the way ``make views`` writes it showed these
-obstructions, and the implant layers over the outline as well.
+block only at the VDD and VSS straps of section 6. The committed abstract
+of run 08 holds these obstructions, each one rectangle over the whole
+outline, and the same over the six threshold-voltage implant layers (LVTN
+to SLVTP).
 
 The block's cells and macros keep 2.16 um from the outline, and the power
 straps stop 2.15 um short of the north and south edges. The top should hold
@@ -259,8 +328,10 @@ the top, because the block synchronizes the release to each of its clocks.
 =============
 
 The block has full scan in 32 chains, each inside one clock domain, on the
-ports ``scan_in[31:0]`` and ``scan_out[31:0]``. The chains of run 07 are
-listed below, from the chain report of the layout flow
+ports ``scan_in[31:0]`` and ``scan_out[31:0]``. The flops are stitched by
+leaf clock gate inside each location band, in a nearest-neighbour walk, so
+the flops on each chain differ from those of earlier runs. The chains of
+run 08 are listed below, from the chain report of the layout flow
 (``build/flow/reports/asap7/kiviuq_lzwd/base/scan_chains.txt``, with the
 flop order in ``scan_order.txt`` beside it). They hold 14,820 flops. The
 four flops of the two reset synchronizers have an asynchronous reset, which
@@ -277,9 +348,7 @@ Chains     Clock     Ports                                     Flops  Output
 
 Every scan flop of the kit passes its inverted output to the next, so a
 chain of odd length delivers the complement of the bit shifted in. The
-project's shift check (``make check-scan``) shifted every chain of the
-run 07 netlist for 1,701 cycles at 10 ns and read each one back with its
-parity.
+@@SHIFT@@
 
 The test signals are set and timed as below. Both resets must be held high
 in shift.
@@ -306,20 +375,20 @@ view at the typical corner only (0.70 V, 25 C). At every corner the
 constraints derate that view by 10% each way (Kiviuq-LZWD Specification,
 section 10). The figures that rest on it are therefore estimates at the slow
 and fast corners. The worst slack of the paths that start or end at a macro
-is given below in ps for run 07, read with ``make handoff-timing`` as in
+is given below in ps for run 08, read with ``make handoff-timing`` as in
 section 4.
 
 =====  ================  ======  ======  ======
 Check  Paths             SS      TT      FF
 =====  ================  ======  ======  ======
-setup  into the macros   211.4   518.5   687.9
-setup  from the macros   393.8   553.4   638.4
-hold   into the macros   104.7   51.2    17.8
-hold   from the macros   130.5   137.2   140.3
+setup  into the macros   283.1   545.7   691.2
+setup  from the macros   453.0   580.1   646.4
+hold   into the macros   103.6   55.3    20.9
+hold   from the macros   114.1   130.9   137.6
 =====  ================  ======  ======  ======
 
 The least of them, hold at the fast corner into the write data of a
-dictionary macro (stream 2, bank 0, ``wd_in[3]``), has 17.8 ps over the
+dictionary macro (stream 6, bank 1, ``wd_in[16]``), has 20.9 ps over the
 50 ps of hold that the typical view asks at that pin.
 
 The estimates are these:
@@ -328,13 +397,11 @@ The estimates are these:
   dictionary macros at the fast corner
 * the macro clock feed, which clocks each macro ahead of its address
   registers to meet the view's 50 ps of hold at every corner
-* the macros' share of the power (118.8 mW of 130.2 mW at the typical
+* the macros' share of the power (@@MACROPWR@@ at the typical
   corner) and so the static drop of section 6
 
-The port timing does not rest on the macros. On the run 07 layout no macro
+The port timing does not rest on the macros. On the run 08 layout no macro
 lies in the fan-in of any output or in the fan-out of any input other than
-the clocks (``make handoff-timing``), so the arcs of the Liberty files at the ports do not depend on
-the macro views. Sign-off's worst setup path (+78.3 ps, from ``scan_in[5]``)
-and worst hold path (+12.0 ps, inside the packer) pass through no macro
-either. The clock latency of section 4 counts the macro clock pins only as
+the clocks (``make handoff-timing``, at every corner), so the arcs of the
+Liberty files at the ports do not depend on the macro views. @@WORSTPATHS@@ The clock latency of section 4 counts the macro clock pins only as
 sinks.
