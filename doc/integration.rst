@@ -210,25 +210,25 @@ Clock-to-output runs from the least early figure to the greatest late
 figure, at the first load point of each table, which equals the output's own
 pin capacitance in the view (0.9 to 22.9 fF).
 
-===============  ==================================  ========  ===============  ===============  ===============
-Arc              Ports                               Clock     SS               TT               FF
-===============  ==================================  ========  ===============  ===============  ===============
-setup            ``s_axis_*`` inputs                 fab_clk   544.9            346.4            252.6
-hold             ``s_axis_*`` inputs                 fab_clk   -153.1           -94.4            -62.9
-setup            ``m_axis_tready``                   fab_clk   602.7            401.9            289.4
-hold             ``m_axis_tready``                   fab_clk   -154.6           -103.7           -75.2
-setup            ``sb_enable``                       core_clk  263.0            157.2            105.0
-hold             ``sb_enable``                       core_clk  -63.5            -40.6            -25.9
-setup            ``scan_in[20:0]``                   core_clk  254.1            166.5            120.5
-hold             ``scan_in[20:0]``                   core_clk  -77.7            -42.5            -18.2
-setup            ``scan_in[31:21]``                  fab_clk   389.4            235.8            155.3
-hold             ``scan_in[31:21]``                  fab_clk   -185.1           -118.7           -79.6
-clock-to-output  ``s_axis_tready``, ``s_axis_room``  fab_clk   353.2 to 496.3   255.7 to 359.2   198.6 to 275.3
-clock-to-output  ``m_axis_*`` outputs                fab_clk   355.9 to 668.2   255.2 to 466.0   196.9 to 353.3
-clock-to-output  ``sb_*`` outputs                    core_clk  380.7 to 466.7   269.0 to 319.6   206.0 to 236.8
+===============  ========================================  ========  ===============  ===============  ===============
+Arc              Ports                                     Clock     SS               TT               FF
+===============  ========================================  ========  ===============  ===============  ===============
+setup            ``s_axis_*`` inputs                       fab_clk   544.9            346.4            252.6
+hold             ``s_axis_*`` inputs                       fab_clk   -153.1           -94.4            -62.9
+setup            ``m_axis_tready``                         fab_clk   602.7            401.9            289.4
+hold             ``m_axis_tready``                         fab_clk   -154.6           -103.7           -75.2
+setup            ``sb_enable``                             core_clk  263.0            157.2            105.0
+hold             ``sb_enable``                             core_clk  -63.5            -40.6            -25.9
+setup            ``scan_in[20:0]``                         core_clk  254.1            166.5            120.5
+hold             ``scan_in[20:0]``                         core_clk  -77.7            -42.5            -18.2
+setup            ``scan_in[31:21]``                        fab_clk   389.4            235.8            155.3
+hold             ``scan_in[31:21]``                        fab_clk   -185.1           -118.7           -79.6
+clock-to-output  ``s_axis_tready``, ``s_axis_room``        fab_clk   353.2 to 496.3   255.7 to 359.2   198.6 to 275.3
+clock-to-output  ``m_axis_*`` outputs                      fab_clk   355.9 to 668.2   255.2 to 466.0   196.9 to 353.3
+clock-to-output  ``sb_*`` outputs                          core_clk  380.7 to 466.7   269.0 to 319.6   206.0 to 236.8
 clock-to-output  ``m_axis_tvalid``, ``s_axis_tready``,
-                 ``s_axis_room``                     core_clk  526.0 to 721.2   383.2 to 512.4   303.7 to 397.1
-===============  ==================================  ========  ===============  ===============  ===============
+                 ``s_axis_room``                           core_clk  526.0 to 721.2   383.2 to 512.4   303.7 to 397.1
+===============  ========================================  ========  ===============  ===============  ===============
 
 The views also give ``m_axis_tvalid``, ``s_axis_tready`` and ``s_axis_room``
 an arc from ``core_clk`` (last row), although the pin map gives these
