@@ -23,7 +23,12 @@ The transfer rules for the source, the sink and the controller are given in
 Kiviuq-LZWD Interface, and the structure and budgets behind the figures here
 in Kiviuq-LZWD Specification. Every figure here was read from run 08, the
 closure run, which built commit 94a9696 from a clean clone, unless another
-source is named. @@VERDICT@@
+source is named. Its sign-off command (signoff 1.6d) gave the verdict PASS.
+
+Some figures were not read again for run 08. The grid pitches of section 6
+and the keep-out distances of section 7 come from the flow scripts, which are
+unchanged since run 07. The proposed 2 um halo around the block has not been
+tried on a top.
 
 The main physical figures of run 08 are listed below.
 
@@ -32,8 +37,8 @@ Item                            Value
 ==============================  ==========================================
 die (outline)                   438.102 x 293.490 um, 128,578.6 um2
 core                            433.782 x 289.170 um, 2.160 um inside
-cells at synthesis              @@SYNTH@@
-placed cells (sign-off count)   @@PLACED@@
+cells at synthesis              49,734
+placed cells (sign-off count)   60,856
 utilization                     54.02%
 routing layers                  M2 to M7 for signals, M8 and M9 for power
 ==============================  ==========================================
@@ -133,7 +138,9 @@ port to the clock pins of the registers and of the macros, is given below at
 each corner for run 08. It was read with the router's timer on the run 08
 final layout, with sign-off's SPEF of each corner (``make handoff-timing``).
 Each pin counts midway between its early and late arrival, so the derates of
-the constraints cancel. @@LATCMP@@
+the constraints cancel. The mean at the registers agrees
+with sign-off's clock arrival figures of run 08 to within 0.1 ps at every
+corner.
 
 =========  ======  =========  ======  =========  =========  =============
 Clock      Corner  Sinks      Count   Least ps   Mean ps    Greatest ps
@@ -269,14 +276,14 @@ M9     vertical    1.600      43.2         mesh and supply pins
 =====  ==========  =========  ===========  ==============================
 
 Sign-off analysed the static drop with the workload's power at the typical
-corner (@@POWER@@) and with each net held at its ideal voltage along the
+corner (129.9 mW at 0.70 V, of which the macros take 118.6 mW) and with each net held at its ideal voltage along the
 full length of its ten M9 straps. Its figures for run 08 are below.
 
 =====  ===============  ================  =================================
 Rail   Drop             Left of 2.5%      Worst point
 =====  ===============  ================  =================================
-@@IRVDD@@
-@@IRVSS@@
+VDD    2.37% (16.6 mV)  0.13% (0.93 mV)   stream 6 stack macro (423.6, 44.1)
+VSS    2.34% (16.4 mV)  0.16% (1.10 mV)   stream 6 stack macro (423.6, 44.1)
 =====  ===============  ================  =================================
 
 The block's drop counts from its straps, so the top's drop up to each point
@@ -348,7 +355,9 @@ Chains     Clock     Ports                                     Flops  Output
 
 Every scan flop of the kit passes its inverted output to the next, so a
 chain of odd length delivers the complement of the bit shifted in. The
-@@SHIFT@@
+project's shift check (``make check-scan``) shifted every chain of the
+run 08 netlist for 1,701 cycles at 10 ns and read each one back with its
+parity. All 32 chains passed.
 
 The test signals are set and timed as below. Both resets must be held high
 in shift.
@@ -397,11 +406,13 @@ The estimates are these:
   dictionary macros at the fast corner
 * the macro clock feed, which clocks each macro ahead of its address
   registers to meet the view's 50 ps of hold at every corner
-* the macros' share of the power (@@MACROPWR@@ at the typical
+* the macros' share of the power (118.6 mW of 129.9 mW at the typical
   corner) and so the static drop of section 6
 
 The port timing does not rest on the macros. On the run 08 layout no macro
 lies in the fan-in of any output or in the fan-out of any input other than
 the clocks (``make handoff-timing``, at every corner), so the arcs of the
-Liberty files at the ports do not depend on the macro views. @@WORSTPATHS@@ The clock latency of section 4 counts the macro clock pins only as
-sinks.
+Liberty files at the ports do not depend on the macro views. Sign-off's
+worst setup path (+117.4 ps, from ``scan_in[18]``) and worst hold path
+(+15.0 ps, inside the packer) pass through no macro either. The clock
+latency of section 4 counts the macro clock pins only as sinks.
