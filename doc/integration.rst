@@ -238,9 +238,13 @@ clock-to-output  ``m_axis_tvalid``, ``s_axis_tready``,
 ===============  ========================================  ========  ===============  ===============  ===============
 
 The views also give ``m_axis_tvalid``, ``s_axis_tready`` and ``s_axis_room``
-an arc from ``core_clk`` (last row), although the pin map gives these
-outputs a budget on ``fab_clk`` alone. The views are written in mode func,
-so ``scan_en``, ``scan_mode`` and ``scan_out`` carry no arcs, and the reset
+an arc from ``core_clk`` (last row). It is the reset-assertion path: these
+outputs are forced low by both domains' internal resets after their
+registers, and the core reset comes from a ``core_clk`` synchronizer. It
+carries no transfer, and the top must not time these outputs against
+``core_clk``. Their budget is on ``fab_clk`` alone, as the pin map gives.
+The views are written in mode func, so ``scan_en``, ``scan_mode`` and
+``scan_out`` carry no arcs, and the reset
 ports are not listed.
 
 The resets have no budget. They are asynchronous at the ports, and the block
