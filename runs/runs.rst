@@ -27,4 +27,7 @@ Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cell
 05    26 Dec 00:24    final       +67.6    0       +18.4   38 adj.   0      11,057 flow  05_clock_gates_at_entry.rst
 06    26 Dec 01:00    sign-off    +53.3    0       +17.8   0         0      10,722       06_signoff.rst
 07    26 Dec 02:23    sign-off    +78.3    0       +12.0   0         0      10,686       07_signoff.rst
+08a   26 Dec 04:52    final       +133.3   0       +20.2   0         0      not kept     08_closure.rst (trial)
+08b   26 Dec 05:37    final       +106.2   0       +15.0   0         0      10,512 flow  08_closure.rst (trial)
+08    26 Dec 05:59    sign-off    +117.4   0       +15.0   0         0      10,105       08_closure.rst
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================

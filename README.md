@@ -10,58 +10,82 @@ strings in its own 4 KB stack (fakeram_256x128).
 
 ![Routed layout](doc/images/final.png)
 
-The sign-off command passes on the routed layout (SIGNOFF PASS, run 07,
-26 December 2026, rebuilt with `make signoff` from a clean checkout of
-commit 9345692). The block is **not signed off**, because one of the
-project's own checks still misses its target: the layer RC correlation. It
-stands with its figures in `signoff/pending`. The RTL is frozen. The table
-below gives each target with the figure measured and the run and commit
-that made it (runs/ holds the records).
+Release 1.0 is commit 94a9696. It was rebuilt with `make signoff` from a
+clean checkout on 26 December 2026 (run 08), and the sign-off command
+passes on it in both modes (SIGNOFF PASS, 29 checks, with the die-area
+goal). The block is **not signed off**, because two of the project's own
+checks miss their targets. The layer RC correlation misses after three
+attempts: 40 of the 1,000 worst setup paths lie over 5% from extraction
+(worst 7.62%). The views check finds two setup arcs of the timing models
+5.2 and 5.5 ps from flat timing, over its 5 ps bound. Both stand with their
+figures and cause in `signoff/pending` and in runs/08_closure.rst.
+`signoff run signoff/kiviuq_lzwd.toml --release` on the same layout also
+passed (SIGNOFF PASS, 30 checks), and the block is released with these two
+items listed.
+The RTL is frozen. The table below gives each target with the figure
+measured in run 08.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured, run 08 | Source |
 |---|---|---|---|
-| Core clock at SS, both modes | 1.176 ns, setup and hold >= 0 | setup +78.3 ps, hold +12.0 ps | sign-off, run 07 (9345692) |
-| Fabric clock | 1.876 ns | met (slack check, 42 of 42 items) | sign-off, run 07 (9345692) |
-| Sustained throughput, 7 streams | >= 1.0 byte/cycle | 1.187 | sign-off bench, run 07 (9345692) |
-| Four streams active | >= 1.0 byte/cycle | 1.325 | sign-off bench, run 07 (9345692) |
-| Lone stream | >= 0.25 byte/cycle | 0.380 | sign-off bench, run 07 (9345692) |
-| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass | sign-off, run 07 (9345692) |
-| Static IR drop | <= 2.5% per rail | 2.39% (16.7 mV) | sign-off, run 07 (9345692) |
-| DRC, LVS, routing | clean | 0 markers, pass | sign-off, run 07 (9345692) |
-| Outline | 1.5:1, 52% at first synthesis | core 433.782 x 289.170 um, die 128,578.6 um2, 51.99% | runs/02_placement.rst |
-| Pin edges, macro orientation, layers | as specified | all checks pass | make check-floorplan, run 07 (9345692) |
-| Unit clock gates | near the core clock entry | 59 gates within 12.6 um (median 7.8 um) | clock tree stage, run 07 (9345692) |
-| Global route before detailed routing | no overflow | 0 edges | global-route stage, run 07 (9345692) |
-| SLVT share | <= 25% of cells | 0.49% | make check-slvt, run 07 (9345692) |
-| Idle standard-cell power | <= 15% of full load | 10.54% (TT, extracted) | make check-idle-power, run 07 (9345692) |
-| Scan | chains in one domain, <= 600 flops | 32 chains of 430 to 481, all shift | make check-scan, run 07 (9345692) |
-| Four-state reset | no unknown control output | 0 | make check-four-state, run 07 (9345692) |
-| Layer RC correlation | 1,000 paths within 5%, capacitance within 8% | 8 paths outside (worst 6.11%), capacitance -0.88% | make check-rc, run 07 (9345692): **miss** |
-| Stage margins | WNS >= guard band at each stage | synthesis +5.3, place +68.6, cts +12.2, grt +51.5, sign-off +78.3 ps over the bands | make check-margins, run 07 (9345692) |
-| Cells at synthesis | about 48,000 | 49,753 | sign-off size, run 07 (9345692) |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | lines 99.79%, branches 99.58%, mutants 26 of 30 and 18 of 20 | sign-off, run 07 (9345692) |
+| Core clock at SS, both modes | 1.176 ns, setup and hold >= 0 | setup +117.4 ps, hold +15.0 ps (FF, func and shift) | sign-off |
+| Fabric clock | 1.876 ns | met (slack, 42 of 42 items) | sign-off |
+| Sustained throughput, 7 streams | >= 1.0 byte/cycle | 1.187 | sign-off bench |
+| Four streams active | >= 1.0 byte/cycle | 1.325 | sign-off bench |
+| Lone stream | >= 0.25 byte/cycle | 0.380 | sign-off bench |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass; port skew 18.6 ps | sign-off |
+| Static IR drop | <= 2.5% per rail | VDD 2.37%, VSS 2.34% | sign-off |
+| DRC, LVS, routing | clean | 0 markers, pass, 0 violations | sign-off |
+| Outline | 1.5:1, 52% at first synthesis, frozen | die_area_um2 128,578.6 (goal at most 128,579) | sign-off goals |
+| Pin edges, macro orientation, layers | as specified | all pass | make check-floorplan |
+| Global route before detailed routing | no overflow | 0 edges | global-route stage |
+| SLVT share | <= 25% of cells | 0.95% | make check-slvt |
+| Idle standard-cell power | <= 15% of full load | 10.19% (TT, extracted) | make check-idle-power |
+| Scan | every chain shifts | 32 chains of 430 to 481, 1,701 cycles | make check-scan |
+| Four-state reset | no unknown control output | 0 | make check-four-state |
+| Layer RC table | fitted to this block's extraction | per layer and via on trial 08a's route, factor 0.637 on wire R | make rc-fit |
+| Layer RC correlation | 1,000 paths within 5%, capacitance within 8% | 40 outside (worst 7.62%), capacitance -3.24% | make check-rc: **miss** |
+| Stage margins | WNS >= guard band at each stage, >= 0 at sign-off | synthesis +6.3, place +68.5, cts +13.2, grt +95.5 ps over the bands; sign-off +117.4 ps | make check-margins |
+| Hand-off views | LEF ports, edges, die; arcs within 5 ps of flat timing | ports, edges, layers, die pass; two setup arcs 5.2 and 5.5 ps | make check-views: **miss** |
+| Cells at synthesis | about 48,000 | 49,734 | sign-off size |
+| Coverage, mutants | 90%, 85% and 70% | lines 99.79%, branches 99.58%, mutants 28 of 30 and 19 of 20 | sign-off |
+
+Hold repair now inserts 6,346 buffers over all stages against 14,506 in
+run 07, and the standard-cell area fell from 10,686 to 10,105 um2
+(runs/08_closure.rst, section 3).
+
+## Hand-off
+
+`make views` writes the hand-off views of the final layout into
+build/views: the GDS, the abstract LEF, Liberty timing models at the slow,
+typical and fast corners (each written in a session of its own, from the
+constraints without port drivers), the Verilog netlist, SPEF at each
+corner and the SDC of each mode (func, shift). The LEF and the three
+Liberty files are also committed in views/, each marked as generated, and
+sign-off compares them with the ones it rebuilds. `make check-views` reads
+the views against the routed, extracted block. doc/integration.rst gives
+the pin map, clock latency, port budgets, power connection, keep-outs,
+reset sequence and scan hookup for chip integration.
 
 ## Building and testing
 
 The test command is `make test`. It runs the reference model's tests,
 sign-off's lock, design, bench, coverage and mutant checks, the walk-limit
-bench, synthesis, the layout
-flow through placement, the floorplan and scan check, the equivalence proof
-of the placed netlist and sign-off's early run on the placed DEF, in about
-ten minutes.
+bench, synthesis, the layout flow through placement, the floorplan and scan
+check, the equivalence proof of the placed netlist and sign-off's early run
+on the placed DEF, in about fifteen minutes.
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist in build/synth |
 | `make place`, `make cts`, `make route`, `make final` | stage databases and DEFs in build/flow/STAGE |
+| `make eco` | hold repair on the routed database, on sign-off's extraction, ahead of the final stage |
 | `make check-floorplan`, `make equiv-place` | floorplan, scan and equivalence checks |
 | `make check-slvt`, `make check-four-state`, `make check-idle-power` | own target checks |
 | `make check-walk-limit` | walk-limit error E4 on a corrupted dictionary (tb/README.rst) |
-| `make check-rc`, `make check-margins` | layer RC correlation and stage margins |
-| `make hold-classes` | hold buffers of a stage database (`HOLD_STAGE`, default cts) counted by path class |
-| `make eco` | hold repair on the routed database, ahead of the final stage |
-| `make views` | hand-off views in build/views: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner, SDC per mode; the LEF and Liberty are also committed in views/ |
-| `make check-views` | the LEF against the layout and the models' port arcs against flat timing, after sign-off |
+| `make rc-fit RC_FIT_SOURCE=...` | the layer RC table fitted on a routed database |
+| `make check-rc`, `make check-hold-estimate`, `make check-margins` | layer RC correlation, hold estimate against extraction, stage margins |
+| `make hold-classes` | hold buffers of a stage database by path class |
+| `make views`, `make check-views` | hand-off views, and the views against the layout |
 | `make pin-table`, `make handoff-timing` | pin map of the integration notes, clock latency and macro path slack per corner |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and every own check |
 | `make cases`, `make model` | test vectors and the model's tests |
@@ -81,4 +105,5 @@ are listed in `tools/README.rst`.
 | doc/integration.rst | hand-off files, pin map, clock latency, port budgets, power, keep-outs, scan hookup |
 | doc/design_review.rst | review findings with their fixes and covering runs |
 | doc/margins.rst | stage guard bands |
-| runs/ | run table and records |
+| tb/README.rst | testbench runs, and the mutants that no port can show |
+| runs/ | run table and records; runs/08_closure.rst is the closure and release run |
