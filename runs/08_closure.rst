@@ -235,21 +235,21 @@ The hold buffers of the trial builds, by class at the clock tree, are
 given below. Build ref rebuilds run 07. Each change was built in full from
 synthesis except M20 and M15, built from the clock tree stage of AB-nn.
 
-=======  =======================================  =======  =======  =====  =====  =====  =====  ======
-Build    Change                                   Scan,    Scan,    Func-  Macro  Reset  Other  Total
+=======  =======================================  =======  =======  ======  =====  =====  =====  ======
+Build    Change                                   Scan,    Scan,    Func-   Macro  Reset  Other  Total
                                                   one      between  tional
                                                   gate
-=======  =======================================  =======  =======  =====  =====  =====  =====  ======
-ref      none (run 07 rebuilt)                    2,764    6,943    248    1,869  53     964    12,841
-A-y      scan order by gate, walked by y          5,485    411      143    2,317  53     975    9,384
-A-nn     scan order by gate, nearest neighbour    5,712    416      116    1,259  71     976    8,550
-B        HB1xp67, HB2xp67 freed                   2,646    6,040    349    1,022  40     705    10,802
-AB-nn    A-nn and B                               5,942    318      549    1,369  48     684    8,910
-C        AB-y, macro clock lead 100 ps            5,643    328      168    232    51     733    7,155
-M20      AB-nn, hold margin 20 ps                 383      279      407    1,397  53     676    3,195
-M15      AB-nn, hold margin 15 ps                 9        169      320    1,339  47     675    2,559
-A-nn20   A-nn, hold margin 20 ps                  384      341      592    821    45     935    3,118
-=======  =======================================  =======  =======  =====  =====  =====  =====  ======
+=======  =======================================  =======  =======  ======  =====  =====  =====  ======
+ref      none (run 07 rebuilt)                    2,764    6,943    248     1,869  53     964    12,841
+A-y      scan order by gate, walked by y          5,485    411      143     2,317  53     975    9,384
+A-nn     scan order by gate, nearest neighbour    5,712    416      116     1,259  71     976    8,550
+B        HB1xp67, HB2xp67 freed                   2,646    6,040    349     1,022  40     705    10,802
+AB-nn    A-nn and B                               5,942    318      549     1,369  48     684    8,910
+C        A-y and B, macro clock lead 100 ps       5,643    328      168     232    51     733    7,155
+M20      AB-nn, hold margin 20 ps                 383      279      407     1,397  53     676    3,195
+M15      AB-nn, hold margin 15 ps                 9        169      320     1,339  47     675    2,559
+A-nn20   A-nn, hold margin 20 ps                  384      341      592     821    45     935    3,118
+=======  =======================================  =======  =======  ======  =====  =====  =====  ======
 
 The same change gave counts a few hundred apart from one placement to the
 next, the macro class most, because each change moved the placement.
