@@ -38,6 +38,7 @@ measured in run 08.
 | Outline | 1.5:1, 52% at first synthesis, frozen | die_area_um2 128,578.6 (goal at most 128,579) | sign-off goals |
 | Pin edges, macro orientation, layers | as specified | all pass | make check-floorplan |
 | Global route before detailed routing | no overflow | 0 edges | global-route stage |
+| Unit clock gates | near the core clock entry | 59 gates within 12.6 um (median 7.8 um) | clock tree stage |
 | SLVT share | <= 25% of cells | 0.95% | make check-slvt |
 | Idle standard-cell power | <= 15% of full load | 10.19% (TT, extracted) | make check-idle-power |
 | Scan | every chain shifts | 32 chains of 430 to 481, 1,701 cycles | make check-scan |
