@@ -372,10 +372,11 @@ puts "cts_finish.tcl: [llength $macros] macro clock pins joined to the register 
 
 # The port budgets count from the registers' mean clock arrival once the
 # tree is built. SDC_FILE is gone in this stage, so the project's
-# constraints come through FLOW_SDC.
+# constraints come through FLOW_SDC, read in place of the placement
+# stage's port delays (flow/port_budgets.tcl).
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] port_budgets.tcl]
+read_block_constraints
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

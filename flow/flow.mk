@@ -95,7 +95,7 @@ $(FLOW_DIR)/place/kiviuq_lzwd.def: $(FLOW_DIR)/place/kiviuq_lzwd.odb
 # Clock tree
 # ----------------------------------------------------------------------------
 
-CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/margins.tcl flow/margins.mk flow/layer_rc.tcl
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/port_budgets.tcl flow/margins.tcl flow/margins.mk flow/layer_rc.tcl
 
 $(FLOW_DIR)/cts/kiviuq_lzwd.odb: $(FLOW_DIR)/place/kiviuq_lzwd.odb $(CTS_SCRIPTS)
 	$(FLOW_MAKE) do-cts
@@ -111,7 +111,7 @@ $(FLOW_DIR)/cts/macro_clocks.txt: $(FLOW_DIR)/cts/kiviuq_lzwd.odb flow/clock_rep
 # Global and detailed route, fill
 # ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/grt/kiviuq_lzwd.odb: $(FLOW_DIR)/cts/kiviuq_lzwd.odb flow/route_margin.tcl flow/late_nets.tcl \
+$(FLOW_DIR)/grt/kiviuq_lzwd.odb: $(FLOW_DIR)/cts/kiviuq_lzwd.odb flow/route_margin.tcl flow/port_budgets.tcl flow/late_nets.tcl \
                                   tools/net_layers.tcl flow/margins.tcl flow/margins.mk
 	$(FLOW_MAKE) do-5_1_grt
 	$(call save_stage,grt,5_1_grt,5_1_grt)
@@ -229,25 +229,20 @@ $(VIEWS_DIR)/kiviuq_lzwd.gds $(VIEWS_DIR)/kiviuq_lzwd.v: $(VIEWS_DIR)/kiviuq_lzw
 REPORT_MODES := flow func shift
 
 $(FLOW_DIR)/place/report.txt: STAGE_DB   = 3_place.odb
-$(FLOW_DIR)/place/report.txt: STAGE_SDC  = 3_place.sdc
 $(FLOW_DIR)/place/report.txt: STAGE_LOGS = 1_synth 2_* 3_*
 $(FLOW_DIR)/cts/report.txt:   STAGE_DB   = 4_cts.odb
-$(FLOW_DIR)/cts/report.txt:   STAGE_SDC  = 4_cts.sdc
 $(FLOW_DIR)/cts/report.txt:   STAGE_LOGS = 4_*
 $(FLOW_DIR)/grt/report.txt:   STAGE_DB   = 5_1_grt.odb
-$(FLOW_DIR)/grt/report.txt:   STAGE_SDC  = 5_1_grt.sdc
 $(FLOW_DIR)/grt/report.txt:   STAGE_LOGS = 5_1_*
 $(FLOW_DIR)/route/report.txt: STAGE_DB   = 5_route.odb
-$(FLOW_DIR)/route/report.txt: STAGE_SDC  = 5_route.sdc
 $(FLOW_DIR)/route/report.txt: STAGE_LOGS = 5_2_* 5_3_*
 $(FLOW_DIR)/final/report.txt: STAGE_DB   = 6_final.odb
-$(FLOW_DIR)/final/report.txt: STAGE_SDC  = 6_final.sdc
 $(FLOW_DIR)/final/report.txt: STAGE_LOGS = 6_*
 
 $(FLOW_DIR)/%/report.txt: $(FLOW_DIR)/%/kiviuq_lzwd.odb $(FLOW_SDC) flow/stage_report.tcl \
                           flow/route_figures.py scripts/paths_by_unit.py
 	for mode in $(REPORT_MODES); do \
-	  STAGE_NAME=$* STAGE_DB=$(STAGE_DB) STAGE_SDC=$(STAGE_SDC) STAGE_MODE=$$mode \
+	  STAGE_NAME=$* STAGE_DB=$(STAGE_DB) STAGE_MODE=$$mode \
 	  STAGE_REPORTS=$(abspath $(@D)) \
 	    $(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/stage_report.tcl) run \
 	    > $(@D)/report_$$mode.log 2>&1 || { tail -20 $(@D)/report_$$mode.log; exit 1; }; \

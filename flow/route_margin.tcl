@@ -5,10 +5,11 @@
 source [file join [file dirname [info script]] margins.tcl]
 
 # The stage's SDC holds the port budgets as the tree stood before repair.
-# They are read again against the tree as it stands now.
+# They are read again against the tree as it stands now, in place of the
+# stage's own (flow/port_budgets.tcl).
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] port_budgets.tcl]
+read_block_constraints
 
 use_stage_margin grt
 

@@ -13,12 +13,13 @@ read_db $::env(RESULTS_DIR)/$::env(STAGE_DB)
 if { $stage ne "place" } {
   set ::clock_tree_built 1
 }
-if { $mode eq "flow" } {
-  read_sdc $::env(RESULTS_DIR)/$::env(STAGE_SDC)
-} else {
+# The project's constraints are read afresh in every mode: a stage's own
+# SDC, as the flow writes it, also keeps port delays that earlier stages
+# set (flow/port_budgets.tcl).
+if { $mode ne "flow" } {
   set ::env(SIGNOFF_MODE) $mode
-  read_sdc $::env(FLOW_SDC)
 }
+read_sdc $::env(FLOW_SDC)
 if { $stage ne "place" } {
   set_propagated_clock [all_clocks]
 }
