@@ -78,6 +78,12 @@ export ROW_MIN_LENGTH    = 14
 export STACK_BAND_MIN    = 98
 export STACK_MOUTH_DEPTH = 10
 export STACK_MOUTH_FLARE = 6
+# Arrangement of the stack row (flow/macros.tcl): east, split or west. The
+# packer's slot in the split row is this many row channels wide, and the
+# west row ends this far (um) west of the core clock's entry.
+export STACK_PLAN          ?= east
+export STACK_SLOT_CHANNELS ?= 2
+export STACK_ENTRY_CLEAR   ?= 6
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -144,6 +150,7 @@ export LATE_NET_MEDIUM_UM     = 40
 export LATE_NET_MAX_FANOUT    = 8
 export LATE_NET_LONG_LAYERS   = M6-M7
 export LATE_NET_MEDIUM_LAYERS = M4-M7
+export LATE_NET_SPACING      ?=
 export SKIP_REPORT_METRICS  = 1
 
 # ----------------------------------------------------------------------------

@@ -73,6 +73,19 @@ foreach net [$block getNets] {
                     [format %.1f $slack]]
 }
 
+# With LATE_NET_SPACING set (such as *2), the chosen nets also keep that
+# spacing to their neighbours by a non-default rule, as in trial 09d, where
+# the stack-to-packer nets read 12.7% more capacitance than the layer table
+# at normal spacing and 1.6% at double spacing. The release keeps it only
+# where global route ends without overflow.
+if { [info exists ::env(LATE_NET_SPACING)] && $::env(LATE_NET_SPACING) ne "" } {
+  create_ndr -name late_spacing -width *1 -spacing $::env(LATE_NET_SPACING)
+  foreach entry $chosen {
+    assign_ndr -ndr late_spacing -net [lindex $entry 0]
+  }
+  puts "late_nets.tcl: [llength $chosen] nets at spacing $::env(LATE_NET_SPACING)"
+}
+
 set out [open $::env(LATE_NETS_FILE) w]
 puts $out "# net layers class half_perimeter_um fanout slack_ps"
 foreach entry $chosen {

@@ -136,6 +136,69 @@ proc pair_row_width { count macro_width channel back_gap } {
   return [expr {$count * $macro_width + $pairs * $channel + ($groups - 1) * $back_gap}]
 }
 
+# The stack row as a list of tokens from west to east: "pair" (two macros
+# facing across a stack channel), "lone_west" and "lone_east" (one macro,
+# its pins facing that way), and "slot" (the packer's slot, faced by the
+# lone macros on both sides). STACK_PLAN picks the arrangement:
+#   east   release 1.1: a lone macro facing west, then the pairs, the row
+#          ending under the dictionary row's east end, the packer above it
+#   split  the packer's slot in the row, one macro facing it from each
+#          side, the other macros in pairs on both sides (a lone one,
+#          facing west, at the west end when their count is odd), the row
+#          ending under the dictionary row's east end
+#   west   the pairs, then a lone macro facing east, the row ending west of
+#          the core clock's entry, the packer east of it
+proc stack_row_tokens { plan count } {
+  switch $plan {
+    east {
+      set tokens [lrepeat [expr {$count / 2}] pair]
+      if { $count % 2 } {
+        set tokens [linsert $tokens 0 lone_west]
+      }
+    }
+    west {
+      set tokens [lrepeat [expr {$count / 2}] pair]
+      if { $count % 2 } {
+        lappend tokens lone_east
+      }
+    }
+    split {
+      if { $count < 2 } {
+        utl::error FLW 906 "The split stack row needs two stacks or more"
+      }
+      set rest [expr {$count - 2}]
+      set east_pairs [expr {$rest / 4}]
+      set west_pairs [expr {$rest / 2 - $east_pairs}]
+      set tokens {}
+      if { $rest % 2 } {
+        lappend tokens lone_west
+      }
+      lappend tokens {*}[lrepeat $west_pairs pair] lone_east slot lone_west {*}[lrepeat $east_pairs pair]
+    }
+    default {
+      utl::error FLW 907 "STACK_PLAN is $plan, not east, split or west"
+    }
+  }
+  return $tokens
+}
+
+proc stack_row_width { tokens macro_width channel slot back_gap } {
+  set width 0.0
+  set previous ""
+  foreach token $tokens {
+    if { $previous ni {"" slot} && $token ne "slot" } {
+      set width [expr {$width + $back_gap}]
+    }
+    switch $token {
+      pair    { set width [expr {$width + 2 * $macro_width + $channel}] }
+      slot    { set width [expr {$width + $slot}] }
+      default { set width [expr {$width + $macro_width}] }
+    }
+    set previous $token
+  }
+  return $width
+}
+
 set band [expr {$core_height - $dict_height}]
 set stacks_below [expr {$band >= $::env(STACK_BAND_MIN)}]
 set tier_count [expr {($streams + 1) / 2}]
@@ -148,10 +211,16 @@ if { $stacks_below } {
   }
   set row_width [pair_row_width [expr {2 * $streams}] $dict_width $dict_channel $back_gap]
   set stack_channel $channel_wide
-  if { [pair_row_width $streams $stack_width $stack_channel $back_gap] > $row_width / 2.0 } {
+  set stack_slot [expr {$::env(STACK_SLOT_CHANNELS) * $channel_rows}]
+  set stack_tokens [stack_row_tokens $::env(STACK_PLAN) $streams]
+  if { [stack_row_width $stack_tokens $stack_width $stack_channel $stack_slot $back_gap] > $row_width / 2.0
+       && $::env(STACK_PLAN) eq "east" } {
     set stack_channel $channel_narrow
   }
-  set stack_width_total [pair_row_width $streams $stack_width $stack_channel $back_gap]
+  set stack_width_total [stack_row_width $stack_tokens $stack_width $stack_channel $stack_slot $back_gap]
+  if { $stack_width_total > $row_width } {
+    utl::error FLW 905 "Stack row of [format %.3f $stack_width_total] um is wider than the dictionary row"
+  }
   set group_width $row_width
 } else {
   set fits 0
@@ -274,7 +343,15 @@ foreach group $stack_groups {
 }
 if { $stacks_below } {
   set tiers [list [list $core_ly 1 $stack_list]]
-  set stack_lx [snap_down [expr {$row_ux - $stack_width_total}] $core_lx $site_width]
+  if { $::env(STACK_PLAN) eq "west" } {
+    # East end west of the core clock's entry, which the pins put under the
+    # middle of the dictionary row, so that the south ports east of it keep
+    # a free edge
+    set stack_ux [expr {($row_lx + $row_ux) / 2.0 - $::env(STACK_ENTRY_CLEAR)}]
+  } else {
+    set stack_ux $row_ux
+  }
+  set stack_lx [snap_down [expr {$stack_ux - $stack_width_total}] $core_lx $site_width]
 } else {
   set upper_y [expr {$core_uy - $stack_height}]
   set lower_y [expr {$upper_y - 2 * $halo_y - $stack_height}]
@@ -283,34 +360,51 @@ if { $stacks_below } {
   set stack_lx [snap_up [expr {$row_ux + $side_gap}] $core_lx $site_width]
 }
 
-# With an odd count the west end of a tier holds one stack alone, its pins
-# facing west into the open logic area rather than into the core edge.
+# The tokens place the stacks in stream order from west to east. A lone
+# stack's pins face west (stack_east_orient, the east macro of a pair) or
+# east (stack_west_orient). Two tiers beside the row take the "east" plan's
+# tokens each.
 set stack_channels {}
+set slot_box {}
 foreach tier $tiers {
   lassign $tier y upward insts
+  if { $stacks_below } {
+    set tokens $stack_tokens
+  } else {
+    set tokens [stack_row_tokens east [llength $insts]]
+  }
   set x $stack_lx
-  set index 0
-  set lone [expr {[llength $insts] % 2}]
-  foreach inst $insts {
-    if { $lone } {
-      put_macro $inst $x $y $stack_east_orient $upward
-      set x [snap_up [expr {$x + $stack_width + $back_gap}] $core_lx $site_width]
-      set lone 0
-      add_halo $inst $halo_x $halo_y
-      continue
+  set previous ""
+  foreach token $tokens {
+    if { $previous ni {"" slot} && $token ne "slot" } {
+      set x [snap_up [expr {$x + $back_gap}] $core_lx $site_width]
     }
-    if { $index % 2 == 0 } {
-      put_macro $inst $x $y $stack_west_orient $upward
-      set channel_lx [expr {$x + $stack_width}]
-      set x [snap_up [expr {$channel_lx + $stack_channel}] $core_lx $site_width]
-    } else {
-      put_macro $inst $x $y $stack_east_orient $upward
-      lappend stack_channels [list $channel_lx $x [expr {double([[$inst getBBox] yMin]) / $dbu}] \
-        [expr {double([[$inst getBBox] yMax]) / $dbu}]]
-      set x [snap_up [expr {$x + $stack_width + $back_gap}] $core_lx $site_width]
+    switch $token {
+      pair {
+        set insts [lassign $insts west east]
+        put_macro $west $x $y $stack_west_orient $upward
+        set channel_lx [expr {$x + $stack_width}]
+        set x [snap_up [expr {$channel_lx + $stack_channel}] $core_lx $site_width]
+        put_macro $east $x $y $stack_east_orient $upward
+        lappend stack_channels [list $channel_lx $x [expr {double([[$east getBBox] yMin]) / $dbu}] \
+          [expr {double([[$east getBBox] yMax]) / $dbu}]]
+        set x [expr {$x + $stack_width}]
+        add_halo $west $halo_x $halo_y
+        add_halo $east $halo_x $halo_y
+      }
+      lone_west - lone_east {
+        set insts [lassign $insts inst]
+        put_macro $inst $x $y [expr {$token eq "lone_west" ? $stack_east_orient : $stack_west_orient}] $upward
+        set x [expr {$x + $stack_width}]
+        add_halo $inst $halo_x $halo_y
+      }
+      slot {
+        set slot_lx $x
+        set x [snap_up [expr {$x + $stack_slot}] $core_lx $site_width]
+        set slot_box [list $slot_lx $x $y [expr {$y + $stack_height}]]
+      }
     }
-    add_halo $inst $halo_x $halo_y
-    incr index
+    set previous $token
   }
 }
 # Stack control sits in the stack channels, next to the 267 pins of each
@@ -356,7 +450,8 @@ foreach {name value} [list \
   dict_macro           [format "%s %.3f x %.3f" $dict_master $dict_width $dict_height] \
   stack_macro          [format "%s %.3f x %.3f" $stack_master $stack_width $stack_height] \
   band_below_row       [format "%.3f (stacks below at %s and more)" $band $::env(STACK_BAND_MIN)] \
-  stacks               [expr {$stacks_below ? "below the row's east half" : "two tiers beside the row"}] \
+  stacks               [expr {$stacks_below ? "below the row, plan $::env(STACK_PLAN): $stack_tokens" : "two tiers beside the row"}] \
+  packer_slot          [expr {[llength $slot_box] ? [format "%.3f to %.3f, %.3f to %.3f" {*}$slot_box] : "none"}] \
   channel_for_rows     [format "%.3f (%d sites of row after %.1f halo each side)" $channel_rows $row_sites $halo_x] \
   dict_channel         [format "%.3f %s" $dict_channel [expr {$dict_rows ? "with rows" : "route-only"}]] \
   stack_channel        [format "%.3f %s" $stack_channel [expr {$stack_rows ? "with rows" : "route-only"}]] \
@@ -432,7 +527,8 @@ set mouths 0
 foreach left [lrange $stacks_by_x 0 end-1] right [lrange $stacks_by_x 1 end] {
   set left_box  [[lindex $left 1] getBBox]
   set right_box [[lindex $right 1] getBBox]
-  if { [$right_box xMin] - [$left_box xMax] < $channel_narrow * $dbu
+  set gap [expr {[$right_box xMin] - [$left_box xMax]}]
+  if { $gap < $channel_narrow * $dbu || $gap > ($stack_channel + 1.0) * $dbu
        || [$left_box yMin] != [$right_box yMin] } {
     continue
   }
@@ -443,20 +539,23 @@ foreach left [lrange $stacks_by_x 0 end-1] right [lrange $stacks_by_x 1 end] {
   cut_rows [$left_box xMax] [$core yMin] [$right_box xMin] [expr {$bottom + $mouth_depth}]
   incr mouths
 }
-# The lone west stack faces the open logic area, and its pin wires turn
-# north at its outer corner, where global route overflowed by a track with
-# cells packed up to the pins. The same pocket is cut there.
+# A lone stack at an end of the row faces the open logic area, and its pin
+# wires turn north at its outer corner, where global route overflowed by a
+# track with cells packed up to the pins (run 04). The same pocket is cut
+# there. The packer's slot keeps its rows: the read words of the two stacks
+# that face it run straight into the packer.
+set by_x [lmap entry $stacks_by_x {lindex $entry 1}]
 foreach inst $stack_list {
-  if { [$inst getOrient] ne $stack_east_orient } {
-    continue
-  }
   set box [$inst getBBox]
-  set west_side [lsearch -exact [lmap entry $stacks_by_x {lindex $entry 1}] $inst]
-  if { $west_side != 0 } {
-    continue
+  set place [lsearch -exact $by_x $inst]
+  if { $place == 0 && [$inst getOrient] eq $stack_east_orient } {
+    cut_rows [expr {[$box xMin] - $mouth_flare}] [expr {[$box yMax] - $mouth_depth}] [$box xMin] \
+      [expr {min([$box yMax] + $mouth_depth, [$core yMax])}]
+    incr mouths
+  } elseif { $place == [llength $by_x] - 1 && [$inst getOrient] eq $stack_west_orient } {
+    cut_rows [$box xMax] [expr {[$box yMax] - $mouth_depth}] [expr {[$box xMax] + $mouth_flare}] \
+      [expr {min([$box yMax] + $mouth_depth, [$core yMax])}]
+    incr mouths
   }
-  cut_rows [expr {[$box xMin] - $mouth_flare}] [expr {[$box yMax] - $mouth_depth}] [$box xMin] \
-    [expr {min([$box yMax] + $mouth_depth, [$core yMax])}]
-  incr mouths
 }
 utl::info FLW 904 "$mouths stack channel mouths kept free of rows"

@@ -17,11 +17,10 @@ set core_ux [expr {double([$core xMax]) / $dbu}]
 # ----------------------------------------------------------------------------
 
 # West and east pins stay in the band under the dictionary row, south pins
-# west of the stacks, so that no pin sits behind a macro.
+# beside the stacks, so that no pin sits behind a macro.
 set row_ly  [expr {double([$core yMax]) / $dbu}]
 set row_lx  $core_ux
 set row_ux  $core_lx
-set stack_lx $core_ux
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if { [[$inst getMaster] getName] eq $::env(DICT_MACRO) } {
@@ -30,14 +29,50 @@ foreach inst [$block getInsts] {
     set row_ux [expr {max($row_ux, double([$box xMax]) / $dbu)}]
   }
 }
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if { [[$inst getMaster] getName] eq $::env(STACK_MACRO) && [$box yMax] <= $row_ly * $dbu } {
-    set stack_lx [expr {min($stack_lx, double([$box xMin]) / $dbu)}]
-  }
-}
 set clear 4.0
 set centre [expr {($row_lx + $row_ux) / 2.0}]
+
+# The stack row stands on the south edge. The free edge is cut at the
+# stacks and at the core clock's entry, and each side of the entry uses its
+# longest free piece.
+set stack_spans {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [[$inst getMaster] getName] ne $::env(STACK_MACRO) || [$box yMax] > $row_ly * $dbu } {
+    continue
+  }
+  set lx [expr {double([$box xMin]) / $dbu}]
+  set ux [expr {double([$box xMax]) / $dbu}]
+  if { $lx < $centre && $ux > $centre } {
+    utl::error FLW 913 "A stack stands on the core clock's entry at x $centre"
+  }
+  lappend stack_spans [list $lx $ux]
+}
+set pieces {}
+set x $core_lx
+foreach span [concat [lsort -real -index 0 $stack_spans] [list [list $core_ux $core_ux]]] {
+  lassign $span lx ux
+  if { $lx > $x } {
+    if { $x < $centre && $lx > $centre } {
+      lappend pieces [list $x $centre] [list $centre $lx]
+    } else {
+      lappend pieces [list $x $lx]
+    }
+  }
+  set x [expr {max($x, $ux)}]
+}
+set south_west {0 0}
+set south_east {0 0}
+foreach piece $pieces {
+  lassign $piece lx ux
+  set side [expr {$ux <= $centre ? "south_west" : "south_east"}]
+  lassign [set $side] best_lx best_ux
+  if { $ux - $lx > $best_ux - $best_lx } {
+    set $side $piece
+  }
+}
+lassign $south_west south_west_lx south_west_ux
+lassign $south_east south_east_lx south_east_ux
 
 # Ports spread evenly from start to end along one edge, in the order given
 proc spread { ports edge layer start end } {
@@ -104,12 +139,23 @@ spread [port_names {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tdest* m_axi
 # the sideband between it and the stacks. scan_en and the resets fan out
 # over the whole die and to ports on both side edges, so they sit next to
 # the core clock.
+# The test group takes the longer free edge beside the entry and the
+# sideband the other: with the stacks east of the entry (plans east and
+# split) the test group lies west of it, and with the stacks west of it
+# (plan west) east of it.
 place_pin -pin_name core_clk -layer M5 -location [list $centre $die_ly] -force_to_die_boundary
 
-spread [port_names {scan_in* scan_out* scan_mode fab_clk fab_rst_n core_rst_n scan_en}] south M5 \
-  [expr {$core_lx + $clear}] [expr {$centre - $clear}]
-spread [port_names {sb_enable sb_idle sb_done* sb_error*}] south M5 \
-  [expr {$centre + $clear}] [expr {$stack_lx - $clear}]
+set test_ports [port_names {scan_in* scan_out* scan_mode fab_clk fab_rst_n core_rst_n scan_en}]
+set sideband_ports [port_names {sb_enable sb_idle sb_done* sb_error*}]
+set west_span [list [expr {$south_west_lx + $clear}] [expr {$south_west_ux - $clear}]]
+set east_span [list [expr {$south_east_lx + $clear}] [expr {$south_east_ux - $clear}]]
+if { $south_west_ux - $south_west_lx >= $south_east_ux - $south_east_lx } {
+  spread $test_ports south M5 {*}$west_span
+  spread $sideband_ports south M5 {*}$east_span
+} else {
+  spread [lreverse $test_ports] south M5 {*}$east_span
+  spread [lreverse $sideband_ports] south M5 {*}$west_span
+}
 
 # ----------------------------------------------------------------------------
 # Every port placed
