@@ -17,6 +17,21 @@ class Unparsed(Exception):
 # Classes and stage names
 # ----------------------------------------------------------------------------
 
+# Known differences from sign-off, printed with the class. The session runs
+# in the router's timer. For a port budget with a reference pin, sign-off
+# takes the reference register's late clock arrival into an output's setup
+# check, and the router's timer takes its early arrival less the clock
+# reconvergence credit. On run 09 (u_fab_reset.stage2_n to m_axis_tvalid)
+# that read the output class 31.4 ps below sign-off: reference arrival
+# 201.9 ps early and 239.9 ps late, less 6.6 ps of credit. The two timers
+# also chose different registers at the same mean arrival (220.3 ps) as the
+# reference. Inputs take the late arrival in both, and agree within 2.5 ps.
+NOTES = {
+    "output_stream": "the router's timer takes the output budget's reference register at its early "
+                     "clock arrival (less reconvergence credit) where sign-off takes the late one, so this "
+                     "class reads below sign-off by about the clock's early-to-late spread at that register",
+}
+
 # Class, title, parts in the order that the session writes them
 CLASSES = [
     ("dictionary_loop", "dictionary loop", ["access", "select", "address"]),
@@ -406,6 +421,8 @@ def main():
                              f"{other_row['start']} to {other_row['end']}")
                 lines.append(f"  {'':<12} {stage_text(other[2], other[3], other[4])}")
             lines.append(f"  sign-off     {signoff_note}")
+            if key in NOTES:
+                lines.append(f"  note         {NOTES[key]}")
             all_matched = {}
             for detail in details:
                 for entry in detail[5]:
