@@ -79,9 +79,10 @@ export STACK_BAND_MIN    = 98
 export STACK_MOUTH_DEPTH = 10
 export STACK_MOUTH_FLARE = 6
 # Arrangement of the stack row (flow/macros.tcl): east, split or west. The
-# packer's slot in the split row is this many row channels wide, and the
-# west row ends this far (um) west of the core clock's entry.
-export STACK_PLAN          ?= east
+# packer's slot in the split row is this many row channels wide. The west
+# row ends this far (um) west of the core clock's entry, and the split row
+# must start as far east of it.
+export STACK_PLAN          ?= split
 export STACK_SLOT_CHANNELS ?= 2
 export STACK_ENTRY_CLEAR   ?= 6
 

@@ -210,17 +210,35 @@ if { $stacks_below } {
     set dict_channel $channel_narrow
   }
   set row_width [pair_row_width [expr {2 * $streams}] $dict_width $dict_channel $back_gap]
-  set stack_channel $channel_wide
+  # The east and west plans fit their row into half the dictionary row,
+  # the split plan between the clock entry (with STACK_ENTRY_CLEAR) and the
+  # row's east end. Each tries wide channels, then narrow ones; a split row
+  # that fits neither way falls back to the east plan.
   set stack_slot [expr {$::env(STACK_SLOT_CHANNELS) * $channel_rows}]
-  set stack_tokens [stack_row_tokens $::env(STACK_PLAN) $streams]
-  if { [stack_row_width $stack_tokens $stack_width $stack_channel $stack_slot $back_gap] > $row_width / 2.0
-       && $::env(STACK_PLAN) eq "east" } {
-    set stack_channel $channel_narrow
+  set stack_plan $::env(STACK_PLAN)
+  set half_row [expr {$row_width / 2.0}]
+  set room [dict create east $half_row west $half_row split [expr {$half_row - $::env(STACK_ENTRY_CLEAR)}]]
+  set placed 0
+  foreach plan [concat [list $stack_plan] [expr {$stack_plan eq "split" ? "east" : ""}]] {
+    set stack_tokens [stack_row_tokens $plan $streams]
+    foreach stack_channel [list $channel_wide $channel_narrow] {
+      set stack_width_total [stack_row_width $stack_tokens $stack_width $stack_channel $stack_slot $back_gap]
+      if { $stack_width_total <= [dict get $room $plan] + 1e-6 } {
+        set placed 1
+        break
+      }
+    }
+    if { $placed } {
+      break
+    }
   }
-  set stack_width_total [stack_row_width $stack_tokens $stack_width $stack_channel $stack_slot $back_gap]
-  if { $stack_width_total > $row_width } {
-    utl::error FLW 905 "Stack row of [format %.3f $stack_width_total] um is wider than the dictionary row"
+  if { !$placed } {
+    utl::error FLW 905 "No stack row of plan $stack_plan fits under the dictionary row"
   }
+  if { $plan ne $stack_plan } {
+    utl::warn FLW 908 "The split stack row does not fit east of the clock entry, so the east plan is taken"
+  }
+  set stack_plan $plan
   set group_width $row_width
 } else {
   set fits 0
@@ -343,7 +361,7 @@ foreach group $stack_groups {
 }
 if { $stacks_below } {
   set tiers [list [list $core_ly 1 $stack_list]]
-  if { $::env(STACK_PLAN) eq "west" } {
+  if { $stack_plan eq "west" } {
     # East end west of the core clock's entry, which the pins put under the
     # middle of the dictionary row, so that the south ports east of it keep
     # a free edge
@@ -450,7 +468,7 @@ foreach {name value} [list \
   dict_macro           [format "%s %.3f x %.3f" $dict_master $dict_width $dict_height] \
   stack_macro          [format "%s %.3f x %.3f" $stack_master $stack_width $stack_height] \
   band_below_row       [format "%.3f (stacks below at %s and more)" $band $::env(STACK_BAND_MIN)] \
-  stacks               [expr {$stacks_below ? "below the row, plan $::env(STACK_PLAN): $stack_tokens" : "two tiers beside the row"}] \
+  stacks               [expr {$stacks_below ? "below the row, plan $stack_plan: $stack_tokens" : "two tiers beside the row"}] \
   packer_slot          [expr {[llength $slot_box] ? [format "%.3f to %.3f, %.3f to %.3f" {*}$slot_box] : "none"}] \
   channel_for_rows     [format "%.3f (%d sites of row after %.1f halo each side)" $channel_rows $row_sites $halo_x] \
   dict_channel         [format "%.3f %s" $dict_channel [expr {$dict_rows ? "with rows" : "route-only"}]] \

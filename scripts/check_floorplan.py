@@ -348,6 +348,52 @@ def check_macros(report, design, lef, core, settings, streams):
     return boxes, dicts
 
 
+def check_stack_plan(report, design, lef, settings, boxes, dicts, streams):
+    """Where the stack row stands against the dictionary row and the clock entry."""
+    plan = settings.get("STACK_PLAN", "").strip()
+    stack_master = settings["STACK_MACRO"]
+    stacks = sorted((name for name, component in design["components"].items()
+                     if component["master"] == stack_master), key=lambda name: boxes[name][0])
+    clock = design["pins"].get("core_clk")
+    if plan not in ("east", "split", "west") or not stacks or not dicts or not clock or clock["x"] is None:
+        report.check(False, "stack plan", f"plan {plan or 'unset'}, {len(stacks)} stacks, core_clk "
+                     f"{'placed' if clock and clock['x'] is not None else 'not placed'}")
+        return
+    row_ux = max(boxes[name][2] for name in dicts)
+    row_ly = min(boxes[name][1] for name in dicts)
+    clear = float(settings["STACK_ENTRY_CLEAR"])
+    first, last = boxes[stacks[0]], boxes[stacks[-1]]
+    below = all(boxes[name][3] <= row_ly for name in stacks)
+    faces = [pins_face_east(design["components"][name], lef) for name in stacks]
+    gaps = [boxes[right][0] - boxes[left][2] for left, right in zip(stacks, stacks[1:])]
+    problems = []
+    if not below:
+        problems.append("a stack is not below the dictionary row")
+    if plan in ("east", "split") and abs(last[2] - row_ux) > 0.1:
+        problems.append(f"row ends at {last[2]:.3f}, not under the dictionary row's east end {row_ux:.3f}")
+    if plan == "west" and last[2] > clock["x"] - clear + 0.1:
+        problems.append(f"row ends at {last[2]:.3f}, not {clear} um west of the clock entry")
+    detail = f"plan {plan}, x {first[0]:.3f} to {last[2]:.3f}"
+    if plan == "split":
+        slot_width = float(settings["STACK_SLOT_CHANNELS"]) * (2 * float(settings["MACRO_ROWS_HALO_X"])
+                                                                + float(settings["ROW_MIN_LENGTH"]))
+        slots = [index for index, gap in enumerate(gaps)
+                 if faces[index] and not faces[index + 1] and gap >= slot_width - 1e-3]
+        if len(slots) != 1:
+            problems.append(f"{len(slots)} packer slots of {slot_width:.1f} um or more, not one")
+        else:
+            index = slots[0]
+            lx, ux = boxes[stacks[index]][2], boxes[stacks[index + 1]][0]
+            low, high = boxes[stacks[index]][1], boxes[stacks[index]][3]
+            rows = [row for row in design["rows"] if row[0] < ux and row[2] > lx and low <= row[1] <= high]
+            if not rows:
+                problems.append("the packer slot has no rows")
+            detail += f", packer slot {lx:.3f} to {ux:.3f} with {len(rows)} rows"
+        if first[0] < clock["x"] + clear - 0.1:
+            problems.append(f"row starts at {first[0]:.3f}, within {clear} um of the clock entry")
+    report.check(not problems, "stack plan", detail + "".join(f"; {problem}" for problem in problems[:2]))
+
+
 def check_pins(report, design, settings, boxes, dicts):
     die = design["die"]
     low = LAYER_ORDER.index(settings["MIN_ROUTING_LAYER"])
@@ -421,7 +467,8 @@ def main():
         settings = make_settings(arguments.config)
         for key in ("OUTLINE_UTILIZATION", "OUTLINE_ASPECT", "DICT_MACRO", "STACK_MACRO", "MACRO_ROWS_HALO_X",
                     "MACRO_ROWS_HALO_Y", "MACRO_BACK_GAP", "MACRO_CHANNEL", "MACRO_CHANNEL_MIN",
-                    "ROW_MIN_LENGTH", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
+                    "ROW_MIN_LENGTH", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "STACK_PLAN",
+                    "STACK_SLOT_CHANNELS", "STACK_ENTRY_CLEAR"):
             if key not in settings:
                 raise ValueError(f"{arguments.config} sets no {key}")
         outline = outline_record(arguments.outline)
@@ -437,6 +484,7 @@ def main():
     check_placed_utilization(report, design, lef, core, arguments.utilization_ceiling)
     boxes, dicts = check_macros(report, design, lef, core, settings, arguments.streams)
     check_pins(report, design, settings, boxes, dicts)
+    check_stack_plan(report, design, lef, settings, boxes, dicts, arguments.streams)
     check_layers(report, settings)
     check_scan(report, design, settings)
 
