@@ -359,14 +359,15 @@ def compare(ends, signoff):
 def main():
     parser = argparse.ArgumentParser(description="Stages of each class's worst setup path")
     parser.add_argument("folder", type=Path)
-    parser.add_argument("--signoff", type=Path, required=True, help="sign-off's sta.tsv of the same corner and mode")
+    parser.add_argument("--signoff", type=Path, help="sign-off's sta.tsv of the same corner and mode; "
+                        "left out for a stage that sign-off did not time")
     parser.add_argument("--label", required=True, help="run and commit of the layout")
     options = parser.parse_args()
 
     try:
         table = read_table(options.folder / "classes.tsv")
         inputs = (options.folder / "inputs.txt").read_text()
-        signoff = read_signoff(options.signoff)
+        signoff = read_signoff(options.signoff) if options.signoff else None
         summary = []
         lines = []
         for key, title, parts in CLASSES:
@@ -384,13 +385,16 @@ def main():
                     raise Unparsed(f"{name}: stages give {clocks['slack']:.1f} ps and the report "
                                    f"{reported:.1f} ps, not the {row['slack']:.1f} ps found")
                 ends = read_ends(options.folder / f"{name}.ends")
-                matched, by_endpoint = compare(ends, signoff)
+                matched, by_endpoint = compare(ends, signoff) if signoff is not None else ([], {})
                 details.append((name, row, items, closing, clocks, matched, by_endpoint))
             worst = min(details, key=lambda detail: detail[1]["slack"])
             name, row, items, closing, clocks, matched, by_endpoint = worst
 
             same = [entry for entry in matched if entry[0] == row["end"] and entry[1] == row["start"]]
-            if same:
+            if signoff is None:
+                signoff_text = "-"
+                signoff_note = "not compared: sign-off did not time this database"
+            elif same:
                 signoff_text = f"{same[0][3]:+.1f}"
                 signoff_note = f"sign-off {same[0][3]:+.1f} ps for the same start and end, " \
                                f"this session {row['slack'] - same[0][3]:+.1f} ps from it"
@@ -430,7 +434,9 @@ def main():
             all_ends = set()
             for detail in details:
                 all_ends |= {end for end, _, _ in read_ends(options.folder / f"{detail[0]}.ends")}
-            if all_matched:
+            if signoff is None:
+                pass
+            elif all_matched:
                 differences = [entry[2] - entry[3] for entry in all_matched.values()]
                 worst_signoff = min(all_matched.values(), key=lambda entry: entry[3])
                 lines.append(f"  correlation  {len(all_matched)} of {len(all_ends)} endpoints start where sign-off's "
@@ -448,7 +454,7 @@ def main():
     print(f"Worst setup path of each functional class, SS corner, func mode ({options.label})")
     print()
     print(inputs.rstrip())
-    print(f"sign-off     {options.signoff}")
+    print(f"sign-off     {options.signoff or 'none (a stage that sign-off did not time)'}")
     print()
     print(f"{'class':<17} {'slack_ps':>8} {'signoff_ps':>10}  start -> end")
     for title, row, signoff_text in summary:

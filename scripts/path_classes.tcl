@@ -2,10 +2,19 @@
 # path_classes.tcl  Worst setup path of each functional class
 # ============================================================================
 
-foreach name {PATHS_DB PATHS_LIBS PATHS_SDC PATHS_SPEF PATHS_OUT} {
+# PATHS_SPEF names sign-off's extraction of a routed database. Empty, the
+# session estimates the wires from placement with PATHS_LAYER_RC, as the
+# clock-tree stage does.
+foreach name {PATHS_DB PATHS_LIBS PATHS_SDC PATHS_OUT} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     error "path_classes: $name is not set"
   }
+}
+if { ![info exists ::env(PATHS_SPEF)] } {
+  set ::env(PATHS_SPEF) ""
+}
+if { $::env(PATHS_SPEF) eq "" && (![info exists ::env(PATHS_LAYER_RC)] || $::env(PATHS_LAYER_RC) eq "") } {
+  error "path_classes: neither PATHS_SPEF nor PATHS_LAYER_RC is set"
 }
 foreach path [concat $::env(PATHS_DB) $::env(PATHS_LIBS) $::env(PATHS_SDC) $::env(PATHS_SPEF)] {
   if { ![file readable $path] } {
@@ -25,7 +34,14 @@ read_db $::env(PATHS_DB)
 # The parasitics go in before the constraints, as sign-off reads them. The
 # port budgets take their reference register from the clock arrival at the
 # time the constraints are read, and without parasitics that is another one.
-read_spef $::env(PATHS_SPEF)
+if { $::env(PATHS_SPEF) ne "" } {
+  read_spef $::env(PATHS_SPEF)
+  set parasitics $::env(PATHS_SPEF)
+} else {
+  source $::env(PATHS_LAYER_RC)
+  estimate_parasitics -placement
+  set parasitics "placement estimate with $::env(PATHS_LAYER_RC)"
+}
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(PATHS_SDC)
@@ -36,7 +52,7 @@ set out $::env(PATHS_OUT)
 file mkdir $out
 set inputs [open $out/inputs.txt w]
 puts $inputs "database     $::env(PATHS_DB)"
-puts $inputs "parasitics   $::env(PATHS_SPEF)"
+puts $inputs "parasitics   $parasitics"
 puts $inputs "constraints  $::env(PATHS_SDC), func mode, propagated clocks"
 close $inputs
 

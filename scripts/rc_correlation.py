@@ -119,6 +119,70 @@ def read_loads(path):
 
 
 # ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+
+# Classes of the compared paths by start and end (first match wins), for the
+# table of nets by class. Nets under NET_FLOOR_FF of extracted wire are left
+# out of it, as their percentages are noise.
+PATH_CLASSES = [
+    ("stack to packer", r"^u_output_core\.g_stack\[\d+\]\.", r"^u_output_core\.u_packer\."),
+    ("engine to stacks", r"^u_decoder\.", r"^u_output_core\.g_stack\[\d+\]\."),
+    ("dictionary loop", r"^u_decoder\.u_engine\.", r"^u_decoder\.u_engine\."),
+    ("other", r"", r""),
+]
+NET_FLOOR_FF = 2.0
+
+
+def read_selection_nets(path):
+    """[(start, [nets])] in selection order."""
+    entries = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            raise Unparsed(f"{path}:{number}: empty line")
+        entries.append((fields[0], fields[1:]))
+    return entries
+
+
+def class_of(start, end):
+    for title, start_pattern, end_pattern in PATH_CLASSES:
+        if re.match(start_pattern, start) and re.match(end_pattern, end):
+            return title
+    return "other"
+
+
+def class_table(errors, delay_limit, selection_nets, loads_estimate, loads_extracted):
+    print()
+    print(f"Compared paths by class, with the nets that they drive (nets of {NET_FLOOR_FF:.0f} fF and more)")
+    print()
+    print(f"{'class':<17} {'paths':>5} {'outside':>7} {'nets':>5} {'estimate pF':>11} {'extracted pF':>12} "
+          f"{'error %':>8} {'net mean %':>10}")
+    for title, _, _ in PATH_CLASSES:
+        members = [error for error in errors if class_of(error[3]["start"], error[3]["end"]) == title]
+        nets = set()
+        for error in members:
+            start, names = selection_nets[error[3]["index"]]
+            if start != error[3]["start"] and start.rsplit("/", 1)[0] != error[3]["start"]:
+                raise Unparsed(f"selection nets out of order at {start}")
+            nets.update(name for name in names if loads_extracted.get(name, 0.0) >= NET_FLOOR_FF)
+        missing = [name for name in nets if name not in loads_estimate]
+        if missing:
+            raise Unparsed(f"net {missing[0]} of a compared path has no estimate")
+        outside = sum(1 for error in members if abs(error[0]) > delay_limit)
+        if not nets:
+            print(f"{title:<17} {len(members):>5} {outside:>7} {0:>5}")
+            continue
+        total_estimate = sum(loads_estimate[name] for name in nets)
+        total_extracted = sum(loads_extracted[name] for name in nets)
+        residuals = [100.0 * (loads_estimate[name] - loads_extracted[name]) / loads_extracted[name]
+                     for name in nets]
+        print(f"{title:<17} {len(members):>5} {outside:>7} {len(nets):>5} {total_estimate / 1000:>11.3f} "
+              f"{total_extracted / 1000:>12.3f} {100.0 * (total_estimate - total_extracted) / total_extracted:>8.2f} "
+              f"{statistics.mean(residuals):>10.2f}")
+
+
+# ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
 
@@ -144,6 +208,7 @@ def compare(directory, count, delay_limit, cap_limit):
             raise Unparsed(f"{before['where']}: path {before['start']} to {before['end']} not found after extraction")
         if (before["start"], before["end"]) != (after["start"], after["end"]):
             raise Unparsed(f"{before['where']}: path order differs between the two reports")
+        before["index"] = index - 1
         pairs.append((before, after))
     pairs.sort(key=lambda pair: pair[0]["slack"])
     if len(pairs) < count:
@@ -208,6 +273,11 @@ def compare(directory, count, delay_limit, cap_limit):
     print(f"{'estimated nets not extracted':<34} {len(missing):>10d}")
     print(f"{'extracted nets not estimated':<34} {len(unestimated):>10d}")
     print(f"{'  their extracted load (pF)':<34} {unestimated_load / 1000:>10.3f}")
+
+    selection_nets = read_selection_nets(directory / "selection_nets.txt")
+    if len(selection_nets) != len(estimate):
+        raise Unparsed(f"{len(selection_nets)} paths in selection_nets.txt against {len(estimate)} reported")
+    class_table(errors, delay_limit, selection_nets, loads_estimate, loads_extracted)
 
     passed = not outside and abs(cap_error) <= cap_limit and not missing
     print()

@@ -128,21 +128,35 @@ if { [info exists ::env(RC_CANDIDATES)] && $::env(RC_CANDIDATES) ne "" } {
 # as the refit's trial tables do.
 set keep_selection [expr {[info exists ::env(RC_KEEP_SELECTION)] && $::env(RC_KEEP_SELECTION) eq "1"}]
 if { $side eq "estimate" && !$keep_selection } {
+  # selection_nets.txt gives each selected path's start and the nets that
+  # the path drives, separated by spaces, in the same order, for the
+  # comparer's table by path class.
   set selection [open $out/selection.txt w]
+  set selection_nets [open $out/selection_nets.txt w]
   foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count $candidates \
                       -endpoint_path_count 1 -sort_by_slack] {
     set points [get_property $path_end points]
     set through {}
-    foreach point [lrange $points 1 end-1] {
+    set nets {}
+    foreach point [lrange $points 0 end-1] {
       set pin [get_property $point pin]
-      if { [get_property $pin direction] eq "output" } {
-        lappend through [get_full_name $pin]
+      set first [expr {$point eq [lindex $points 0]}]
+      if { $first || [get_property $pin direction] eq "output" } {
+        if { !$first } {
+          lappend through [get_full_name $pin]
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if { [llength $net] == 1 } {
+          lappend nets [get_full_name $net]
+        }
       }
     }
     puts $selection [list [get_full_name [get_property $path_end startpoint]] \
                           [get_full_name [get_property $path_end endpoint]] $through]
+    puts $selection_nets [join [concat [list [get_full_name [get_property $path_end startpoint]]] $nets]]
   }
   close $selection
+  close $selection_nets
 }
 
 if { ![file readable $out/selection.txt] } {

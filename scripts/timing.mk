@@ -207,7 +207,7 @@ handoff-timing:
 # HOLD_DB is any stage database with the flow's constraints beside it.
 HOLD_STAGE ?= cts
 HOLD_DB    ?= $(FLOW_DIR)/$(HOLD_STAGE)/kiviuq_lzwd.odb
-HOLD_SDC   ?= $(dir $(HOLD_DB))kiviuq_lzwd.sdc
+HOLD_SDC   ?= $(FLOW_SDC)
 HOLD_DIR   ?= $(BUILD)/checks/hold/$(HOLD_STAGE)
 HOLD_LABEL ?= $(HOLD_DB)
 
@@ -230,11 +230,16 @@ hold-classes:
 # Worst setup path of each functional class at the slow corner in func mode,
 # from the final database with sign-off's SS parasitics, with its stages and
 # sign-off's slack for the same path. PATHS_SOURCE names the run and commit
-# that built PATHS_DB.
-PATHS_DIR     ?= $(BUILD)/checks/path_classes
-PATHS_DB      ?= $(FLOW_DIR)/final/kiviuq_lzwd.odb
+# that built PATHS_DB. With PATHS_STAGE = cts (or another stage before
+# routing) the stage's database is timed on the placement estimate, as the
+# flow times it there, and not compared with sign-off.
+PATHS_STAGE   ?= final
+PATHS_DIR     ?= $(BUILD)/checks/path_classes$(if $(filter final,$(PATHS_STAGE)),,_$(PATHS_STAGE))
+PATHS_DB      ?= $(FLOW_DIR)/$(PATHS_STAGE)/kiviuq_lzwd.odb
 PATHS_SIGNOFF ?= $(BUILD)/signoff/kiviuq_lzwd
 PATHS_SOURCE  ?=
+PATHS_SPEF_ARG    = $(if $(filter final,$(PATHS_STAGE)),$(PATHS_SIGNOFF)/parasitics/SS.spef)
+PATHS_SIGNOFF_ARG = $(if $(filter final,$(PATHS_STAGE)),--signoff $(PATHS_SIGNOFF)/timing/func/SS/sta.tsv)
 
 .PHONY: path-classes
 
@@ -242,11 +247,11 @@ path-classes:
 	@test -n "$(PATHS_SOURCE)" || { echo "path-classes: give PATHS_SOURCE, the run and commit of $(PATHS_DB)"; exit 1; }
 	@rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
 	@PATHS_DB=$(PATHS_DB) PATHS_LIBS="$(SLOW_LIB_FILES)" PATHS_SDC=$(FLOW_SDC) \
-	  PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/SS.spef PATHS_OUT=$(PATHS_DIR) \
+	  PATHS_SPEF=$(PATHS_SPEF_ARG) PATHS_LAYER_RC=$(abspath $(RC_TABLE)) PATHS_OUT=$(PATHS_DIR) \
 	  $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/path_classes.tcl > $(PATHS_DIR)/session.log 2>&1 \
 	  || { grep -m1 -A2 '^Error' $(PATHS_DIR)/session.log || tail -5 $(PATHS_DIR)/session.log; \
 	       echo "path classes FAIL (timing session)"; exit 1; }
-	@$(PYTHON) scripts/path_classes.py $(PATHS_DIR) --signoff $(PATHS_SIGNOFF)/timing/func/SS/sta.tsv \
+	@$(PYTHON) scripts/path_classes.py $(PATHS_DIR) $(PATHS_SIGNOFF_ARG) \
 	  --label "$(PATHS_SOURCE)" > $(PATHS_DIR)/summary.txt \
 	  || { rm -f $(PATHS_DIR)/summary.txt; echo "path classes FAIL (summary)"; exit 1; }
 	@cat $(PATHS_DIR)/summary.txt
