@@ -633,32 +633,87 @@ The floorplan script finds the macros by query and derives their places from
 ---------------
 
 The dictionary macros form one row along the north edge, in seven facing
-pairs, one stream a pair. The pins of a pair face an 18 um channel, and the
-backs of neighbouring pairs are 2 um apart. The stack macros form one row
-along the south edge, under the east half of the dictionary row, and end
-under its east end. The row holds three facing pairs from the west and the
-seventh macro alone at the east end, 2 um from the back of the third pair.
-The widths are derived below.
+pairs, one stream a pair. The pins of a pair face an 18.4 um channel, and
+the backs of neighbouring pairs are 2 um apart. The stack macros form one
+row along the south edge that ends under the east end of the dictionary
+row. The row is split by the packer's slot: one stack faces the slot from
+each side, so that their read words run straight into the packer, and the
+other five stand in a pair on each side and one alone at the west end,
+facing west into the open band. The widths are derived below.
 
 ================================  ===================================  ===============
 Quantity                          Arithmetic                           Value
 ================================  ===================================  ===============
-dictionary row                    14 x 20.33 + 7 x 18 + 6 x 2          422.6 um
-space each side of the row        (433.8 - 422.6) / 2                  5.6 um
+row channel                       14 um of row + 2 x 2 um halo,        18.364 um
+                                  rounded up to sites and end caps
+dictionary row                    14 x 20.33 + 7 x 18.364 + 6 x 2      425.2 um
+space each side of the row        (433.8 - 425.2) / 2                  4.3 um
 band under the row                289.2 - 166.6                        122.6 um
-stack row                         7 x 16.72 + 3 x 18 + 3 x 2           177.0 um
-east half of the row              422.6 / 2                            211.3 um
-strip above the stacks            122.6 - 84.0                         38.6 um
+packer slot                       2 row channels                       36.7 um
+stack row                         7 x 16.72 + 2 x 18.364 + 36.7        196.5 um
+                                  + 3 x 2
+room east of the clock entry      425.2 / 2 - 6                        206.6 um
+strip above the stacks            122.6 - 84.0                         38.5 um
 ================================  ===================================  ===============
 
-With the platform's 2 um row halo an 18 um channel leaves rows 14 um long.
-Rows must be at least 14 um long after the halo, or rows beside the macros
-get no well taps. The stacks go under the row when the band is at least
-98 um (84 um of stack and 14 um above it), which holds from 6 to 8 streams.
-At 5 streams they go in two tiers beside the row's east end. Where an 18 um
-channel does not fit (8 streams, and 5 when the stacks go beside the row),
-the channels are 8 um wide, route-only, with their hold buffers at the
-mouths.
+With the platform's 2 um row halo a channel of 18.364 um leaves rows of
+14 um, the shortest that still get well taps. The stacks go under the row
+when the band is at least 98 um (84 um of stack and 14 um above it), which
+holds from 6 to 8 streams. At 5 streams they go in two tiers beside the
+row's east end.
+
+The split row must start at least 6 um east of the core clock's entry, so
+that the sideband ports keep a free edge between them. Its width at each
+stream count is given below, with 18.4 um and with 8 um stack channels,
+against the room in an outline sized by the rule of section 11.1 for that
+count. Where the wide channels do not fit, the stack channels are 8 um
+wide and route-only, and where neither fits, the stacks take the release
+1.1 row: a lone stack facing west and then the pairs, ending under the
+row's east end, with the packer in the strip above them.
+
+=========  ===============================  =======  ======  ======  =================
+STREAMS    Row, west to east                18.4 um  8 um    Room    Stacks
+=========  ===============================  =======  ======  ======  =================
+5          lone, pair, slot pair            142.7    132.3   -       two tiers beside
+                                                                     the row (band
+                                                                     78.6 um)
+6          pair, slot pair, pair            177.8    157.0   176.1   split, 8 um
+7          lone, pair, slot pair, pair      196.5    175.8   206.6   split, 18.4 um
+8          pair, pair, slot pair, pair      231.6    200.5   195.6   release 1.1 row
+=========  ===============================  =======  ======  ======  =================
+
+A slot pair is the two stacks that face the slot, with the slot between
+them. At 8 streams the dictionary row needs 8 um channels in its own
+outline (486.2 um against a core about 463 um wide), which leaves the room
+given.
+
+The read words set the split. Each stack has 128 read-data pins in the
+lower 36.6 um of its pin edge, one every 0.29 um, and the words of all
+seven meet in the packer's item register through a 7:1 select. The table
+below counts the wires that must cross a vertical cut at each side of the
+slot, against the horizontal tracks of the strip (38.5 um, before the
+global router's adjustment and the power straps). Over the stacks the M6
+tracks cross the macros too (84 um, 1,312 tracks). The engine's push
+bytes (21 wires a stream) reach the stack control beside each stack from
+the west.
+
+=====================================  ==========  ==========
+Wires across the cut                   West side   East side
+=====================================  ==========  ==========
+read words of the slot pair            0           0
+read words of the other stacks         384         256
+engine push bytes to stacks beyond     63          42
+total                                  447         298
+strip tracks, M2 / M4 / M6 (0.036,     1,070 /     1,070 /
+0.048 and 0.064 um pitch)              802 / 602   802 / 602
+=====================================  ==========  ==========
+
+In the release 1.1 row all 896 read-word wires rose into the strip and
+met the packer above the middle of the stacks, where the packer's own
+cells also stood. A stack channel of 18.4 um offers 510 M3, 382 M5 and
+286 M7 tracks to the 534 pin wires of its pair (read and write words,
+address and control). The stack control of each stack sits beside its
+pins, in its channel, in the slot or in the open band.
 
 11.3 Placement at Seven Streams
 -------------------------------
@@ -669,20 +724,19 @@ core.
 ===================  ===============================  ============================================
 Region               Place                            Contents
 ===================  ===============================  ============================================
-dictionary row       north edge, x 5.6 to 428.2       14 dictionary macros
+dictionary row       north edge, x 4.3 to 429.8       14 dictionary macros
 engine               under the row's middle,          scheduler, read select, dictionary port
-                     x 187 to 247                     registers
-input side           west part of the band            input slice and stream FIFOs at the edge,
-                                                      extractors toward the engine
-stack row            south edge, x 251.2 to 428.2     7 stack macros
-output side          strip above the stacks           stack control, packer, output FIFO and
-                                                      slice at the east edge
+                     about x 187 to 247               registers
+input side           band west of the engine          input slice and stream FIFOs toward the
+                                                      west edge, extractors toward the engine
+stack row            south edge, x 233.2 to 429.8     7 stack macros
+packer slot          x 322.5 to 359.3, y 0 to 84      packer, stack control of the slot pair
+output side          strip above the east stacks      output FIFO and slice at the east edge
 ===================  ===============================  ============================================
 
 The macro orientations are below. A pair is made of one macro of each
-orientation. The seventh stack macro is placed MY, as the west macro of a
-pair, so its pins face the 5.6 um between the row's end and the core's east
-edge.
+orientation. The west lone stack is placed R0, so its pins face the open
+band, and the slot pair are MY (west of the slot) and R0 (east of it).
 
 ==================  =============================  ==================================================
 Macro               Orientations                   Pins
