@@ -152,6 +152,8 @@ export LATE_NET_MAX_FANOUT    = 8
 export LATE_NET_LONG_LAYERS   = M6-M7
 export LATE_NET_MEDIUM_LAYERS = M4-M7
 export LATE_NET_SPACING      ?=
+export LATE_NET_SPACING_CLASSES ?= long medium
+export LATE_NET_SPACING_COUNT ?= 0
 export SKIP_REPORT_METRICS  = 1
 
 # ----------------------------------------------------------------------------

@@ -78,12 +78,22 @@ foreach net [$block getNets] {
 # the stack-to-packer nets read 12.7% more capacitance than the layer table
 # at normal spacing and 1.6% at double spacing. The release keeps it only
 # where global route ends without overflow.
+# LATE_NET_SPACING_CLASSES limits the rule to some classes, and a
+# LATE_NET_SPACING_COUNT above 0 to that many nets of least slack.
 if { [info exists ::env(LATE_NET_SPACING)] && $::env(LATE_NET_SPACING) ne "" } {
+  set classes {long medium}
+  if { [info exists ::env(LATE_NET_SPACING_CLASSES)] && $::env(LATE_NET_SPACING_CLASSES) ne "" } {
+    set classes $::env(LATE_NET_SPACING_CLASSES)
+  }
+  set spaced [lsort -real -index 5 [lsearch -all -inline -regexp -index 2 $chosen "^([join $classes |])\$"]]
+  if { [info exists ::env(LATE_NET_SPACING_COUNT)] && $::env(LATE_NET_SPACING_COUNT) > 0 } {
+    set spaced [lrange $spaced 0 [expr {$::env(LATE_NET_SPACING_COUNT) - 1}]]
+  }
   create_ndr -name late_spacing -width *1 -spacing $::env(LATE_NET_SPACING)
-  foreach entry $chosen {
+  foreach entry $spaced {
     assign_ndr -ndr late_spacing -net [lindex $entry 0]
   }
-  puts "late_nets.tcl: [llength $chosen] nets at spacing $::env(LATE_NET_SPACING)"
+  puts "late_nets.tcl: [llength $spaced] nets ($classes) at spacing $::env(LATE_NET_SPACING)"
 }
 
 set out [open $::env(LATE_NETS_FILE) w]
