@@ -81,10 +81,11 @@ export STACK_MOUTH_FLARE = 6
 # Arrangement of the stack row (flow/macros.tcl): east, split or west. The
 # packer's slot in the split row is this many row channels wide. The west
 # row ends this far (um) west of the core clock's entry, and the split row
-# must start as far east of it.
+# must start as far east of it, which leaves the 16 sideband ports 0.4 um
+# each and 4 um at both ends.
 export STACK_PLAN          ?= split
 export STACK_SLOT_CHANNELS ?= 2
-export STACK_ENTRY_CLEAR   ?= 6
+export STACK_ENTRY_CLEAR   ?= 15
 
 # ----------------------------------------------------------------------------
 # Placement

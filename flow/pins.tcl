@@ -32,9 +32,8 @@ foreach inst [$block getInsts] {
 set clear 4.0
 set centre [expr {($row_lx + $row_ux) / 2.0}]
 
-# The stack row stands on the south edge. The free edge is cut at the
-# stacks and at the core clock's entry, and each side of the entry uses its
-# longest free piece.
+# The stack row stands on the south edge. The free edge on either side of
+# the row is cut at the core clock's entry.
 set stack_spans {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -46,33 +45,34 @@ foreach inst [$block getInsts] {
   if { $lx < $centre && $ux > $centre } {
     utl::error FLW 913 "A stack stands on the core clock's entry at x $centre"
   }
-  lappend stack_spans [list $lx $ux]
+  lappend stack_spans [list $lx $ux [expr {double([$box yMax]) / $dbu}]]
 }
+# Channels and the packer's slot inside the row take no port.
+set stack_lx [tcl::mathfunc::min {*}[lmap span $stack_spans {lindex $span 0}]]
+set stack_ux [tcl::mathfunc::max {*}[lmap span $stack_spans {lindex $span 1}]]
 set pieces {}
-set x $core_lx
-foreach span [concat [lsort -real -index 0 $stack_spans] [list [list $core_ux $core_ux]]] {
-  lassign $span lx ux
-  if { $lx > $x } {
-    if { $x < $centre && $lx > $centre } {
-      lappend pieces [list $x $centre] [list $centre $lx]
-    } else {
-      lappend pieces [list $x $lx]
-    }
+foreach {lx ux} [list $core_lx $stack_lx $stack_ux $core_ux] {
+  if { $ux <= $lx } {
+    continue
   }
-  set x [expr {max($x, $ux)}]
-}
-set south_west {0 0}
-set south_east {0 0}
-foreach piece $pieces {
-  lassign $piece lx ux
-  set side [expr {$ux <= $centre ? "south_west" : "south_east"}]
-  lassign [set $side] best_lx best_ux
-  if { $ux - $lx > $best_ux - $best_lx } {
-    set $side $piece
+  if { $lx < $centre && $ux > $centre } {
+    lappend pieces [list $lx $centre] [list $centre $ux]
+  } else {
+    lappend pieces [list $lx $ux]
   }
 }
-lassign $south_west south_west_lx south_west_ux
-lassign $south_east south_east_lx south_east_ux
+# A stack that ends within 10 um of a side edge hides the edge up to its
+# top, so that side's ports start above it.
+set side_low [dict create west $core_ly east $core_ly]
+foreach span $stack_spans {
+  lassign $span lx ux top
+  if { $lx - $core_lx < 10.0 } {
+    dict set side_low west [expr {max([dict get $side_low west], $top + $::env(MACRO_ROWS_HALO_Y))}]
+  }
+  if { $core_ux - $ux < 10.0 } {
+    dict set side_low east [expr {max([dict get $side_low east], $top + $::env(MACRO_ROWS_HALO_Y))}]
+  }
+}
 
 # Ports spread evenly from start to end along one edge, in the order given
 proc spread { ports edge layer start end } {
@@ -119,16 +119,27 @@ proc port_names { patterns } {
 # Handshake outputs come first from the south, because the reset assertion
 # reaches them from the south edge within the crossing bound less the port
 # budget.
+proc side_span { side } {
+  upvar side_low side_low row_ly row_ly core_ly core_ly clear clear
+  set low [dict get $side_low $side]
+  if { $low > $core_ly } {
+    return [list $low [expr {$row_ly - $::env(MACRO_ROWS_HALO_Y)}]]
+  }
+  return [list [expr {$core_ly + $clear}] [expr {$row_ly - $clear}]]
+}
+
 spread [port_names {s_axis_tready s_axis_room* s_axis_tvalid s_axis_tlast s_axis_tuser s_axis_tdest*
                     s_axis_tkeep* s_axis_tdata*}] \
-  west M4 [expr {$core_ly + $clear}] [expr {$row_ly - $clear}]
+  west M4 {*}[side_span west]
 
 # ----------------------------------------------------------------------------
 # East: output stream
 # ----------------------------------------------------------------------------
 
+# Above the east end of the stack row the ports face the strip, where the
+# output FIFO and slice sit.
 spread [port_names {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tdest* m_axis_tkeep* m_axis_tdata*}] \
-  east M4 [expr {$core_ly + $clear}] [expr {$row_ly - $clear}]
+  east M4 {*}[side_span east]
 
 # ----------------------------------------------------------------------------
 # South: clocks, resets, sideband and test
@@ -139,22 +150,46 @@ spread [port_names {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tdest* m_axi
 # the sideband between it and the stacks. scan_en and the resets fan out
 # over the whole die and to ports on both side edges, so they sit next to
 # the core clock.
-# The test group takes the longer free edge beside the entry and the
-# sideband the other: with the stacks east of the entry (plans east and
-# split) the test group lies west of it, and with the stacks west of it
-# (plan west) east of it.
+# The test group takes the side of the entry with the longest free piece,
+# and the sideband the free piece nearest the entry on the other side that
+# holds it: with the stacks east of the entry (plans east and split) the
+# test group lies west of it, and with the stacks west of it (plan west)
+# east of it.
 place_pin -pin_name core_clk -layer M5 -location [list $centre $die_ly] -force_to_die_boundary
 
 set test_ports [port_names {scan_in* scan_out* scan_mode fab_clk fab_rst_n core_rst_n scan_en}]
 set sideband_ports [port_names {sb_enable sb_idle sb_done* sb_error*}]
-set west_span [list [expr {$south_west_lx + $clear}] [expr {$south_west_ux - $clear}]]
-set east_span [list [expr {$south_east_lx + $clear}] [expr {$south_east_ux - $clear}]]
-if { $south_west_ux - $south_west_lx >= $south_east_ux - $south_east_lx } {
-  spread $test_ports south M5 {*}$west_span
-  spread $sideband_ports south M5 {*}$east_span
+set longest {0 0}
+foreach piece $pieces {
+  lassign $piece lx ux
+  if { $ux - $lx > [lindex $longest 1] - [lindex $longest 0] } {
+    set longest $piece
+  }
+}
+set test_west [expr {[lindex $longest 1] <= $centre}]
+set nearest {}
+foreach piece [lsort -real -index 0 $pieces] {
+  lassign $piece lx ux
+  set fits [expr {$ux - $lx - 2 * $clear >= 0.4 * [llength $sideband_ports]}]
+  if { !$fits || ($test_west && $lx < $centre) || (!$test_west && $ux > $centre) } {
+    continue
+  }
+  if { ![llength $nearest] || abs(($lx + $ux) / 2.0 - $centre) < abs([tcl::mathop::+ {*}$nearest] / 2.0 - $centre) } {
+    set nearest $piece
+  }
+}
+if { ![llength $nearest] } {
+  utl::error FLW 914 "No free piece of the south edge holds the sideband ports"
+}
+lassign $longest lx ux
+set test_span [list [expr {$lx + $clear}] [expr {$ux - $clear}]]
+lassign $nearest lx ux
+if { $test_west } {
+  spread $test_ports south M5 {*}$test_span
+  spread $sideband_ports south M5 [expr {$lx + $clear}] [expr {$ux - $clear}]
 } else {
-  spread [lreverse $test_ports] south M5 {*}$east_span
-  spread [lreverse $sideband_ports] south M5 {*}$west_span
+  spread [lreverse $test_ports] south M5 {*}$test_span
+  spread [lreverse $sideband_ports] south M5 [expr {$lx + $clear}] [expr {$ux - $clear}]
 }
 
 # ----------------------------------------------------------------------------

@@ -255,3 +255,38 @@ path-classes:
 	  --label "$(PATHS_SOURCE)" > $(PATHS_DIR)/summary.txt \
 	  || { rm -f $(PATHS_DIR)/summary.txt; echo "path classes FAIL (summary)"; exit 1; }
 	@cat $(PATHS_DIR)/summary.txt
+
+# -----------------------------------------------------------------------------
+# Input ports' hold by stage
+# -----------------------------------------------------------------------------
+
+# Fast-corner hold slack of each input group at each stage, with the SDC
+# that the stage's repair read and with the project's constraints alone,
+# beside sign-off's on the final layout. The ECO stage reads the project's
+# constraints itself, so both of its columns read them, and the final
+# layout is timed on sign-off's fast extraction where sign-off has run.
+IH_DIR     ?= $(BUILD)/checks/input_hold
+IH_SIGNOFF ?= $(BUILD)/signoff/kiviuq_lzwd/timing/func/FF/sta.tsv
+IH_SIGNOFF_SPEF ?= $(BUILD)/signoff/kiviuq_lzwd/parasitics/FF.spef
+IH_LABEL   ?= $(FLOW_DIR)
+IH_STAGES  := place:placement:0 cts:placement:1 grt:global:1 eco:$(FLOW_DIR)/eco/route.spef:1 \
+              $(if $(wildcard $(IH_SIGNOFF_SPEF)),final:$(IH_SIGNOFF_SPEF):1)
+
+input_hold_session = IH_DB=$(FLOW_DIR)/$(1)/kiviuq_lzwd.odb IH_SDC=$(3) IH_SLOW_LIBS="$(SLOW_LIB_FILES)" IH_FAST_LIBS="$(FAST_LIB_FILES)" \
+  IH_LAYER_RC=$(RC_TABLE) IH_PARASITICS=$(2) IH_TREE=$(4) IH_OUT=$(IH_DIR)/$(1)_$(5).txt \
+  $(PNR_EXE) -no_init -exit -threads 2 scripts/input_hold.tcl > $(IH_DIR)/$(1)_$(5).log 2>&1
+
+.PHONY: input-hold
+input-hold:
+	@rm -rf $(IH_DIR) && mkdir -p $(IH_DIR)
+	@pids=; for entry in $(IH_STAGES); do \
+	  stage=$${entry%%:*}; rest=$${entry#*:}; wires=$${rest%:*}; tree=$${rest##*:}; \
+	  own=$(FLOW_DIR)/$$stage/kiviuq_lzwd.sdc; test $$stage = eco -o $$stage = final && own=$(FLOW_SDC); \
+	  ( $(call input_hold_session,$${stage},$${wires},$${own},$${tree},own) ) & pids="$$pids $$!"; \
+	  ( $(call input_hold_session,$${stage},$${wires},$(FLOW_SDC),$${tree},alone) ) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  test $$status -eq 0 || { tail -3 $(IH_DIR)/*.log; echo "input hold FAIL (cannot run)"; exit 1; }
+	@set -o pipefail; $(PYTHON) scripts/input_hold.py --label "$(IH_LABEL)" \
+	  $(foreach entry,$(IH_STAGES),--stage $(word 1,$(subst :, ,$(entry))) \
+	    $(IH_DIR)/$(word 1,$(subst :, ,$(entry)))_own.txt $(IH_DIR)/$(word 1,$(subst :, ,$(entry)))_alone.txt) \
+	  $(if $(wildcard $(IH_SIGNOFF)),--signoff $(IH_SIGNOFF)) | tee $(IH_DIR)/summary.txt
