@@ -662,14 +662,15 @@ when the band is at least 98 um (84 um of stack and 14 um above it), which
 holds from 6 to 8 streams. At 5 streams they go in two tiers beside the
 row's east end.
 
-The split row must start at least 6 um east of the core clock's entry, so
-that the sideband ports keep a free edge between them. Its width at each
-stream count is given below, with 18.4 um and with 8 um stack channels,
-against the room in an outline sized by the rule of section 11.1 for that
-count. Where the wide channels do not fit, the stack channels are 8 um
-wide and route-only, and where neither fits, the stacks take the release
-1.1 row: a lone stack facing west and then the pairs, ending under the
-row's east end, with the packer in the strip above them.
+The split row must start at least 15 um east of the core clock's entry,
+so that the 16 sideband ports keep a free edge between them (0.4 um each
+and 4 um at both ends). Its width at each stream count is given below,
+with 18.4 um and with 8 um stack channels, against the room in an outline
+sized by the rule of section 11.1 for that count. Where the wide channels
+do not fit, the stack channels are 8 um wide and route-only, and where
+neither fits, the stacks take the release 1.1 row: a lone stack facing
+west and then the pairs, ending under the row's east end, with the packer
+in the strip above them.
 
 =========  ===============================  =======  ======  ======  =================
 STREAMS    Row, west to east                18.4 um  8 um    Room    Stacks
@@ -677,43 +678,63 @@ STREAMS    Row, west to east                18.4 um  8 um    Room    Stacks
 5          lone, pair, slot pair            142.7    132.3   -       two tiers beside
                                                                      the row (band
                                                                      78.6 um)
-6          pair, slot pair, pair            177.8    157.0   176.1   split, 8 um
-7          lone, pair, slot pair, pair      196.5    175.8   206.6   split, 18.4 um
-8          pair, pair, slot pair, pair      231.6    200.5   195.6   release 1.1 row
+6          pair, slot pair, pair            177.8    157.0   167.1   split, 8 um
+7          lone, pair, slot pair, pair      196.5    175.8   197.6   split, 18.4 um
+8          pair, pair, slot pair, pair      231.6    200.5   186.6   release 1.1 row
 =========  ===============================  =======  ======  ======  =================
 
 A slot pair is the two stacks that face the slot, with the slot between
 them. At 8 streams the dictionary row needs 8 um channels in its own
 outline (486.2 um against a core about 463 um wide), which leaves the room
-given.
+given. The outline is frozen at seven streams, so the other rows of the
+table are derived and have not been built. At 6 streams the room is
+measured to the end of the dictionary row, although the core runs on
+beyond it, so the row takes 8 um channels where it could keep 18.4 um ones.
+At 5 streams the stack channels' mouths are not kept free of rows, because
+the script pairs neighbouring stacks by x and the two tiers interleave.
 
 The read words set the split. Each stack has 128 read-data pins in the
 lower 36.6 um of its pin edge, one every 0.29 um, and the words of all
-seven meet in the packer's item register through a 7:1 select. The table
-below counts the wires that must cross a vertical cut at each side of the
-slot, against the horizontal tracks of the strip (38.5 um, before the
-global router's adjustment and the power straps). Over the stacks the M6
-tracks cross the macros too (84 um, 1,312 tracks). The engine's push
-bytes (21 wires a stream) reach the stack control beside each stack from
-the west.
+seven meet in the packer's item register through a 7:1 select. The words
+of the slot pair run straight into the slot on M4. The words of the other
+stacks leave their channels at the height of the pins, and their direct
+way to the slot is M6 over the stacks in the same band (572 tracks), with
+the strip above the stacks (38.6 um) as the other way. The table below
+counts the wires that cross a vertical cut at each side of the slot. The
+engine's push bytes (21 wires a stream) come from the west to the stack
+control beside each stack, and the stack control of the slot pair sits in
+the slot. The stack-to-packer handshake carries 24 wires a stream, and the
+packer's 79 output wires leave the slot eastward for the output FIFO.
 
 =====================================  ==========  ==========
 Wires across the cut                   West side   East side
 =====================================  ==========  ==========
 read words of the slot pair            0           0
 read words of the other stacks         384         256
-engine push bytes to stacks beyond     63          42
-total                                  447         298
+engine push bytes to stacks beyond     84          42
+stack-to-packer handshake              72          48
+packer output                          0           79
+total                                  540         425
+M6 tracks over the stacks' pin band    572         572
 strip tracks, M2 / M4 / M6 (0.036,     1,070 /     1,070 /
 0.048 and 0.064 um pitch)              802 / 602   802 / 602
 =====================================  ==========  ==========
 
-In the release 1.1 row all 896 read-word wires rose into the strip and
-met the packer above the middle of the stacks, where the packer's own
-cells also stood. A stack channel of 18.4 um offers 510 M3, 382 M5 and
-286 M7 tracks to the 534 pin wires of its pair (read and write words,
-address and control). The stack control of each stack sits beside its
-pins, in its channel, in the slot or in the open band.
+The power straps of section 12 take about 18%, 9% and 6% of the M5, M6
+and M7 tracks, and the global router's adjustment a further share, so
+the counts above are upper bounds. In the release 1.1 row all 896
+read-word wires rose into the strip and met the packer above the middle
+of the stacks, where the packer's own cells also stood. A stack channel of
+18.4 um offers 510 M3, 382 M5 and 286 M7 tracks to the 534 pin wires of
+its pair (read and write words, address and control).
+
+The slot holds 32.7 um of rows (the slot less the halos) over the 84 um
+of the stacks, 2,750 um2. On trial 10b the packer placed 602 um2 of cells
+and each stack control 210 um2, so the packer and the slot pair's stack
+control fill 37% of it, under the placement density of 0.58. A stack
+channel's rows (14.4 um by 84 um) hold at most one stack control at that
+density, so each pair's controls spill out of the channel's mouth into
+the strip.
 
 11.3 Placement at Seven Streams
 -------------------------------
@@ -731,7 +752,8 @@ input side           band west of the engine          input slice and stream FIF
                                                       west edge, extractors toward the engine
 stack row            south edge, x 233.2 to 429.8     7 stack macros
 packer slot          x 322.5 to 359.3, y 0 to 84      packer, stack control of the slot pair
-output side          strip above the east stacks      output FIFO and slice at the east edge
+output side          strip above the east stacks      output FIFO and slice, at the output ports
+                                                      (east edge, y 86.2 to 120.3)
 ===================  ===============================  ============================================
 
 The macro orientations are below. A pair is made of one macro of each
@@ -757,8 +779,12 @@ direction.
 11.4 Pins and Clock Entry
 -------------------------
 
-The input stream is on the west edge, the output stream on the east edge,
-and clocks, resets, sideband and scan ports on the south edge.
+The input stream is on the west edge, the output stream on the east edge
+beside the strip above the stacks (the east stack ends 6.1 um from the die
+edge, so no port lies behind it), and clocks, resets, sideband and scan
+ports on the south edge, test ports west of the core clock and the
+sideband between the clock and the stack row. No port lies in a stack
+channel or the slot.
 Configuration arrives in-band on the input stream. The core clock enters at
 the middle of the south edge below the engine. The 59 ``core_clk`` unit
 clock gates are held within 13 um of it through clock tree synthesis, and
@@ -776,7 +802,22 @@ Signals are routed on M2 to M7, which also run over the macros. M8 and M9
 carry power only. The grid has M1 and M2 rails along the standard-cell rows,
 vertical straps over each macro that meet its horizontal M4 supply pins, and
 a mesh on M8 and M9 that feeds both through via stacks. The supply pins of
-the block are on M9.
+the block are on M9. The straps are given below, each a VDD and VSS pair
+per pitch, with the share of the layer's signal tracks that they take.
+
+=====  ===========  ===========  =========  ============================
+Layer  Width (um)   Pitch (um)   Tracks     Where
+=====  ===========  ===========  =========  ============================
+M1/M2  0.018        0.54         rails      along the rows
+M5     0.12         2.16         about 18%  core
+M5     0.12         4.32         about 9%   over each macro
+M6     0.288        8.64         about 9%   core
+M7     0.544        21.6         about 6%   core
+M8/M9  1.6          43.2         power only core
+=====  ===========  ===========  =========  ============================
+
+The static drop is measured at sign-off on each layout (the release
+record gives it); the mesh pitch was not derived from a drop estimate.
 
 The static drop must stay within 2.5% of the supply on each rail (VDD and
 VSS). The drop is analysed with each 2048x39 macro at 3.5 mW and each

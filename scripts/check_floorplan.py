@@ -415,6 +415,26 @@ def check_pins(report, design, settings, boxes, dicts):
             wrong_side.append(f"{name} not on the {side} edge")
         if pin["layer"] not in LAYER_ORDER or not low <= LAYER_ORDER.index(pin["layer"]) <= high:
             wrong_layer.append(f"{name} on {pin['layer']}")
+    # A port behind a macro that stands within 10 um of its edge, or on the
+    # south edge inside the stack row (in a channel or the packer's slot),
+    # reaches the logic only through that gap
+    hidden = []
+    stack_boxes = [box for name, box in boxes.items() if name not in dicts]
+    row_span = (min(box[0] for box in stack_boxes), max(box[2] for box in stack_boxes)) if stack_boxes else None
+    for name, pin in design["pins"].items():
+        if pin["x"] is None:
+            continue
+        for box in boxes.values():
+            if ((abs(pin["x"] - die[2]) < 1.0 and die[2] - box[2] < 10.0 and box[1] <= pin["y"] <= box[3])
+                    or (abs(pin["x"] - die[0]) < 1.0 and box[0] - die[0] < 10.0 and box[1] <= pin["y"] <= box[3])
+                    or (abs(pin["y"] - die[1]) < 1.0 and box[1] - die[1] < 10.0 and box[0] <= pin["x"] <= box[2])):
+                hidden.append(name)
+                break
+        else:
+            if row_span and abs(pin["y"] - die[1]) < 1.0 and row_span[0] <= pin["x"] <= row_span[1]:
+                hidden.append(name)
+    report.check(not hidden, "ports clear of macros",
+                 f"{len(hidden)} ports behind a macro or inside the stack row {hidden[:3]}")
     report.check(not unmatched, "pins by interface", f"{len(unmatched)} ports of no interface {unmatched[:3]}")
     report.check(not wrong_side, "pin sides",
                  f"{len(design['pins'])} ports" + "".join(f"; {problem}" for problem in wrong_side[:3]))
