@@ -138,6 +138,10 @@ export CTS_MACRO_REPEATER_UM  = 60
 # hold ECO on the extracted routed database repairs the rest.
 export HOLD_SLACK_MARGIN      = 17
 
+# Global-route repair aims at the global-route estimate's own error, the
+# 16.1 ps above, since the clock-tree stage has already padded to 17 ps.
+export GRT_HOLD_MARGIN_PS     = 16
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -154,8 +158,11 @@ export LATE_NET_MEDIUM_UM     = 40
 export LATE_NET_MAX_FANOUT    = 8
 export LATE_NET_LONG_LAYERS   = M6-M7
 export LATE_NET_MEDIUM_LAYERS = M4-M7
-export LATE_NET_SPACING      ?=
-export LATE_NET_SPACING_CLASSES ?= long medium
+# The long late nets keep double spacing. On trial 10i (split row) that
+# left global route without overflow and 5 of the 1,000 worst setup paths
+# outside the layer table's 5%, where no spacing left 77 (10g).
+export LATE_NET_SPACING      ?= *2
+export LATE_NET_SPACING_CLASSES ?= long
 export LATE_NET_SPACING_COUNT ?= 0
 export SKIP_REPORT_METRICS  = 1
 
