@@ -112,7 +112,7 @@ $(FLOW_DIR)/cts/macro_clocks.txt: $(FLOW_DIR)/cts/kiviuq_lzwd.odb flow/clock_rep
 # ----------------------------------------------------------------------------
 
 $(FLOW_DIR)/grt/kiviuq_lzwd.odb: $(FLOW_DIR)/cts/kiviuq_lzwd.odb flow/route_margin.tcl flow/port_budgets.tcl flow/late_nets.tcl \
-                                  tools/net_layers.tcl tools/grt_repair.tcl flow/margins.tcl flow/margins.mk
+                                  tools/net_layers.tcl flow/margins.tcl flow/margins.mk
 	$(FLOW_MAKE) do-5_1_grt
 	$(call save_stage,grt,5_1_grt,5_1_grt)
 

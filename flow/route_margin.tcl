@@ -22,12 +22,5 @@ use_stage_margin grt
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN_PS)
 puts "route_margin.tcl: hold repair aims at $::env(HOLD_SLACK_MARGIN) ps"
 
-# The stage's setup repair touches failing paths only, where the tool
-# include provides a hook for it: sizing on paths that met moved hold
-# endpoints under the margin, and the hold repair padded them again.
-if { [info exists ::env(GRT_REPAIR_TCL)] && $::env(GRT_REPAIR_TCL) ne "" } {
-  source $::env(GRT_REPAIR_TCL)
-}
-
 # Layer ranges of long late nets, ahead of global routing
 source [file join [file dirname [info script]] late_nets.tcl]
