@@ -14,10 +14,6 @@ PNR_EXE ?= $(shell command -v $(LAYPNR))
 # Per-net layer ranges, which OpenROAD lacks, are the router's own command
 export NET_LAYERS_TCL := $(abspath tools/net_layers.tcl)
 
-# Setup repair at global route keeps to failing paths, by the router's own
-# option
-export GRT_REPAIR_TCL := $(abspath tools/grt_repair.tcl)
-
 BUILD     ?= build
 TECH_DIR  := $(BUILD)/tech
 SYNTH_DIR := $(BUILD)/synth
