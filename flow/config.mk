@@ -86,8 +86,6 @@ export STACK_MOUTH_FLARE = 6
 export STACK_PLAN          ?= split
 export STACK_SLOT_CHANNELS ?= 2
 export STACK_ENTRY_CLEAR   ?= 15
-# Spacing of the sideband ports on the south edge (um)
-export SIDEBAND_PITCH      ?= 1.5
 
 # ----------------------------------------------------------------------------
 # Placement

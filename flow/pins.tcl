@@ -150,17 +150,15 @@ spread [port_names {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tdest* m_axi
 # the sideband between it and the stacks. scan_en and the resets fan out
 # over the whole die and to ports on both side edges, so they sit next to
 # the core clock.
-# The test group takes the side of the entry with the longest free piece.
-# The sideband takes the free piece next to the entry on the other side
-# where it holds the ports SIDEBAND_PITCH apart, or else the stretch next to
-# the entry on the test group's side. At a pitch of 0.66 um (trial 10i) the
-# routes into the sideband ports read up to 8% off their global-route
-# estimate, on paths with a budget of 470 ps.
+# The test group takes the side of the entry with the longest free piece,
+# and the sideband the free piece nearest the entry on the other side that
+# holds it: with the stacks east of the entry (plans east and split) the
+# test group lies west of it, and with the stacks west of it (plan west)
+# east of it.
 place_pin -pin_name core_clk -layer M5 -location [list $centre $die_ly] -force_to_die_boundary
 
 set test_ports [port_names {scan_in* scan_out* scan_mode fab_clk fab_rst_n core_rst_n scan_en}]
 set sideband_ports [port_names {sb_enable sb_idle sb_done* sb_error*}]
-set sideband_length [expr {$::env(SIDEBAND_PITCH) * [llength $sideband_ports]}]
 set longest {0 0}
 foreach piece $pieces {
   lassign $piece lx ux
@@ -169,35 +167,29 @@ foreach piece $pieces {
   }
 }
 set test_west [expr {[lindex $longest 1] <= $centre}]
-lassign $longest test_lx test_ux
-set sideband_span {}
-foreach piece $pieces {
+set nearest {}
+foreach piece [lsort -real -index 0 $pieces] {
   lassign $piece lx ux
-  if { ($test_west && $lx < $centre) || (!$test_west && $ux > $centre) } {
+  set fits [expr {$ux - $lx - 2 * $clear >= 0.4 * [llength $sideband_ports]}]
+  if { !$fits || ($test_west && $lx < $centre) || (!$test_west && $ux > $centre) } {
     continue
   }
-  if { ($test_west && abs($lx - $centre) < 1e-6) || (!$test_west && abs($ux - $centre) < 1e-6) } {
-    if { $ux - $lx - 2 * $clear >= $sideband_length } {
-      set sideband_span [list [expr {$lx + $clear}] [expr {$ux - $clear}]]
-    }
+  if { ![llength $nearest] || abs(($lx + $ux) / 2.0 - $centre) < abs([tcl::mathop::+ {*}$nearest] / 2.0 - $centre) } {
+    set nearest $piece
   }
 }
-if { ![llength $sideband_span] } {
-  if { $test_west } {
-    set sideband_span [list [expr {$centre - $clear - $sideband_length}] [expr {$centre - $clear}]]
-    set test_ux [expr {[lindex $sideband_span 0] - $clear}]
-  } else {
-    set sideband_span [list [expr {$centre + $clear}] [expr {$centre + $clear + $sideband_length}]]
-    set test_lx [expr {[lindex $sideband_span 1] + $clear}]
-  }
+if { ![llength $nearest] } {
+  utl::error FLW 914 "No free piece of the south edge holds the sideband ports"
 }
-set test_span [list [expr {$test_lx + $clear}] [expr {$test_ux - $clear}]]
+lassign $longest lx ux
+set test_span [list [expr {$lx + $clear}] [expr {$ux - $clear}]]
+lassign $nearest lx ux
 if { $test_west } {
   spread $test_ports south M5 {*}$test_span
-  spread $sideband_ports south M5 {*}$sideband_span
+  spread $sideband_ports south M5 [expr {$lx + $clear}] [expr {$ux - $clear}]
 } else {
   spread [lreverse $test_ports] south M5 {*}$test_span
-  spread [lreverse $sideband_ports] south M5 {*}$sideband_span
+  spread [lreverse $sideband_ports] south M5 [expr {$lx + $clear}] [expr {$ux - $clear}]
 }
 
 # ----------------------------------------------------------------------------
