@@ -13,7 +13,12 @@ The architecture was reviewed, with only the requirements and the
 architecture to hand, by working concrete cases through it. Every fault shown
 with a failing case was fixed in Kiviuq-LZWD Specification and Kiviuq-LZWD
 Interface. Rows 1 to 13 come from the first review, and rows 14 to 18 from a
-second review of the fixed architecture. The table below gives each finding
+second review of the fixed architecture. Rows 19 to 27 come from a review of
+the split stack row (Kiviuq-LZWD Specification, sections 11 and 12), made
+after trial 10b and before the first routed layout of the fixed floorplan,
+with the requirements, the floorplan scripts, trial 10b's macro record and
+the stack macro's view to hand. It re-computed the scripts' arithmetic and
+synthesized the packer and stack alone for their area, and ran no layout. The table below gives each finding
 with its fix and the test or run that covers it. A cover marked planned does
 not exist yet in the repository. The table names the covers and records no
 results.
@@ -218,3 +223,82 @@ results.
        After a reset, input stays disabled until ``sb_enable`` has been low
        and then high.
      - testbench runs ``test=reset_core`` and ``test=reset_fab``.
+   * - 19
+     - The packer's slot holds 2,750 um2 of rows. The packer and the slot
+       pair's stack control, synthesized alone without timing, came to
+       1,940 um2, 71% of it, over the placement density of 0.58.
+     - serious
+     - Not confirmed in the flow: trial 10b placed 602 um2 for the packer
+       and 210 um2 for each stack control, 37% of the slot
+       (Kiviuq-LZWD Specification, section 11.2). The slot stays two row
+       channels wide, because a wider slot does not fit east of the clock
+       entry at seven streams.
+     - run 10, placement by unit (runs/10_release_1_2.rst, section 2)
+   * - 20
+     - The stack row ends 6.1 um from the east die edge, and 54 of the 78
+       output ports lay level with the east stack, reaching the logic only
+       through that gap.
+     - serious
+     - The output ports lie beside the strip above the stacks, y 86.2 to
+       120.3 um, 0.44 um apart (section 11.4).
+     - floorplan check ``ports clear of macros``, which failed with 70
+       ports on trial 10b and passes on run 10
+   * - 21
+     - The 6 um kept east of the clock entry does not hold the 16 sideband
+       ports (14.4 um), and the pin script put them on the longest free
+       piece of the south edge, the packer's slot.
+     - minor
+     - 15 um are kept east of the entry, which also holds the unit clock
+       gates of the entry, and the sideband takes the free piece next to
+       the entry (18.5 um at seven streams). No port lies in a channel or
+       the slot.
+     - floorplan checks ``stack plan`` and ``ports clear of macros``, run 10
+   * - 22
+     - The table for 5, 6 and 8 streams assumes outlines sized for each
+       count, while the outline is frozen at seven streams. In the 5-stream
+       outline the two tiers fit only with 8 um channels, and the mouth cut
+       finds no channel because neighbours by x come from different tiers.
+     - minor
+     - Stated in section 11.2. The other counts are derived and not built.
+     - none (no build at other counts)
+   * - 23
+     - At 6 streams the split row misses its room by 1.7 um with 18.4 um
+       channels, and the 8 um channels then give 513 vertical tracks for
+       534 pin wires, while the core runs 34.8 um beyond each end of the
+       dictionary row.
+     - minor
+     - Stated in section 11.2. The room is still measured to the end of
+       the dictionary row.
+     - none (no build at 6 streams)
+   * - 24
+     - An 18.4 um stack channel has 14.4 um of rows, which hold one stack
+       control at the placement density, not two.
+     - minor
+     - Stated in section 11.2: each pair's controls spill out of the
+       channel's mouth into the strip.
+     - run 10, placement picture
+   * - 25
+     - The wire count across the slot missed the push bytes of the west
+       slot stack (84, not 63), the stack-to-packer handshake and the
+       packer's output, and took the strip as the read words' way where M6
+       over the stacks is the direct one.
+     - note
+     - Counted again in section 11.2 (540 west, 425 east), with the 572 M6
+       tracks over the stacks' pin band.
+     - none (arithmetic)
+   * - 26
+     - Section 12 named no strap on M5 to M7, although the straps take
+       about 18%, 9% and 6% of those layers' tracks in the places that
+       section 11.2 counts, and it derived no strap size.
+     - minor
+     - Section 12 gives the straps and their share. The mesh is not
+       derived from a drop estimate; the drop is measured at sign-off.
+     - sign-off ``ir`` item, run 10
+   * - 27
+     - The push bytes from the engine to the stacks of the east side cross
+       100 to 190 um more wire in the split row, on a path that synthesis
+       read at +6.3 ps.
+     - note
+     - None in the plan. The path is timed at every stage.
+     - sign-off ``setup`` items, run 10, and check-rc's engine-to-stacks
+       class

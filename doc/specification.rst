@@ -663,8 +663,9 @@ holds from 6 to 8 streams. At 5 streams they go in two tiers beside the
 row's east end.
 
 The split row must start at least 15 um east of the core clock's entry,
-so that the 16 sideband ports keep a free edge between them (0.4 um each
-and 4 um at both ends). Its width at each stream count is given below,
+because the 16 sideband ports lie there (0.4 um each and 4 um at both
+ends), as do the unit clock gates held within 13 um of the entry (section
+11.4). Its width at each stream count is given below,
 with 18.4 um and with 8 um stack channels, against the room in an outline
 sized by the rule of section 11.1 for that count. Where the wide channels
 do not fit, the stack channels are 8 um wide and route-only, and where
@@ -782,9 +783,9 @@ direction.
 The input stream is on the west edge, the output stream on the east edge
 beside the strip above the stacks (the east stack ends 6.1 um from the die
 edge, so no port lies behind it), and clocks, resets, sideband and scan
-ports on the south edge, test ports west of the core clock and the
-sideband between the clock and the stack row. No port lies in a stack
-channel or the slot.
+ports on the south edge: test ports, resets and the fabric clock west of
+the core clock, and the sideband ports between the core clock and the
+stack row. No port lies behind a stack, in a stack channel or in the slot.
 Configuration arrives in-band on the input stream. The core clock enters at
 the middle of the south edge below the engine. The 59 ``core_clk`` unit
 clock gates are held within 13 um of it through clock tree synthesis, and
