@@ -384,7 +384,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 use_stage_margin cts
-repair_timing_helper
+if { [info exists ::env(CTS_HOLD_REPAIR)] && $::env(CTS_HOLD_REPAIR) == 0 } {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 
 detailed_placement
 check_placement -verbose
