@@ -806,16 +806,16 @@ a mesh on M8 and M9 that feeds both through via stacks. The supply pins of
 the block are on M9. The straps are given below, each a VDD and VSS pair
 per pitch, with the share of the layer's signal tracks that they take.
 
-=====  ===========  ===========  =========  ============================
-Layer  Width (um)   Pitch (um)   Tracks     Where
-=====  ===========  ===========  =========  ============================
-M1/M2  0.018        0.54         rails      along the rows
-M5     0.12         2.16         about 18%  core
-M5     0.12         4.32         about 9%   over each macro
-M6     0.288        8.64         about 9%   core
-M7     0.544        21.6         about 6%   core
-M8/M9  1.6          43.2         power only core
-=====  ===========  ===========  =========  ============================
+=====  ===========  ===========  ==========  ============================
+Layer  Width (um)   Pitch (um)   Tracks      Where
+=====  ===========  ===========  ==========  ============================
+M1/M2  0.018        0.54         rails       along the rows
+M5     0.12         2.16         about 18%   core
+M5     0.12         4.32         about 9%    over each macro
+M6     0.288        8.64         about 9%    core
+M7     0.544        21.6         about 6%    core
+M8/M9  1.6          43.2         power only  core
+=====  ===========  ===========  ==========  ============================
 
 The static drop is measured at sign-off on each layout (the release
 record gives it); the mesh pitch was not derived from a drop estimate.
