@@ -19,17 +19,18 @@ carries none.
 The bands were set for Kiviuq-LZWD, an ASAP7 block closed at 1.176 ns and
 1.876 ns at the SS corner, before its first layout. The repair aim of
 section 3 was added after its run 03, and its runs 07 (commit 9345692),
-08 (commit 94a9696) and 09 (commit b5a50bf) met every band. The slack of
-each stage over its band, from ``make check-margins``, is given below.
+08 (commit 94a9696), 09 (commit b5a50bf) and 10 (commit 67afee5) met
+every band. The slack of each stage over its band, from ``make
+check-margins``, is given below.
 
-=================  ==========  ================  ================  ================
-Stage              Guard (ps)  Run 07 over (ps)  Run 08 over (ps)  Run 09 over (ps)
-=================  ==========  ================  ================  ================
-synthesis          150         +5.3              +6.3              +1.6
-placement          100         +68.6             +68.5             +52.1
-clock tree         60          +12.2             +13.2             +13.2
-global route       40          +51.5             +95.5             +52.9
-=================  ==========  ================  ================  ================
+=================  ==========  ==============  ==============  ==============  ==============
+Stage              Guard (ps)  Run 07 (ps)     Run 08 (ps)     Run 09 (ps)     Run 10 (ps)
+=================  ==========  ==============  ==============  ==============  ==============
+synthesis          150         +5.3            +6.3            +1.6            +3.7
+placement          100         +68.6           +68.5           +52.1           +35.9
+clock tree         60          +12.2           +13.2           +13.2           +65.1
+global route       40          +51.5           +95.5           +52.9           +117.4
+=================  ==========  ==============  ==============  ==============  ==============
 
 A later block takes this document and ``flow/margins.mk`` unchanged,
 applies the bands as section 3 describes and records its own stage slacks
