@@ -21,26 +21,26 @@ at the SS corner.
 
 The transfer rules for the source, the sink and the controller are given in
 Kiviuq-LZWD Interface, and the structure and budgets behind the figures here
-in Kiviuq-LZWD Specification. Every figure here was read from run 09, the
-release 1.1 run, which built commit b5a50bf from a clean clone, unless
+in Kiviuq-LZWD Specification. Every figure here was read from run 10, the
+release 1.2 run, which built commit 67afee5 from a clean clone, unless
 another source is named. Its sign-off command (signoff 1.6d) gave the
 verdict PASS.
 
-Some figures were not read again for run 09. The grid pitches of section 6
+Some figures were not read again for run 10. The grid pitches of section 6
 and the keep-out distances of section 7 come from the flow scripts, which are
 unchanged since run 07. The proposed 2 um halo around the block has not been
 tried on a top.
 
-The main physical figures of run 09 are listed below.
+The main physical figures of run 10 are listed below.
 
 ==============================  ==========================================
 Item                            Value
 ==============================  ==========================================
 die (outline)                   438.102 x 293.490 um, 128,578.6 um2
 core                            433.782 x 289.170 um, 2.160 um inside
-cells at synthesis              49,827
-placed cells (sign-off count)   60,239
-utilization                     53.96%
+cells at synthesis              49,816
+placed cells (sign-off count)   58,176
+utilization                     53.81%
 routing layers                  M2 to M7 for signals, M8 and M9 for power
 ==============================  ==========================================
 
@@ -50,10 +50,11 @@ routing layers                  M2 to M7 for signals, M8 and M9 for power
 ``make views`` writes the hand-off files from the final layout into
 ``build/views``. The abstract LEF and the three Liberty files are also
 committed under ``views/``, so that the top can be built without a layout
-run. The committed files are those of run 09 and match the ones that its
+run. The committed files are those of run 10 and match the ones that its
 ``make views`` wrote byte for byte. The Liberty files carry the setup tables
-shifted as described below. The LEF is the same file as in run 08. The files
-are listed below.
+shifted as described below. The LEF differs from run 09's only in the
+shapes of the 94 output-stream and sideband pins, which moved (section 3).
+The files are listed below.
 
 =========  ==============================  ===========  ===============================================
 View       File in ``build/views``         Committed    Contents
@@ -90,7 +91,7 @@ The parasitics are extracted once, in OpenROAD from the final DEF with the
 platform's via resistance on the cut layers, as sign-off extracts them.
 ASAP7 has one set of extraction rules, so the three corner files are copies
 of ``kiviuq_lzwd.spef`` and differ only in the corner they are read with.
-On run 09 the views' SPEF differs from sign-off's SS, TT and FF files only
+On run 10 the views' SPEF differs from sign-off's SS, TT and FF files only
 in its date line. The hold repair after routing extracts in the same way,
 so the layout was repaired on the parasitics that sign-off reads.
 
@@ -106,25 +107,32 @@ on the paths from the inputs. In ASAP7 these are the CON to SN arcs of the
 full and half adders, which flat timing takes. Each Liberty session
 therefore times every input flat with and without those arcs, and shifts
 each setup or hold table whose arc differs by the difference, marked by a
-comment in the file. The shifts on the run 09 layout are listed below in
-ps. No hold table changed. The clock-to-output arcs are left as written,
-because the writer follows the adders' arcs on the paths to the outputs
-(seen on a test netlist of two adders).
+comment in the file. The shifts on the run 10 layout are listed below in
+ps, from the logs of its ``make views``. No hold table changed. The
+clock-to-output arcs are left as written, because the writer follows the
+adders' arcs on the paths to the outputs (seen on a test netlist of two
+adders).
 
 =====================  ==========  =====  =====  =====
 Port                   Arc         SS     TT     FF
 =====================  ==========  =====  =====  =====
-``s_axis_tdest[1]``    setup rise  7.87   5.36   3.38
-``s_axis_tvalid``      setup fall  3.26   2.24   0
+``s_axis_tdest[0]``    setup fall  4.81   3.18   1.82
+``s_axis_tdest[1]``    setup fall  7.41   4.89   2.90
+``s_axis_tdest[2]``    setup fall  4.35   0      0
+``s_axis_tdest[2]``    setup rise  0      2.81   2.70
+``s_axis_tvalid``      setup rise  4.35   0      0
 =====================  ==========  =====  =====  =====
 
 ``make check-views`` compares the arcs of 25 ports in each Liberty file
 with flat timing of the extracted block, at zero transition on the ports,
-within 5 ps. On the run 09 layout every arc of the committed files lies
-within 0.6 ps, against 7.9 ps before the shift (``s_axis_tdest[1]`` setup
-at SS). Sign-off's timer follows the adders' arcs in flat timing, as the
-router does. This was read on the run 09 layout at SS for the
-``s_axis_tdest`` and ``s_axis_tvalid`` ports only.
+within 5 ps. On the run 10 layout, in the release's own run of the check,
+every arc of the committed files lies within 0.5 ps. Before the shift the
+setup of ``s_axis_tdest[1]`` at SS would have lain 7.4 ps under flat
+timing. That figure is the check's difference less the shift, because the
+check was not run again on unshifted models for run 10. Sign-off's timer
+follows the adders' arcs in flat timing, as the router does. On run 10
+this was read only in sign-off's SS setup report, whose path from
+``s_axis_tdest[1]`` takes the CON to SN arc of a full adder.
 
 The LEF is the abstract of the whole outline (``CLASS BLOCK``, origin at the
 lower left corner). Its pins are those of the pin map in section 3, and its
@@ -138,9 +146,14 @@ parasitics so that the port budgets count from the routed clock arrival.
 =========
 
 The pins lie on the west, south and east edges, and none on the north edge,
-along which the dictionary macros run. The sideband ports, ``sb_enable``
-included, lie on the south edge east of ``core_clk``. The map below is
-generated from the final DEF of run 09 and the constraints.
+along which the dictionary macros run. The stack macros stand in a row on
+the south edge, split by the output packer's slot (Kiviuq-LZWD
+Specification, section 11.2), and no pin lies behind a stack, in a stack
+channel or in the slot. The output-stream ports lie on the east edge beside
+the strip between the stacks and the dictionary row. The sideband ports,
+``sb_enable`` included, lie on the south edge between ``core_clk`` and the
+west end of the stack row. The map below is generated from the final DEF of
+run 10 and the constraints.
 
 .. include:: pin_table.rst
 
@@ -163,24 +176,25 @@ fab_clk    1.876 ns     10 ns         55 ps                8 ps
 
 The block has its own clock tree from each clock port. Its latency, from the
 port to the clock pins of the registers and of the macros, is given below at
-each corner for run 09. It was read with the router's timer on the run 09
+each corner for run 10. It was read with the router's timer on the run 10
 final layout, with sign-off's SPEF of each corner (``make handoff-timing``).
 Each pin counts midway between its early and late arrival, so the derates of
 the constraints cancel. The mean at the registers agrees with sign-off's
-clock arrival figures of run 09 to within 0.1 ps at every corner.
+clock arrival figures of run 10 to within the 0.1 ps step of the table at
+every corner.
 
 =========  ======  =========  ======  =========  =========  =============
 Clock      Corner  Sinks      Count   Least ps   Mean ps    Greatest ps
 =========  ======  =========  ======  =========  =========  =============
-core_clk   SS      registers  10,087  252.5      269.1      300.3
-core_clk   SS      macros     21      224.6      249.7      264.1
-fab_clk    SS      registers  4,737   214.9      220.3      227.9
-core_clk   TT      registers  10,087  185.6      197.1      215.8
-core_clk   TT      macros     21      162.4      185.5      196.6
-fab_clk    TT      registers  4,737   157.2      162.4      167.4
-core_clk   FF      registers  10,087  144.3      157.1      178.2
-core_clk   FF      macros     21      128.1      150.1      159.5
-fab_clk    FF      registers  4,737   124.1      130.3      135.1
+core_clk   SS      registers  10,087  262.5      280.7      323.4
+core_clk   SS      macros     21      235.4      248.5      262.7
+fab_clk    SS      registers  4,737   222.5      230.0      238.4
+core_clk   TT      registers  10,087  197.7      207.6      231.5
+core_clk   TT      macros     21      170.5      184.0      195.6
+fab_clk    TT      registers  4,737   160.2      168.4      176.4
+core_clk   FF      registers  10,087  155.2      166.8      184.7
+core_clk   FF      macros     21      134.5      148.0      158.8
+fab_clk    FF      registers  4,737   124.9      134.1      141.8
 =========  ======  =========  ======  =========  =========  =============
 
 The top's clock tree should treat each clock port as a sink whose insertion
@@ -189,11 +203,12 @@ are clocked together with the top's. The port budgets of section 5 count
 from that mean arrival. The macro clock pins are fed apart from the register
 tree and timed to arrive ahead of the registers that drive their addresses,
 which is why their range starts earlier. After clock tree synthesis of
-run 09 each macro was clocked between 8.1 and 55.8 ps ahead of its address
-registers at the slow corner (late arrival).
+run 10 each macro was clocked between 23.2 and 63.3 ps ahead of its address
+registers at the slow corner (late arrival), from the flow's macro clock
+report (``build/flow/cts/macro_clocks.txt``).
 
 The Liberty views carry the tree as a ``min_clock_tree_path`` and a
-``max_clock_tree_path`` arc on each clock port. Their rise values for run 09
+``max_clock_tree_path`` arc on each clock port. Their rise values for run 10
 are given below in ps, read from the tables at a clock transition of 20 ps
 at the port. The views are written without the input drivers, whereas the
 table above was read with the BUFx4_ASAP7_75t_R driver of the constraints on
@@ -202,12 +217,12 @@ each clock port, so the two tables do not compare figure for figure.
 =========  ======  =========================  =========================
 Clock      Corner  ``min_clock_tree_path``    ``max_clock_tree_path``
 =========  ======  =========================  =========================
-core_clk   SS      214.9                      297.7
-fab_clk    SS      190.4                      216.2
-core_clk   TT      157.5                      217.4
-fab_clk    TT      143.2                      163.5
-core_clk   FF      125.0                      179.5
-fab_clk    FF      115.6                      133.6
+core_clk   SS      222.5                      320.7
+fab_clk    SS      192.2                      221.2
+core_clk   TT      163.8                      231.6
+fab_clk    TT      143.7                      167.7
+core_clk   FF      130.1                      187.0
+fab_clk    FF      114.2                      137.0
 =========  ======  =========================  =========================
 
 5 Port Budgets
@@ -237,33 +252,45 @@ loaded with 5 fF. A weaker driver or a larger load must be timed at the top
 with the block's Liberty or flat. Each port has a buffer of its own inside
 the block.
 
-The port arcs of the committed Liberty views (run 09 layout) are
+The port arcs of the committed Liberty views (run 10 layout) are
 summarized below in ps.
 They were read at a transition of 20 ps on the clock port and on the data
 port. Setup and hold are the greatest over the ports of a row.
 Clock-to-output runs from the least early figure to the greatest late
 figure, at the first load point of each table, which equals the output's own
-pin capacitance in the view (0.2 to 12.9 fF).
+pin capacitance in the view (0.2 to 23.7 fF).
 
 ===============  ========================================  ========  ===============  ===============  ===============
 Arc              Ports                                     Clock     SS               TT               FF
 ===============  ========================================  ========  ===============  ===============  ===============
-setup            ``s_axis_*`` inputs                       fab_clk   555.6            358.8            256.4
-hold             ``s_axis_*`` inputs                       fab_clk   -147.5           -90.3            -57.6
-setup            ``m_axis_tready``                         fab_clk   532.6            347.2            259.0
-hold             ``m_axis_tready``                         fab_clk   -182.8           -121.9           -78.2
-setup            ``sb_enable``                             core_clk  263.3            153.6            94.8
-hold             ``sb_enable``                             core_clk  -89.9            -55.1            -34.3
-setup            ``scan_in[20:0]``                         core_clk  263.1            179.9            134.0
-hold             ``scan_in[20:0]``                         core_clk  -47.4            -30.5            -18.1
-setup            ``scan_in[31:21]``                        fab_clk   413.1            249.3            163.8
-hold             ``scan_in[31:21]``                        fab_clk   -175.0           -117.6           -81.2
-clock-to-output  ``s_axis_tready``, ``s_axis_room``        fab_clk   357.3 to 522.3   260.8 to 369.7   204.8 to 284.0
-clock-to-output  ``m_axis_*`` outputs                      fab_clk   336.1 to 583.3   242.2 to 406.9   188.5 to 306.2
-clock-to-output  ``sb_*`` outputs                          core_clk  399.4 to 510.2   278.5 to 352.1   209.1 to 263.1
+setup            ``s_axis_*`` inputs                       fab_clk   219.2            136.4            95.3
+hold             ``s_axis_*`` inputs                       fab_clk   129.3            101.6            83.1
+setup            ``m_axis_tready``                         fab_clk   212.1            131.6            89.7
+hold             ``m_axis_tready``                         fab_clk   124.4            99.6             84.4
+setup            ``sb_enable``                             core_clk  -43.6            -47.1            -44.5
+hold             ``sb_enable``                             core_clk  167.2            129.1            104.2
+setup            ``scan_in[20:0]``                         core_clk  9.5              3.8              13.1
+hold             ``scan_in[20:0]``                         core_clk  216.2            152.9            119.4
+setup            ``scan_in[31:21]``                        fab_clk   -14.4            -24.3            -27.9
+hold             ``scan_in[31:21]``                        fab_clk   154.3            114.5            92.3
+clock-to-output  ``s_axis_tready``, ``s_axis_room``        fab_clk   362.3 to 454.5   263.6 to 329.9   207.2 to 260.4
+clock-to-output  ``m_axis_*`` outputs                      fab_clk   351.9 to 554.7   253.1 to 397.4   196.3 to 308.5
+clock-to-output  ``sb_*`` outputs                          core_clk  432.6 to 525.7   307.5 to 371.2   234.5 to 289.2
 clock-to-output  ``m_axis_tvalid``, ``s_axis_tready``,
-                 ``s_axis_room``                           core_clk  509.5 to 632.7   370.9 to 445.4   291.5 to 341.1
+                 ``s_axis_room``                           core_clk  496.6 to 663.9   374.1 to 487.0   304.5 to 386.3
 ===============  ========================================  ========  ===============  ===============  ===============
+
+The hold arcs of the inputs are positive at every corner, where those of
+run 09 were negative. Since run 10 the flow reads the port budgets after the
+clock tree in place of the previous stage's, so the hold repair no longer
+pads the inputs for the block's clock latency. A positive hold arc asks the
+top to hold the input that long after the clock edge at the block's clock
+port. At the transitions of the table each hold arc is shorter than the
+mean clock arrival at the registers of its clock (section 4), so an input
+that keeps the minimum delay of its budget also meets it. Without the pad
+the setup arcs are shorter too, and those of ``sb_enable`` and
+``scan_in[31:21]`` are negative, so such an input may arrive that long
+after the clock edge at the port.
 
 The views also give ``m_axis_tvalid``, ``s_axis_tready`` and ``s_axis_room``
 an arc from ``core_clk`` (last row). It is the reset-assertion path: these
@@ -291,7 +318,7 @@ y 2.151 um to 291.339 um, one of each net every 43.2 um, with each VSS strap
 connects its supply to these straps and to nothing else in the block.
 
 The block's grid is built as below. The grid script is unchanged since
-run 07, and the strap widths match the run 09 final DEF. The M1 and M2
+run 07, and the strap widths match the run 10 final DEF. The M1 and M2
 rails follow the standard-cell rows, M5 straps also cross each macro to reach its M4 supply
 pins, and via stacks join every layer to the next.
 
@@ -308,15 +335,15 @@ M9     vertical    1.600      43.2         mesh and supply pins
 =====  ==========  =========  ===========  ==============================
 
 Sign-off analysed the static drop with the workload's power at the typical
-corner (130.3 mW at 0.70 V, of which the macros take 118.8 mW) and with
+corner (130.2 mW at 0.70 V, of which the macros take 118.8 mW) and with
 each net held at its ideal voltage along the full length of its ten M9
-straps. Its figures for run 09 are below.
+straps. Its figures for run 10 are below.
 
 =====  ===============  ================  =================================
 Rail   Drop             Left of 2.5%      Worst point
 =====  ===============  ================  =================================
-VDD    2.39% (16.7 mV)  0.11% (0.80 mV)   stream 6 stack macro (423.6, 44.1)
-VSS    2.36% (16.6 mV)  0.14% (0.95 mV)   stream 6 stack macro (423.6, 44.1)
+VDD    2.36% (16.5 mV)  0.14% (0.99 mV)   stream 6 stack macro (423.6, 44.1)
+VSS    2.34% (16.4 mV)  0.16% (1.11 mV)   stream 6 stack macro (423.6, 44.1)
 =====  ===============  ================  =================================
 
 The block's drop counts from its straps, so the top's drop up to each point
@@ -336,9 +363,10 @@ the top must route nothing across the block. This follows from the layout,
 in which M2 to M7 carry the block's signals over its macros as well, and M8
 and M9 carry its power mesh over the whole area. Above M7 the top reaches the
 block only at the VDD and VSS straps of section 6. The committed abstract
-of run 09 holds these obstructions, each one rectangle over the whole
+of run 10 holds these obstructions, each one rectangle over the whole
 outline, and the same over the six threshold-voltage implant layers (LVTN
-to SLVTP).
+to SLVTP). They are the same as in run 09, although the stack macros moved,
+because they cover the outline and not the macros.
 
 The block's cells and macros keep 2.16 um from the outline, and the power
 straps stop 2.15 um short of the north and south edges. The top should hold
@@ -371,11 +399,12 @@ The block has full scan in 32 chains, each inside one clock domain, on the
 ports ``scan_in[31:0]`` and ``scan_out[31:0]``. The flops are stitched by
 leaf clock gate inside each location band, in a nearest-neighbour walk, so
 the flops on each chain differ from those of earlier runs. The chains of
-run 09 are listed below, from the chain report of the layout flow
+run 10 are listed below, from the chain report of the layout flow
 (``build/flow/reports/asap7/kiviuq_lzwd/base/scan_chains.txt``, with the
-flop order in ``scan_order.txt`` beside it). They hold 14,820 flops. The
-four flops of the two reset synchronizers have an asynchronous reset, which
-no scan flop of the kit has, and are not on a chain.
+flop order in ``scan_order.txt`` beside it). They hold 14,820 flops, and
+their lengths are those of run 09. The four flops of the two reset
+synchronizers have an asynchronous reset, which no scan flop of the kit
+has, and are not on a chain.
 
 =========  ========  ========================================  =====  ========
 Chains     Clock     Ports                                     Flops  Output
@@ -388,9 +417,10 @@ Chains     Clock     Ports                                     Flops  Output
 
 Every scan flop of the kit passes its inverted output to the next, so a
 chain of odd length delivers the complement of the bit shifted in. The
-project's shift check (``make check-scan``) shifted every chain of the
-run 09 netlist for 1,701 cycles at 10 ns and read each one back with its
-parity. All 32 chains passed.
+project's shift check (``make check-scan``), run by the release into its
+own sign-off steps, shifted every chain of the run 10 netlist for 1,701
+cycles at 10 ns and read each one back with its parity. All 32 chains
+passed.
 
 The test signals are set and timed as below. Both resets must be held high
 in shift.
@@ -417,21 +447,23 @@ view at the typical corner only (0.70 V, 25 C). At every corner the
 constraints derate that view by 10% each way (Kiviuq-LZWD Specification,
 section 10). The figures that rest on it are therefore estimates at the slow
 and fast corners. The worst slack of the paths that start or end at a macro
-is given below in ps for run 09, read with ``make handoff-timing`` as in
+is given below in ps for run 10, read with ``make handoff-timing`` as in
 section 4.
 
 =====  ================  ======  ======  ======
 Check  Paths             SS      TT      FF
 =====  ================  ======  ======  ======
-setup  into the macros   157.3   475.6   654.2
-setup  from the macros   400.1   571.8   663.2
-hold   into the macros   86.4    46.5    22.1
-hold   from the macros   108.8   124.9   134.0
+setup  into the macros   283.1   556.4   707.7
+setup  from the macros   499.2   611.4   666.4
+hold   into the macros   88.0    47.7    23.5
+hold   from the macros   106.7   125.9   135.6
 =====  ================  ======  ======  ======
 
 The least of them, hold at the fast corner into the write data of a
-dictionary macro (stream 1, bank 0, ``wd_in[7]``), has 22.1 ps over the
-50 ps of hold that the typical view asks at that pin.
+dictionary macro (stream 3, bank 0, ``wd_in[6]``), has 23.5 ps over the
+50 ps of hold that the typical view asks at that pin. At the slow and
+typical corners the least hold into a macro is at the write data of the
+stream 3 stack (``wd_in[5]``).
 
 The estimates are these:
 
@@ -439,13 +471,14 @@ The estimates are these:
   dictionary macros at the fast corner
 * the macro clock feed, which clocks each macro ahead of its address
   registers to meet the view's 50 ps of hold at every corner
-* the macros' share of the power (118.8 mW of 130.3 mW at the typical
+* the macros' share of the power (118.8 mW of 130.2 mW at the typical
   corner) and so the static drop of section 6
 
-The port timing does not rest on the macros. On the run 09 layout no macro
+The port timing does not rest on the macros. On the run 10 layout no macro
 lies in the fan-in of any output or in the fan-out of any input other than
 the clocks (``make handoff-timing``, at every corner), so the arcs of the
 Liberty files at the ports do not depend on the macro views. Sign-off's
-worst setup path (+90.3 ps, from ``scan_in[18]``) and worst hold path
-(+15.9 ps, inside the packer) pass through no macro either. The clock
+worst setup path (+175.3 ps, inside the stack control of stream 5) and
+worst hold path (+15.9 ps, a scan hop inside the stream 2 input buffer)
+pass through no macro either. The clock
 latency of section 4 counts the macro clock pins only as sinks.
