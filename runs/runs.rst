@@ -16,6 +16,9 @@ hold lower than sign-off (its record, section 4). Run 05 reads the same
 extraction into each corner, as every report has since run 06. For the
 trials of run 09, n/k marks a figure that was not kept, because the next
 trial was built in the same folder; 09b built the same layout as run 09.
+The trials of run 10 give the flow's own final report (func mode), and
+10n built the same layout as run 10 (the final DEFs are equal byte for
+byte).
 
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
 Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cells (um2)  Record
@@ -39,4 +42,20 @@ Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cell
 09e   26 Dec 10:44    final       n/k      n/k     n/k     3         n/k    n/k          09_release_1_1.rst (trial)
 09f   26 Dec 11:20    final       n/k      n/k     n/k     1         n/k    n/k          09_release_1_1.rst (trial)
 09    26 Dec 12:19    sign-off    +90.3    0       +15.9   0         0      10,028       09_release_1_1.rst
+10a   26 Dec 15:23    final       +93.6    0       +15.6   0         0      10,276 flow  10_release_1_2.rst (trial)
+10b   26 Dec 15:32    final       +136.2   0       +15.8   0         0      10,187 flow  10_release_1_2.rst (trial)
+10c   26 Dec 15:33    final       +83.8    0       +13.3   47        0      10,300 flow  10_release_1_2.rst (trial)
+10d   26 Dec 15:36    final       +165.0   0       +16.2   81        0      10,194 flow  10_release_1_2.rst (trial)
+10e   26 Dec 15:45    final       +163.0   0       +15.9   129       0      10,298 flow  10_release_1_2.rst (trial)
+10f   26 Dec 16:01    final       -22.4    -194.3  +16.0   333       0      10,312 flow  10_release_1_2.rst (trial)
+10g   26 Dec 16:34    final       +87.1    0       +16.2   1         0      10,243 flow  10_release_1_2.rst (trial)
+10h   26 Dec 16:36    final       +175.7   0       +16.3   1         0      10,255 flow  10_release_1_2.rst (trial)
+10i   26 Dec 16:36    final       +156.7   0       +15.9   0         0      10,255 flow  10_release_1_2.rst (trial)
+10j   26 Dec 16:36    final       +171.0   0       +16.2   1         0      10,245 flow  10_release_1_2.rst (trial)
+10k   26 Dec 16:47    ECO         n/k      n/k     n/k     n/k       n/k    n/k          10_release_1_2.rst (trial, stopped)
+10l   26 Dec 16:56    final       +163.4   0       +16.1   3         0      10,261 flow  10_release_1_2.rst (trial)
+10m   26 Dec 17:00    final       +74.3    0       +16.2   n/k       0      10,236 flow  10_release_1_2.rst (trial)
+10n   26 Dec 17:05    final       +162.8   0       +15.8   0         0      10,254 flow  10_release_1_2.rst (trial)
+10o   26 Dec 17:08    final       +160.1   0       +15.1   0         0      10,242 flow  10_release_1_2.rst (trial)
+10    26 Dec 17:08    sign-off    +175.3   0       +15.9   0         0      9,840        10_release_1_2.rst
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
