@@ -10,56 +10,59 @@ strings in its own 4 KB stack (fakeram_256x128).
 
 ![Routed layout](doc/images/final.png)
 
-Release 1.1 is commit b5a50bf. It was rebuilt with `make signoff` from a
-clean checkout on 26 December 2026 (run 09), and the sign-off command
+Release 1.2 is commit 67afee5. It was rebuilt with `make signoff` from a
+clean checkout on 26 December 2026 (run 10), and the sign-off command
 passes on it in both modes (SIGNOFF PASS, 29 checks, with the die-area
 goal); `signoff run signoff/kiviuq_lzwd.toml --release` on the same layout
-also passed (SIGNOFF PASS, 30 checks, record 19 of 19). The block is **not signed off**, because one of the
-project's own checks misses its target: the layer RC correlation, with 40
-of the 1,000 worst setup paths over 5% from extraction (worst 9.57%). The
-timing models now pass their check. The miss stands with its figures and
-cause in `signoff/pending` and in runs/09_release_1_1.rst. The RTL is
-frozen. The table below gives each target with the figure measured in run
-09.
+also passed (SIGNOFF PASS, 30 checks, record 19 of 19). The block is **not signed off**, because one of
+the project's own checks misses its target: the layer RC correlation, with
+5 of the 1,000 worst setup paths over 5% from extraction (worst 11.06%,
+three sideband output paths and two long paths on high-fanout nets). The
+miss stands with its figures and cause in `signoff/pending` and in
+runs/10_release_1_2.rst. Release 1.2 splits the stack row around the
+output packer, no longer delays the inputs for a hold time that no
+constraint asks for, and routes the long late nets at double spacing. The RTL is frozen.
+The table below gives each target with the figure measured in run 10.
 
-| Target | Limit | Measured, run 09 | Source |
+| Target | Limit | Measured, run 10 | Source |
 |---|---|---|---|
-| Core clock at SS, both modes | 1.176 ns, setup and hold >= 0 | setup +90.3 ps (`scan_in[18]`, func), hold +15.9 ps (FF, func and shift) | sign-off |
+| Core clock at SS, both modes | 1.176 ns, setup and hold >= 0 | setup +175.3 ps (stack 5 `push_address[1]` to `stack_room`, func), hold +15.9 ps (FF, func and shift) | sign-off |
 | Fabric clock | 1.876 ns | met (slack, 42 of 42 items) | sign-off |
 | Sustained throughput, 7 streams | >= 1.0 byte/cycle | 1.187 | sign-off bench |
 | Four streams active | >= 1.0 byte/cycle | 1.325 | sign-off bench |
 | Lone stream | >= 0.25 byte/cycle | 0.380 | sign-off bench |
-| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass; port skew 31.2 ps | sign-off |
-| Static IR drop | <= 2.5% per rail | VDD 2.39%, VSS 2.36% | sign-off |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass; port skew 42.6 ps | sign-off |
+| Static IR drop | <= 2.5% per rail | VDD 2.36%, VSS 2.34% | sign-off |
 | DRC, LVS, routing | clean | drc, lvs and routing pass | sign-off |
 | Outline | 1.5:1, 52% at first synthesis, frozen | die_area_um2 128,578.6 (goal at most 128,579) | sign-off goals |
-| Pin edges, macro orientation, layers | as specified | all pass | make check-floorplan |
+| Pin edges, macro orientation, layers, stack plan | as specified | all pass, no port behind a macro | make check-floorplan |
 | Global route before detailed routing | no overflow | 0 edges | global-route stage |
 | Unit clock gates | near the core clock entry | 59 gates within 12.6 um (median 7.8 um) | clock tree stage |
-| SLVT share | <= 25% of cells | 0.43% | make check-slvt |
-| Idle standard-cell power | <= 15% of full load | 10.48% (TT, extracted) | make check-idle-power |
+| SLVT share | <= 25% of cells | 2.68% | make check-slvt |
+| Idle standard-cell power | <= 15% of full load | 10.90% (TT, extracted) | make check-idle-power |
 | Scan | every chain shifts | 32 chains of 430 to 481, 1,701 cycles | make check-scan |
 | Four-state reset | no unknown control output | 0 | make check-four-state |
-| Layer RC table | fitted to this block's extraction | per layer and via on trial 09a's route by `make rc-fit`, no factor | make rc-fit |
-| Layer RC correlation | 1,000 paths within 5%, capacitance within 8% | 40 outside (worst 9.57%), capacitance -4.51% | make check-rc: **miss** |
-| Stage margins | WNS >= guard band at each stage, >= 0 at sign-off | synthesis +1.6, place +52.1, cts +13.2, grt +52.9 ps over the bands; sign-off +90.3 ps | make check-margins |
-| Hand-off views | LEF ports, edges, die; arcs within 5 ps of flat timing | all pass; every arc within 0.6 ps | make check-views |
-| Cells at synthesis | about 48,000 | 49,827 | sign-off size |
+| Layer RC table | fitted to this block's extraction | per layer and via on trial 10b's route (split row) by `make rc-fit`, no factor | make rc-fit |
+| Layer RC correlation | 1,000 paths within 5%, capacitance within 8% | 5 outside (worst 11.06%), capacitance -2.51% | make check-rc: **miss** |
+| Stage margins | WNS >= guard band at each stage, >= 0 at sign-off | synthesis +3.7, place +35.9, cts +65.1, grt +117.4 ps over the bands; sign-off +175.3 ps | make check-margins |
+| Hand-off views | LEF ports, edges, die; arcs within 5 ps of flat timing | all pass; every arc within 0.5 ps | make check-views |
+| Cells at synthesis | about 48,000 | 49,816 | sign-off size |
 | Coverage, mutants | 90%, 85% and 70% | lines 99.79%, branches 99.58%, mutants 28 of 30 and 19 of 20 | sign-off |
 
-The block's setup figure above is a scan input. The worst setup path of
-each functional class at SS in func mode is given below (slack from
-sign-off's SS table, stages from `make path-classes`, run 09). The
-sideband and input classes are port paths whose budgets are shares of the
-period, and of the core paths the stack-to-packer class sets the clock.
+The worst setup path of each functional class at SS in func mode is given
+below (slack from sign-off's SS table, stages from `make path-classes`,
+run 10). For the dictionary loop sign-off's table holds no row for the
+session's worst path, whose slack is the session's; sign-off's worst path
+to that endpoint, from a walker register, has +214.0 ps. No class now
+carries hold buffers on its input side.
 
 | Class | Slack | Start to end | Stages |
 |---|---|---|---|
-| Dictionary loop | +186.9 ps | engine `read_word[235]` to `address_value[1]` | clock to Q 107 ps, bank select 5 stages 182 ps, root test 6 stages 135 ps, scheduler 4 stages 187 ps, next-address select 4 stages 183 ps |
-| Stack to packer | +172.1 ps | stack 0 `full_index[6]` to packer `item_data[1][31]` | clock to Q 97 ps, stack read control 6 stages 317 ps, stack word select 2 stages 210 ps, packer fetch select 4 stages 249 ps |
-| Input stream | +139.1 ps | `s_axis_tvalid` to unpacker `room[4]` | input budget 900 ps, hold buffers 12 stages 488 ps, input slice select 4 stages 106 ps, stream buffer 3 stages 90 ps |
-| Output stream | +659.7 ps | fabric reset `stage2_n` to `m_axis_tvalid` | clock to Q 87 ps, reset drive 3 stages 178 ps, output slice 37 ps, port buffer 91 ps, output budget 750 ps |
-| Sideband | +115.0 ps | `sb_enable` to sideband `enable_seen_low` | input budget 471 ps, hold buffers 13 stages 474 ps, sideband logic 11 ps |
+| Dictionary loop | +269.9 ps (session) | engine `read_word[176]` to `address_value[4]` | clock to Q 121 ps, bank select 4 stages 140 ps, root test 7 stages 149 ps, scheduler 4 stages 175 ps, next-address select 4 stages 179 ps |
+| Stack to packer | +293.0 ps | stack 0 `full_valid` to packer `item_data[0][106]` | clock to Q 91 ps, hold buffers 2 stages 90 ps, stack read control 7 stages 263 ps, stack word select 108 ps, packer fetch select 3 stages 208 ps |
+| Input stream | +479.3 ps | `s_axis_tdest[0]` to unpacker `room[2]` | input budget 900 ps, port buffers 3 stages 138 ps, input slice select 2 stages 79 ps, stream buffer 3 stages 128 ps |
+| Output stream | +697.5 ps | fabric reset `stage2_n` to `m_axis_tvalid` | clock to Q 91 ps, reset drive 4 stages 151 ps, output slice 36 ps, port buffer 68 ps, output budget 750 ps |
+| Sideband | +223.1 ps | extractor 6 `spare_pair_valid` to sideband `sb_idle` | clock to Q 94 ps, logic 7 stages 456 ps, sideband logic 5 stages 279 ps |
 
 ## Hand-off
 
@@ -95,8 +98,8 @@ on the placed DEF, in about fifteen minutes.
 | `make check-walk-limit` | walk-limit error E4 on a corrupted dictionary (tb/README.rst) |
 | `make rc-fit RC_FIT_SOURCE=...` | the layer RC table fitted on a routed database |
 | `make check-rc`, `make check-hold-estimate`, `make check-margins` | layer RC correlation, hold estimate against extraction, stage margins |
-| `make layer-moves`, `make path-classes PATHS_SOURCE=...` | layers of the nets on the paths outside the RC limit by stage; worst path of each functional class |
-| `make hold-classes` | hold buffers of a stage database by path class |
+| `make layer-moves`, `make path-classes PATHS_SOURCE=...` | layers of the nets on the paths outside the RC limit by stage; worst path of each functional class (PATHS_STAGE=cts for the clock-tree stage) |
+| `make hold-classes`, `make input-hold` | hold buffers of a stage database by path class; input groups' hold slack by stage |
 | `make views`, `make check-views` | hand-off views, and the views against the layout |
 | `make pin-table`, `make handoff-timing` | pin map of the integration notes, clock latency and macro path slack per corner |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and every own check |
@@ -118,4 +121,4 @@ are listed in `tools/README.rst`.
 | doc/design_review.rst | review findings with their fixes and covering runs |
 | doc/margins.rst | stage guard bands |
 | tb/README.rst | testbench runs, and the mutants that no port can show |
-| runs/ | run table and records; runs/09_release_1_1.rst is the release 1.1 run, runs/08_closure.rst release 1.0 |
+| runs/ | run table and records; runs/10_release_1_2.rst is the release 1.2 run, runs/09_release_1_1.rst release 1.1 |
