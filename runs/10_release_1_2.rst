@@ -105,9 +105,12 @@ paths outside, spaced       16        4         157
 The west row put the packer and FIFO in the open south-east corner, but
 its read words then all crossed the row's east end, and it overflowed
 unspaced, read the stack-to-packer nets 12.8% under extraction and slowed
-the stack-to-packer class by 30 ps. The split row was the only one to
-route without overflow unspaced and to keep the core classes at or above
-the east row's, so it was taken. Its pictures at global route are
+the stack-to-packer class by 35 ps against the east row. The east and
+split rows both routed without overflow unspaced. The split row put 28
+paths outside against the east row's 94, read the dictionary loop 66 ps
+and the sideband 49 ps better at the clock-tree stage and the stack to
+packer 4.6 ps worse, and overflowed less with every late net spaced (81
+edges against 129), so it was taken. The pictures at global route are
 runs/images/10a_east_grt.png, 10b_split_grt.png and 10c_west_grt.png
 (cells and pins, drawn by ``make`` from each global-route DEF).
 
