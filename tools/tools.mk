@@ -63,9 +63,14 @@ $(SYNTH_DIR)/streams.txt: FORCE
 	@mkdir -p $(@D)
 	@echo $(STREAMS) | cmp -s - $@ || echo $(STREAMS) > $@
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS) $(SYNTH_DIR)/streams.txt
+# So is the core clock's period, which the grade's settings give.
+$(SYNTH_DIR)/period.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(CORE_PERIOD_PS) | cmp -s - $@ || echo $(CORE_PERIOD_PS) > $@
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS) $(SYNTH_DIR)/streams.txt $(SYNTH_DIR)/period.txt
 	@rm -f $@
-	@echo "synthesis of kiviuq_lzwd at STREAMS = $(STREAMS), log $(SYNTH_DIR)/synth.log"
+	@echo "synthesis of kiviuq_lzwd at STREAMS = $(STREAMS), core clock $(CORE_PERIOD_PS) ps, log $(SYNTH_DIR)/synth.log"
 	@$(SYNTH_ENV) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(STREAMS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-6]|synth.tcl:' $(SYNTH_DIR)/synth.log
