@@ -5,7 +5,8 @@
 SHELL   := /bin/bash
 TOP     := kiviuq_lzwd
 STREAMS ?= 7
-BUILD   := build
+GRADE   ?= 850mhz
+BUILD   := build/$(GRADE)
 PYTHON  ?= python3
 THREADS ?= 4
 
@@ -15,6 +16,28 @@ export TMPDIR := /tmp
         signoff signoff-early check-floorplan views picture clean
 
 all: place
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# Each grade has its own settings file and build folder. The settings file
+# gives the core clock's period, the sign-off configuration and the layout
+# settings in which the grade differs from the other.
+GRADES         := 850mhz 1ghz
+GRADE_SETTINGS := flow/grade_$(GRADE).mk
+
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of: $(GRADES))
+endif
+
+include $(GRADE_SETTINGS)
+export GRADE
+CORE_PERIOD_NS := $(shell $(PYTHON) -c 'print($(CORE_PERIOD_PS) / 1000)')
+
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_OUT  := $(BUILD)/signoff/$(SIGNOFF_NAME)
+export SIGNOFF_CONFIG SIGNOFF_OUT
 
 # ----------------------------------------------------------------------------
 # Tool and flow includes
@@ -43,7 +66,7 @@ cases:
 RUN ?= workload
 
 sim:
-	$(call SIM_RUN,tb/kiviuq_lzwd_tb.f,kiviuq_lzwd_tb) +test=$(RUN) +period_ns=1.176
+	$(call SIM_RUN,tb/kiviuq_lzwd_tb.f,kiviuq_lzwd_tb) +test=$(RUN) +period_ns=$(CORE_PERIOD_NS)
 
 # ----------------------------------------------------------------------------
 # Placed netlist against the RTL
@@ -97,10 +120,9 @@ check-scan:
 # figure until it is closed.
 FINAL_DEF     := $(FLOW_DIR)/final/kiviuq_lzwd.def
 FINAL_NETLIST := $(FLOW_DIR)/final/kiviuq_lzwd.v
-SIGNOFF_OUT   := $(BUILD)/signoff/kiviuq_lzwd
 
 signoff: final
-	bash scripts/signoff.sh
+	BUILD=$(BUILD) bash scripts/signoff.sh
 
 # ----------------------------------------------------------------------------
 # Hand-off documentation

@@ -30,11 +30,24 @@ if {$mode eq "flow" && [info exists ::env(SYNTH_GUARD_PS)]} {
 # Clocks
 # -----------------------------------------------------------------------------
 
+# The core clock's functional period is the speed grade's: each sign-off
+# configuration's modes and each grade's settings give CORE_PERIOD_PS.
+if {[info exists ::CORE_PERIOD_PS]} {
+    set grade_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set grade_period $::env(CORE_PERIOD_PS)
+} else {
+    error "kiviuq_lzwd.sdc: CORE_PERIOD_PS is not set"
+}
+if {$grade_period ni {1176 1000}} {
+    error "kiviuq_lzwd.sdc: CORE_PERIOD_PS $grade_period is not a grade's period"
+}
+
 if {$mode eq "shift"} {
     set core_period 10000
     set fab_period  10000
 } else {
-    set core_period 1176
+    set core_period $grade_period
     set fab_period  1876
 }
 
@@ -163,9 +176,12 @@ set_false_path -hold -from $reset_ports
 
 # scan_mode is static in every test and held by case analysis in both
 # sign-off modes. In the flow it is left free and bounded like the resets,
-# because it selects the same reset nets.
+# because it selects the same reset nets. Its paths through the scan output
+# gates get the shift period, as scan_en's do, since those outputs follow it
+# only while a test is being set up.
 if {$mode eq "flow"} {
     set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_mode]
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_mode] -to [get_ports scan_out*]
     set_false_path -hold -from [get_ports scan_mode]
 }
 

@@ -20,6 +20,11 @@ ifndef STREAMS
 $(error STREAMS is not set: run the layout through the project's Makefile)
 endif
 
+# So does the speed grade, whose own settings come last in this file.
+ifndef GRADE
+$(error GRADE is not set: run the layout through the project's Makefile)
+endif
+
 export FLOW_NETLIST        ?= $(BUILD_DIR)/synth/kiviuq_lzwd.v
 export FLOW_SDC            ?= $(PROJECT_DIR)/constraints/kiviuq_lzwd.sdc
 export SYNTH_NETLIST_FILES  = $(FLOW_NETLIST)
@@ -169,3 +174,10 @@ export SKIP_REPORT_METRICS  = 1
 # ----------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# Settings in which the grades differ, over those above
+include $(PROJECT_DIR)/flow/grade_$(GRADE).mk

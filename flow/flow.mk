@@ -16,7 +16,7 @@ PYTHON       ?= python3
 
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
                      flow/taps.tcl flow/pdn.tcl
-FLOW_SETTINGS     := flow/config.mk
+FLOW_SETTINGS     := flow/config.mk flow/grade_$(GRADE).mk
 
 # The router's executable comes from the tool include, which names it.
 ifndef PNR_EXE
@@ -34,6 +34,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
   FLOW_SDC=$(abspath $(FLOW_SDC)) \
   STREAMS=$(STREAMS) \
+  GRADE=$(GRADE) \
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v \
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 FLOW_MAKE = $(call flow_make,$(PNR_EXE))

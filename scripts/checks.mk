@@ -65,6 +65,7 @@ check-idle-power:
 	    $(if $(POWER_DEF),--def $(POWER_DEF),--netlist $(POWER_NETLIST)) \
 	    $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	    --corner $(POWER_CORNER) --slow-libs "$(SLOW_LIB_FILES)" --openroad $(CHECKS_OPENROAD) \
+	    --period-ns $(CORE_PERIOD_NS) \
 	    --simulate "$(call SIM_RUN,$(CHECKS_DIR)/idle_power/files.f,kiviuq_lzwd_tb activity_window)"
 
 # -----------------------------------------------------------------------------

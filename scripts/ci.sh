@@ -1,58 +1,82 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh  Landing checks of the block
+# ci.sh  Landing checks of both speed grades
 # ============================================================================
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.result
 
-# Each step runs to its end; a failing step does not hide the others.
+# Each step runs to its end; a failing step does not hide the others. Its
+# verdict goes to a file, since the two lanes below run side by side.
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
-  echo "---- $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "     PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" > "build/ci/$name.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "     FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -25 "$log" | sed 's/^/     | /'
+    echo "FAIL $name ($((SECONDS - start)) s)" > "build/ci/$name.result"
   fi
 }
 
 # ----------------------------------------------------------------------------
-# Model, bench and sign-off's source checks
+# Model, bench and sign-off's source checks of both grades
 # ----------------------------------------------------------------------------
 
-step model        python3 -m pytest -q -p no:cacheprovider model
-step function     signoff run signoff/kiviuq_lzwd.toml --only lock,design,bench,coverage,mutants \
-                    --out build/signoff/ci_function -j 8
-step walk-limit   make check-walk-limit
+# The walk-limit bench goes first: it builds the 850 MHz grade's cell lists
+# before the layout lane reaches that grade.
+function_lane() {
+  step walk-limit        make check-walk-limit
+  step model             python3 -m pytest -q -p no:cacheprovider model
+  step function          signoff run signoff/kiviuq_lzwd.toml --only lock,design,bench,coverage,mutants \
+                           --out build/ci/signoff/function -j 8
+  step function-1ghz     signoff run signoff/kiviuq_lzwd_1ghz.toml --only lock,design,bench \
+                           --out build/ci/signoff/function_1ghz -j 8
+}
 
 # ----------------------------------------------------------------------------
-# Synthesis, layout through placement, equivalence
+# Synthesis, layout through placement, equivalence, early sign-off
 # ----------------------------------------------------------------------------
 
-step synth        make synth
-step place        make place
-step place-checks make check-place
-step floorplan    make check-floorplan
-step equiv        make equiv-place
-step early        signoff run signoff/kiviuq_lzwd.toml --early build/flow/place/kiviuq_lzwd.def \
-                    --out build/signoff/ci_early
+# The 1 GHz grade first, then the 850 MHz grade
+layout_lane() {
+  local grade config
+  for grade in 1ghz 850mhz; do
+    config=signoff/kiviuq_lzwd$([ "$grade" = 1ghz ] && echo _1ghz).toml
+    step synth-$grade        make synth GRADE=$grade
+    step place-$grade        make place GRADE=$grade
+    step place-checks-$grade make check-place GRADE=$grade
+    step floorplan-$grade    make check-floorplan GRADE=$grade
+    step equiv-$grade        make equiv-place GRADE=$grade
+    step early-$grade        signoff run $config --early build/$grade/flow/place/kiviuq_lzwd.def \
+                               --out build/ci/signoff/early_$grade
+  done
+}
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+function_lane &
+layout_lane &
+wait
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+passed=0
+failed=0
+for result in build/ci/*.result; do
+  read -r verdict name rest < "$result"
+  echo "$verdict $name $rest"
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "     last lines of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log" | sed 's/^/     | /'
+  fi
 done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$passed" -eq 16 ] && [ "$failed" -eq 0 ]

@@ -31,7 +31,8 @@ def simulate(args, run):
     log = args.dir / f"{run}.log"
     vcd.unlink(missing_ok=True)
     started = time.monotonic()
-    status = run_logged(f"{args.simulate} +test={run} +activity_vcd={vcd}", log, args.timeout)
+    status = run_logged(f"{args.simulate} +test={run} +activity_vcd={vcd} +period_ns={args.period_ns}",
+                        log, args.timeout)
     seconds = time.monotonic() - started
     text = log.read_text(errors="replace")
     if status is None:
@@ -186,6 +187,7 @@ def main():
     parser.add_argument("--slow-libs", required=True, help="the flow's slow-corner Liberty list")
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints/kiviuq_lzwd.sdc")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--period-ns", type=float, required=True, help="the grade's core clock period")
     parser.add_argument("--layer-rc", type=Path, default=ROOT / "flow/layer_rc.tcl")
     parser.add_argument("--simulate", required=True,
                         help="simulator command line that runs DIR/files.f with tops kiviuq_lzwd_tb activity_window")
@@ -229,7 +231,7 @@ def main():
             runs[run] = simulate(args, run)
             window = runs[run]["end"] - runs[run]["start"]
             print(f"run {run:<8} {runs[run]['seconds']:.0f} s, window {runs[run]['start']:.3f} to "
-                  f"{runs[run]['end']:.3f} ns ({window:.1f} ns, {window / 1.176:.0f} core cycles)"
+                  f"{runs[run]['end']:.3f} ns ({window:.1f} ns, {window / args.period_ns:.0f} core cycles)"
                   + "".join(f", {name} {value}" for name, value in runs[run]["figure"]))
             runs[run]["vars"] = trim_vcd(runs[run]["vcd"], runs[run]["end"])
         if runs["workload"]["vars"] != runs["idle"]["vars"]:

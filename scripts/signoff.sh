@@ -6,8 +6,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-final=build/flow/final
-mkdir -p build/signoff/own
+# The grade comes from the Makefile, which gives its build folder, sign-off
+# configuration and output folder.
+for name in BUILD GRADE SIGNOFF_CONFIG SIGNOFF_OUT; do
+  [ -n "${!name:-}" ] || { echo "signoff.sh: $name is not set; run it by make signoff"; exit 1; }
+done
+
+final=$BUILD/flow/final
+mkdir -p "$BUILD/signoff/own"
 passed=0
 failed=0
 failures=()
@@ -15,7 +21,7 @@ failures=()
 step() {
   local name=$1
   shift
-  local log=build/signoff/own/$name.log
+  local log=$BUILD/signoff/own/$name.log
   echo "---- $name: $*"
   if "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
@@ -30,23 +36,23 @@ step() {
 
 # The views go first, because sign-off compares the committed ones with
 # them.
-step views          make views
+step views          make views GRADE=$GRADE
 
 # The sign-off command itself, both modes, every check. SIGNOFF_ARGS can
 # add --record once the figures have moved.
-step signoff        signoff run signoff/kiviuq_lzwd.toml -j 8 ${SIGNOFF_ARGS:-}
+step signoff        signoff run "$SIGNOFF_CONFIG" -j 8 --out "$SIGNOFF_OUT" ${SIGNOFF_ARGS:-}
 
 # Own checks of the targets that the command does not measure
-step scan           make check-scan SCAN_STAGE=final
-step four-state     make check-four-state FOUR_STATE_NETLIST=$final/kiviuq_lzwd.v
-step slvt           make check-slvt SLVT_NETLIST=$final/kiviuq_lzwd.v SLVT_DEF=$final/kiviuq_lzwd.def
+step scan           make check-scan GRADE=$GRADE SCAN_STAGE=final
+step four-state     make check-four-state GRADE=$GRADE FOUR_STATE_NETLIST=$final/kiviuq_lzwd.v
+step slvt           make check-slvt GRADE=$GRADE SLVT_NETLIST=$final/kiviuq_lzwd.v SLVT_DEF=$final/kiviuq_lzwd.def
 step floorplan      python3 scripts/check_floorplan.py --def $final/kiviuq_lzwd.def --config flow/config.mk \
-                      --streams 7 --outline build/flow/outline.txt --lef-dir "$FLOW_HOME/platforms/asap7/lef"
-step rc-correlation make check-rc RC_DB=build/flow/route/kiviuq_lzwd.odb
-step stage-margins  make check-margins MARGIN_SIGNOFF=build/signoff/kiviuq_lzwd/report.json
-step views-check    make check-views
-step idle-power     make check-idle-power POWER_NETLIST=$final/kiviuq_lzwd.v POWER_DEF=$final/kiviuq_lzwd.def \
-                      POWER_SPEF=build/signoff/kiviuq_lzwd/parasitics/TT.spef
+                      --streams 7 --outline $BUILD/flow/outline.txt --lef-dir "$FLOW_HOME/platforms/asap7/lef"
+step rc-correlation make check-rc GRADE=$GRADE RC_DB=$BUILD/flow/route/kiviuq_lzwd.odb
+step stage-margins  make check-margins GRADE=$GRADE MARGIN_SIGNOFF=$SIGNOFF_OUT/report.json
+step views-check    make check-views GRADE=$GRADE
+step idle-power     make check-idle-power GRADE=$GRADE POWER_NETLIST=$final/kiviuq_lzwd.v POWER_DEF=$final/kiviuq_lzwd.def \
+                      POWER_SPEF=$SIGNOFF_OUT/parasitics/TT.spef
 
 echo
 for name in "${failures[@]}"; do

@@ -177,7 +177,7 @@ check-margins:
 # typical view only, so every corner reads that one.
 HANDOFF_DIR       ?= $(BUILD)/checks/handoff
 HANDOFF_DB        ?= $(FLOW_RESULTS)/6_final.odb
-HANDOFF_SPEF_DIR  ?= $(BUILD)/signoff/kiviuq_lzwd/parasitics
+HANDOFF_SPEF_DIR  ?= $(SIGNOFF_OUT)/parasitics
 TYPICAL_LIB_FILES  = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
 
 .PHONY: handoff-timing
@@ -236,7 +236,7 @@ hold-classes:
 PATHS_STAGE   ?= final
 PATHS_DIR     ?= $(BUILD)/checks/path_classes$(if $(filter final,$(PATHS_STAGE)),,_$(PATHS_STAGE))
 PATHS_DB      ?= $(FLOW_DIR)/$(PATHS_STAGE)/kiviuq_lzwd.odb
-PATHS_SIGNOFF ?= $(BUILD)/signoff/kiviuq_lzwd
+PATHS_SIGNOFF ?= $(SIGNOFF_OUT)
 PATHS_SOURCE  ?=
 PATHS_SPEF_ARG    = $(if $(filter final,$(PATHS_STAGE)),$(PATHS_SIGNOFF)/parasitics/SS.spef)
 PATHS_SIGNOFF_ARG = $(if $(filter final,$(PATHS_STAGE)),--signoff $(PATHS_SIGNOFF)/timing/func/SS/sta.tsv)
@@ -266,8 +266,8 @@ path-classes:
 # constraints itself, so both of its columns read them, and the final
 # layout is timed on sign-off's fast extraction where sign-off has run.
 IH_DIR     ?= $(BUILD)/checks/input_hold
-IH_SIGNOFF ?= $(BUILD)/signoff/kiviuq_lzwd/timing/func/FF/sta.tsv
-IH_SIGNOFF_SPEF ?= $(BUILD)/signoff/kiviuq_lzwd/parasitics/FF.spef
+IH_SIGNOFF ?= $(SIGNOFF_OUT)/timing/func/FF/sta.tsv
+IH_SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 IH_LABEL   ?= $(FLOW_DIR)
 IH_STAGES  := place:placement:0 cts:placement:1 grt:global:1 eco:$(FLOW_DIR)/eco/route.spef:1 \
               $(if $(wildcard $(IH_SIGNOFF_SPEF)),final:$(IH_SIGNOFF_SPEF):1)
@@ -290,3 +290,4 @@ input-hold:
 	  $(foreach entry,$(IH_STAGES),--stage $(word 1,$(subst :, ,$(entry))) \
 	    $(IH_DIR)/$(word 1,$(subst :, ,$(entry)))_own.txt $(IH_DIR)/$(word 1,$(subst :, ,$(entry)))_alone.txt) \
 	  $(if $(wildcard $(IH_SIGNOFF)),--signoff $(IH_SIGNOFF)) | tee $(IH_DIR)/summary.txt
+

@@ -8,7 +8,7 @@
 CHECK_VIEWS_DIR    ?= $(BUILD)/checks/views
 CHECK_VIEWS_LEF    ?= $(VIEWS_DIR)/kiviuq_lzwd.lef
 CHECK_VIEWS_MODELS ?= $(VIEWS_DIR)
-CHECK_VIEWS_SPEF   ?= $(BUILD)/signoff/kiviuq_lzwd/parasitics
+CHECK_VIEWS_SPEF   ?= $(SIGNOFF_OUT)/parasitics
 CHECK_VIEWS_DEF    ?= $(FLOW_DIR)/final/kiviuq_lzwd.def
 
 # A top closes hold into the block on the models with 8 ps of uncertainty

@@ -1,5 +1,5 @@
 # ============================================================================
-# kiviuq_lzwd.toml  Sign-off configuration of the block
+# kiviuq_lzwd.toml  Sign-off configuration of the 850 MHz grade
 # ============================================================================
 
 include = "signoff/kiviuq_lzwd.limits.toml"
@@ -11,9 +11,9 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/synth/kiviuq_lzwd.v"
-def   = "build/flow/final/kiviuq_lzwd.def"
-gds   = "build/flow/final/kiviuq_lzwd.gds"
+synth = "build/850mhz/synth/kiviuq_lzwd.v"
+def   = "build/850mhz/flow/final/kiviuq_lzwd.def"
+gds   = "build/850mhz/flow/final/kiviuq_lzwd.gds"
 
 # ----------------------------------------------------------------------------
 # Committed views, rebuilt by make views
@@ -21,11 +21,11 @@ gds   = "build/flow/final/kiviuq_lzwd.gds"
 
 [[rebuilt]]
 committed = "views/kiviuq_lzwd.lef"
-built     = "build/views/kiviuq_lzwd.lef"
+built     = "build/850mhz/views/kiviuq_lzwd.lef"
 
 [[rebuilt]]
 committed = "views/kiviuq_lzwd_*.lib"
-built     = "build/views/kiviuq_lzwd_*.lib"
+built     = "build/850mhz/views/kiviuq_lzwd_*.lib"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -34,10 +34,12 @@ built     = "build/views/kiviuq_lzwd_*.lib"
 [[mode]]
 name = "func"
 sdc  = ["constraints/kiviuq_lzwd.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/kiviuq_lzwd.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 # ----------------------------------------------------------------------------
 # Macros
