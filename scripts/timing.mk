@@ -291,3 +291,30 @@ input-hold:
 	    $(IH_DIR)/$(word 1,$(subst :, ,$(entry)))_own.txt $(IH_DIR)/$(word 1,$(subst :, ,$(entry)))_alone.txt) \
 	  $(if $(wildcard $(IH_SIGNOFF)),--signoff $(IH_SIGNOFF)) | tee $(IH_DIR)/summary.txt
 
+# -----------------------------------------------------------------------------
+# Static drop estimate
+# -----------------------------------------------------------------------------
+
+# The power table is sign-off's per-instance power of the grade, and the
+# macro adders are read from the grade's sign-off limits. DROP_SCALE
+# carries a table to another clock (1000/850 from the 850 MHz grade to
+# the 1 GHz one). With DROP_GRID = flow/pdn.tcl the supply wires are drawn
+# anew from the PDN_* settings in the environment before the estimate.
+DROP_DIR    ?= $(BUILD)/checks/drop
+DROP_DB     ?= $(FLOW_DIR)/final/kiviuq_lzwd.odb
+DROP_POWER  ?= $(SIGNOFF_OUT)/power/instances.tsv
+DROP_SCALE  ?= 1.0
+DROP_GRID   ?= none
+DROP_LIMITS ?= $(SIGNOFF_CONFIG:.toml=.limits.toml)
+
+.PHONY: drop-estimate
+drop-estimate:
+	@rm -rf $(DROP_DIR) && mkdir -p $(DROP_DIR)
+	@adders=$$($(PYTHON) -c 'import sys, tomllib; table = tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"]; \
+	  print(" ".join(f"{name}={value}" for name, value in table.items()))' $(DROP_LIMITS)) \
+	  || { echo "drop estimate FAIL (no power.macro_mw in $(DROP_LIMITS))"; exit 1; }; \
+	  DROP_DB=$(DROP_DB) DROP_POWER=$(DROP_POWER) DROP_SCALE=$(DROP_SCALE) DROP_GRID=$(DROP_GRID) \
+	  DROP_MACRO_MW="$$adders" DROP_OUT=$(DROP_DIR) \
+	  $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/drop_estimate.tcl > $(DROP_DIR)/session.log 2>&1 \
+	  || { tail -3 $(DROP_DIR)/session.log; echo "drop estimate FAIL (cannot run)"; exit 1; }
+	@cat $(DROP_DIR)/summary.txt
