@@ -6,6 +6,15 @@ export CORE_PERIOD_PS = 1000
 SIGNOFF_CONFIG       := signoff/kiviuq_lzwd_1ghz.toml
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The sideband outputs keep their 470 ps outside the block at this clock,
+# which leaves 495 ps inside after uncertainty. Their port buffers go to
+# the pins, so that the controller sees a buffer and not a long wire.
+export PORT_BUFFERS_AT_PINS = sb_*
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 
