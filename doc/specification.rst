@@ -426,6 +426,10 @@ core_clk   shift   10.0         35                  8
 fab_clk    shift   10.0         55                  8
 =========  ======  ===========  ==================  ===============
 
+The block is built in two speed grades from the same RTL and outline. The
+table gives the 850 MHz grade. The 1 GHz grade differs only in the
+functional period of ``core_clk``, which is 1.000 ns (section 15).
+
 Signals cross between the clocks only through the dual-clock FIFOs and
 two-flop synchronizers. Every crossing is listed below with the latency that
 verification can rely on.
@@ -571,7 +575,8 @@ Item                            Mode         Value
 ==============================  ===========  ======================================
 ``s_axis_*`` in and out         func         0.90 ns of 1.876 ns (48%)
 ``m_axis_*`` in and out         func         0.75 ns of 1.876 ns (40%)
-``sb_*`` outputs                func         0.47 ns of 1.176 ns (40%)
+``sb_*`` outputs                func         0.47 ns of 1.176 ns (40%), and of 1.000 ns
+                                             (47%) in the 1 GHz grade
 ``sb_enable``, scan ports       func         40% of the period
 every port                      shift        40% of 10 ns
 input drivers                   all          BUFx4_ASAP7_75t_R
@@ -582,8 +587,8 @@ SRAM macros (typical view)      all          10% derate
 
 The clock uncertainties are those of section 7. The clocks are not cut by
 clock groups or false paths. Every crossing and every asynchronous input
-keeps a bound, a datapath maximum delay of one ``core_clk`` period (1.176 ns)
-with hold not checked, so that the bits of a Gray pointer arrive within one
+keeps a bound, a datapath maximum delay of one ``core_clk`` period (1.176 ns,
+or 1.000 ns in the 1 GHz grade) with hold not checked, so that the bits of a Gray pointer arrive within one
 capture cycle. Every exception carries a written reason.
 
 11 Floorplan
@@ -818,7 +823,8 @@ M8/M9  1.6          43.2         power only  core
 =====  ===========  ===========  ==========  ============================
 
 The static drop is measured at sign-off on each layout (the release
-record gives it); the mesh pitch was not derived from a drop estimate.
+record gives it). The 850 MHz grade's mesh pitch was not derived from a
+drop estimate. The 1 GHz grade's M8 pitch was, and section 15.4 gives it.
 
 The static drop must stay within 2.5% of the supply on each rail (VDD and
 VSS). The drop is analysed with each 2048x39 macro at 3.5 mW and each
@@ -879,3 +885,161 @@ sign-off                        zero WNS with no guard band
 
 The guard bands and the layer RC table are kept with the flow's settings,
 each with its reason, and are handed on unchanged to later blocks.
+
+15 The 1 GHz Grade
+==================
+
+15.1 What Differs
+-----------------
+
+The 1 GHz grade runs ``core_clk`` at 1.000 ns in functional mode. The RTL,
+outline, macro rows, pins, fabric clock, shift clocks, uncertainties, port
+budgets and bars are those of the 850 MHz grade. The sideband outputs keep
+their 0.47 ns outside the block, because the controller's side of that
+path does not speed up with the block, so 0.495 ns of the period remains
+inside after the 35 ps of uncertainty. The macro power that the static
+drop takes is scaled by 1000/850 for the faster access rate, to 4.12 mW
+for each 2048x39 and 2.95 mW for each 256x128 macro.
+
+The grade builds from its own settings file, which sets the period and
+every layout setting in which it differs. Those settings are the M8 pitch
+of section 15.4 and the sideband port buffers of section 15.5.
+
+15.2 Path Classes at 1.000 ns
+-----------------------------
+
+The budget of each functional class comes from release 1.2's sign-off
+(run 10, SS corner, func mode). The core clock loses 176 ps, so a class
+on ``core_clk`` keeps its run 10 slack less 176 ps at face value, while
+the stream classes on ``fab_clk`` keep theirs. The planned fix of each
+class is given with it.
+
+====================  ========  ===========  ===========  ==========================================
+Class                 Clock     Run 10 (ps)  1.000 ns     Planned fix
+====================  ========  ===========  ===========  ==========================================
+stack push            core_clk  +175.3       -0.7         synthesis and repair at the grade's period
+                                                          size the stack's own control; SLVT within
+                                                          the 25% limit if sizing falls short
+dictionary loop       core_clk  +214.0       +38.0        none beyond synthesis at the period; the
+                                                          engine's placement stays (section 11.3)
+sideband registers    core_clk  +223.1       +47.1        sizing
+sideband outputs      core_clk  +230 (path)  +235         port buffers at the pins (section 15.5)
+stack to packer       core_clk  +293.0       +117.0       none
+macro access          core_clk  +657.4       +481.4       none; the spare slack of this cycle can
+                                                          serve the loop as useful skew if needed
+input stream          fab_clk   +479.3       +479.3       none
+output stream         fab_clk   +697.5       +697.5       none
+====================  ========  ===========  ===========  ==========================================
+
+The stack push figure is the block's worst path in run 10 (``g_stack[5]``
+``push_address[1]`` to ``stack_room``). The dictionary loop figure is
+sign-off's worst path into the loop's endpoint, which starts at a walker's
+``waiting`` register. The sideband output row gives the longest register
+to port path of run 10 (230 to 260 ps) against the 495 ps that remain
+inside the block. The macro access row is the read cycle from a
+dictionary macro into ``read_word``, as timed on the same layout.
+
+No class needs a pipeline change. A class that could not be closed by
+placement, sizing, threshold or useful skew would need an RTL change in
+both grades, and the 850 MHz grade would then be built and signed off
+again.
+
+15.3 Dictionary Loop Budget
+---------------------------
+
+The select cycle of the dictionary loop (section 3.4) runs from
+``read_word`` through the bank select, root test, scheduler and
+next-address select into ``address_value``. Its stages on run 10's worst
+path of that cycle, and the budget of each at 1.000 ns, are given below.
+The delays are those of the timer at SS with the 5% late derate on cells
+and nets, and the clock skew is the capture clock's lead on the launch.
+
+========================  ===========  ==============
+Part                      Run 10 (ps)  Budget (ps)
+========================  ===========  ==============
+clock to Q                121          120
+bank select               140          140
+root test                 149          150
+scheduler                 175          175
+next-address select       179          180
+wire                      54           60
+setup                     23           25
+clock skew                31           40
+uncertainty               35           35
+total                     907          925
+period less total         269          75
+========================  ===========  ==============
+
+The budget leaves 75 ps at 1.000 ns. Sign-off's worst path into the
+same endpoint was 56 ps slower than this path on run 10, so the reserve
+covers it. The wire budget covers the run across the dictionary row, and
+the skew budget is the 40 ps loop allowance of the stage guard bands.
+
+15.4 Power Grid
+---------------
+
+On the release 1.2 grid the drop would rise with the power, from 2.36%
+(VDD) and 2.34% (VSS) at 850 MHz to about 2.8% at 1 GHz, over the 2.5%
+limit. The grid of the 1 GHz grade was derived from an estimate of the
+static drop (``make drop-estimate``), which solves both rails on a
+database from each instance's power, with the platform's layer
+resistances and the M9 supply pins as the feed. On run 10's final layout
+and power it read 2.558% and 2.527%, 0.2 points above sign-off, with the
+same worst pin, the east stack macro ``g_stack[6]``.
+
+The share of the worst drop that each part of the grid carries was found
+by lowering each layer group's resistance in turn. It is given below.
+
+====================================  =========  =========
+Part                                  VDD        VSS
+====================================  =========  =========
+M8 and M9 mesh (nearly all of it M8)  33.4%      33.4%
+M7 straps                             27.3%      23.5%
+M6 straps                             19.1%      22.1%
+M5 straps, core and over the macros   16.5%      17.5%
+macro pins and M4 vias                4.5%       5.1%
+rails                                 1.2%       1.1%
+====================================  =========  =========
+
+The east stacks lie beyond the last M9 pin (x 402.8 to 404.4 um), and
+the M8 straps at 43.2 um end 17 um short of ``g_stack[6]``, so its
+current runs far on M8. The candidates below were drawn on run 10's
+layout and estimated at 1000/850 of its power with the 1 GHz macro power.
+
+========================================  ==========  ==========  =================================
+Candidate                                 VDD         VSS         Signal tracks on M5 to M7
+========================================  ==========  ==========  =================================
+release 1.2 grid                          3.013%      2.977%      -
+M8 at 21.6 um pitch (chosen)              1.860%      1.855%      none taken
+M8 at 28.8 um pitch                       2.225%      2.255%      none taken
+M8 2.0 um wide at 28.8 um pitch           2.054%      2.080%      none taken
+extra M9 pair over ``g_stack[6]``         2.655%      2.465%      none taken, one more pin pair
+M7 straps twice as wide                   2.413%      2.465%      M7 share from 5.9% to 11.0%
+M6 at 4.32 um pitch                       2.573%      2.520%      M6 share from 8.9% to 17.8%
+========================================  ==========  ==========  =================================
+
+The 1 GHz grade takes M8 at 21.6 um (1.6 um wide, 13 pairs in place of 7)
+and keeps every other strap of section 12. M8 carries power only, so the
+signal track counts of section 11.2 stand as they are. Corrected by the
+estimate's 0.2 point excess at run 10's worst pin, the grid should land
+near 1.7% per rail, which leaves about 0.8 points of the limit for the
+difference between run 10's cells and the grade's own.
+
+15.5 Sideband Port Buffers
+--------------------------
+
+In release 1.2 the output buffer of ``sb_done[2]`` stood 103 um from its
+pin, beside its register, so the pin drove the long wire (23.7 fF). At
+1.000 ns the sideband output paths have 495 ps inside the block, and the
+controller should see a buffer at the pin. The 1 GHz grade moves every
+``sb_*`` output buffer to its pin before placement repair, which then
+drives the long net from the register.
+
+15.6 Stage Guard Bands
+----------------------
+
+The stage guard bands of the flow stay as they are in picoseconds. Each
+covers an error of an estimate in time (the scan mux, the loop's skew
+allowance, the wires that a stage cannot see, and 5% of a path of about
+800 ps at global route), and none of these shrinks with the period. The
+longest paths at 1.000 ns still carry about 800 ps of logic and wire.
