@@ -18,7 +18,14 @@ the split stack row (Kiviuq-LZWD Specification, sections 11 and 12), made
 after trial 10b and before the first routed layout of the fixed floorplan,
 with the requirements, the floorplan scripts, trial 10b's macro record and
 the stack macro's view to hand. It re-computed the scripts' arithmetic and
-synthesized the packer and stack alone for their area, and ran no layout. The table below gives each finding
+synthesized the packer and stack alone for their area, and ran no layout.
+Rows 28 onwards come from a review of the 1 GHz grade's plan (Kiviuq-LZWD
+Specification, section 15), made by working cases while the grade's first
+routed layout (trial 11b) was being built and without its results, with
+the requirements, the grade's sign-off limits, run 10's
+path classes and the drop estimate's findings to hand. It ran no layout.
+The fixes of those rows were applied to section 15 after the review, and
+rows 28, 31 and 33 were decided as their fix column says. The table below gives each finding
 with its fix and the test or run that covers it. A cover marked planned does
 not exist yet in the repository. The table names the covers and records no
 results.
@@ -302,3 +309,153 @@ results.
      - None in the plan. The path is timed at every stage.
      - sign-off ``setup`` items, run 10, and check-rc's engine-to-stacks
        class
+   * - 28
+     - Section 15.2 judges each class at sign-off only, while item 7 of the
+       block's requirements asks every stage to meet its guard band. Run 10's
+       stage slacks over their bands (+3.7, +35.9, +65.1 and +117.4 ps at
+       synthesis, placement, clock tree and global route) become -172.3,
+       -140.1, -110.9 and -58.6 ps with 176 ps less period. The dictionary loop,
+       at +38.0 ps by the section's own rule and with no fix planned, is under
+       the clock-tree band of 60 ps. Without the 31 ps of skew that placement
+       does not see it reads about 69 ps, under the placement band of 100 ps.
+     - serious
+     - Section 15.2 now says that the grade is synthesized and repaired at
+       its own period, that the face values are where repair starts, and that
+       every stage must meet its band. The bands are kept (row 33). The loop's
+       fix, if the grade's own repair falls short, is useful skew on
+       ``address_value`` from the address cycle (section 15.3).
+     - ``make check-margins`` and the stage-margins step of ``make signoff``,
+       run 11 (planned)
+   * - 29
+     - Section 15.3 budgets run 10's path from ``read_word`` to
+       ``address_value``, which is not the loop's worst. Sign-off's worst into
+       the same endpoint starts at a walker's ``waiting`` register (+214.0 ps,
+       +38.0 ps at 1.000 ns), and run 10's path classes give no stages for it.
+       The budget's clock-to-Q of 120 ps is under run 10's 121 ps. The useful
+       skew that section 15.2 offers from the access cycle moves the
+       ``read_word`` clocks, which do not launch that path. The wire budget is
+       said to cover the run across the dictionary row, which section 3.3 puts
+       in the access cycle. The sums themselves are right (907 and 925 ps).
+     - minor
+     - Section 15.3 now budgets the ``waiting`` register path, timed on run
+       10's layout and sign-off's SS extraction (clock to Q 104 ps, 16 stages
+       of 746 ps, skew 60 ps, 23 ps left at 1.000 ns), names
+       ``address_value`` as the clocks that useful skew would move, and no
+       longer speaks of the dictionary row.
+     - sign-off ``setup`` items and ``make path-classes``, run 11 (planned)
+   * - 30
+     - The sideband outputs row puts a path delay (+230) in the slack column,
+       and its +235 ps is 495 ps less a 260 ps path. Run 10's path classes read
+       the worst sideband output at +356.6 ps (``sb_error[4]``), so 314.4 ps of
+       the 671 ps inside was used, not 260 ps. By the section's own rule that is
+       +180.6 ps at 1.000 ns. The session reads output budgets about 29 ps below
+       sign-off (its note on the output stream), which would put sign-off near
+       +210 ps, still under +235 ps. This row and the macro access row come from
+       the path-class session, not from sign-off as the section says.
+     - minor
+     - Section 15.2 gives +356.6 ps (run 10) and +180.6 ps (1.000 ns) for the
+       sideband outputs and names the source of each row.
+     - sign-off ``setup`` items of the ``sb_*`` ports, run 11 (planned)
+   * - 31
+     - Section 15.1 keeps the sideband outputs' 470 ps because the
+       controller's side does not speed up. ``sb_enable`` and the core-clock
+       scan inputs take 40% of the period, which is 400 ps at 1.000 ns against
+       471 ps at 850 MHz, so the controller must deliver ``sb_enable`` 71 ps
+       sooner. Section 15.1 says the port budgets are unchanged, and
+       Kiviuq-LZWD Integration, section 5, gives the 1.176 ns budgets only.
+     - minor
+     - Decided: ``sb_enable`` keeps 40% of the period, as the grade's limits
+       give for the other ports. Section 15.1 states the 400 ps, and
+       Kiviuq-LZWD Integration gives the budgets of both grades.
+     - sign-off port budget items, run 11 (planned), and none for the
+       integration text
+   * - 32
+     - Every crossing and asynchronous input is bounded by one ``core_clk``
+       period (section 10), so these paths also lose 176 ps. They are the Gray
+       pointer and FIFO storage paths between the clocks, the reset ports into
+       the synchronizers and, in the flow's own constraints, the reset ports and
+       ``scan_mode`` into every register through the synchronizer bypass.
+       Section 15.2 has no row for them, and run 10's path classes give no
+       figure. The loop's address cycle (+370.0 ps in the path classes,
+       +194.0 ps at 1.000 ns) has no row either.
+     - minor
+     - Section 15.2 adds the engine-to-stacks push (+189.7 ps, +13.7 ps at
+       1.000 ns) and the loop's address cycle, and states that the crossing
+       and reset bounds lose 176 ps and are timed at every stage.
+     - sign-off ``setup`` items (func, SS) and ``make check-margins`` for the
+       flow's bounds, run 11 (planned)
+   * - 33
+     - Section 15.6 keeps the global-route band of 40 ps as 5% of a path of
+       about 800 ps. With run 10's loop figures for uncertainty (35 ps), setup
+       (23 ps) and skew (31 ps), a path that closes at 1.000 ns carries up to
+       911 ps of clock-to-Q, logic and wire, and 5% of that is 45.6 ps. Section
+       15.3's own budget gives the loop 825 ps of those parts (41.3 ps at 5%),
+       and the path it budgets already carried 818 ps in run 10. The statement
+       that the longest paths still carry about 800 ps is not supported.
+     - minor
+     - Decided: the band stays 40 ps. Section 15.6 states the 45.6 ps for a
+       911 ps path and that the layer RC correlation on the routed layout
+       bounds the estimate's error directly.
+     - ``make check-rc`` and ``make check-margins``, run 11 (planned)
+   * - 34
+     - Section 15.5 gives no timing need for the move, since the sideband
+       outputs keep about +180 ps (row 30). The move runs in the placement hook
+       after design repair, and the setup repair that follows leaves paths
+       above its 110 ps aim alone. The long wire therefore hangs on the cell
+       behind each port buffer, next to its register, until design repair at
+       global route. ``sb_done`` also feeds the enable of the sideband's report
+       clock gate, so the wire's load can fall on that path too. The three
+       sideband paths of run 10's pending RC correlation miss are on these
+       nets, and the section says nothing of them. The 850 MHz grade is not
+       affected, because the hook skips the move when ``PORT_BUFFERS_AT_PINS``
+       is unset and then runs the same two commands as before.
+     - minor
+     - Section 15.5 states that the move is for the outside load. The
+       placement repair hook now runs design repair again after the move, so
+       the long nets get their buffers at placement.
+     - sign-off ``setup``, slew and capacitance items and ``make check-rc``,
+       run 11 (planned)
+   * - 35
+     - Section 15.4 lowers the chosen grid's estimate (1.860% on VDD, 1.855%
+       on VSS) by the 0.2 point excess seen at run 10's worst pin and leaves
+       about 0.8 points. The excess was seen only at the stack macros. Over most
+       pins the estimate read below sign-off (median ratio 0.920 on VDD), the
+       cause was not found, and the drop estimate's findings therefore judge the
+       margin on the raw figure, which leaves 0.64 points. The 240 new V7 and
+       120 new V8 arrays have not been through the router's checks or the rule
+       deck, and the section does not say so.
+     - minor
+     - Section 15.4 gives the margin on the raw estimate (0.64 points) and
+       states that the added vias are first checked on the grade's first
+       routed layout.
+     - ``make drop-estimate`` on run 11's database, and sign-off ``ir`` and
+       DRC items, run 11 (planned)
+   * - 36
+     - Section 15.4 says the M8 straps at 43.2 um end 17 um short of
+       ``g_stack[6]``. The findings put their end at x 418.5 um on the last M7
+       strap, 3.2 um inside ``g_stack[6]`` (x 415.26 to 431.98 um), 13.5 um
+       short of its east edge and 17.4 um short of the core's. Straps at 21.6 um
+       end at the same x, so the gain comes from four M8 pairs across the stack
+       row in place of two, not from reach. The rest of the grid checks: M8 is
+       horizontal, 13 pairs fit the 289.2 um core height, width and spacing
+       stay 1.6 and 1.0 um (the layer's wide-metal spacing), and 20 M7 pairs and
+       10 M9 pairs give the 240 V7 and 120 V8 arrays, all at strap crossings.
+     - note
+     - Section 15.4 now says that the half pitch puts four M8 pairs across
+       the stack row in place of two.
+     - none (arithmetic)
+   * - 37
+     - Other sections keep 850 MHz figures that section 15 does not restate.
+       At 1.000 ns the ports carry 8 x 1.000 / 1.876 = 4.26 bytes per core
+       cycle, not 5.0 (section 6). A 3,839-byte string drains alone in about
+       900 core cycles, not 768, against the 964 cycles of the four-stream walk
+       (section 5). The 8 ns minimum reset is 8.0 core cycles, not 6.8 (section
+       8.2). The modes table gives 1.176 ns (section 9.1), and section 3.4 says
+       the select cycle must close at 850 MHz. None of these breaks a goal, and
+       the ``sb_idle`` bound of 6 core cycles (section 7) holds with its
+       ``fab_clk`` flag register now 1.876 core cycles, 5.9 cycles at worst.
+     - note
+     - Section 15.1 gives the grade's figures in time, sections 3.3, 3.4, 6
+       and 9.1 name the grade.
+     - testbench runs ``test=longstring`` and ``test=workload`` at 1.000 ns,
+       run 11 (planned), and none (arithmetic) for the rest

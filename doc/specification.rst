@@ -14,7 +14,7 @@ parallel for a printer controller. Codes are 9 to 12 bits wide, code 256 is
 Clear and code 257 is end of information (EOI). The block is built with
 ``STREAMS = 7`` and must work unchanged for any count from 5 to 8. It is one
 flat hardened block in ASAP7, timed at the SS corner (0.63 V, 100 C) with an
-850 MHz core clock. Seven streams give the synthesized cell count nearest
+850 MHz core clock, and built in a second grade at 1 GHz (section 15). Seven streams give the synthesized cell count nearest
 the 48,000 that the block is sized for (section 13). The block holds three
 SRAM macros per stream, 21 in all.
 
@@ -190,7 +190,7 @@ new entry falls on the bank that the next read needs (section 3.5).
 ----------------
 
 The cycle from E2 to E3 sets the clock. Its budget for 1.176 ns at the SS
-corner is below. The read-data and address registers are placed beside the
+corner is below, and section 15.3 gives the 1 GHz grade's. The read-data and address registers are placed beside the
 engine, so the only wire in this cycle is inside the engine.
 
 =====================================================  ========
@@ -239,7 +239,7 @@ would make it four cycles, and five when the write takes the bank. That
 breaks the bound of four cycles between a stream's reads (item 3 of the
 block's requirements), and leaves a lone stream no margin over one byte per
 four cycles. Issuing other streams in the idle cycles hides the latency in
-the aggregate, but not for one stream. The select cycle must therefore close at 850 MHz, and the
+the aggregate, but not for one stream. The select cycle must therefore close at the grade's clock, and the
 engine's placement beside the 546 read-data bits (14 macros of 39 bits) is
 part of the design.
 
@@ -399,7 +399,8 @@ high.
   12 bits of input, so 1 byte per cycle needs at most 1.5 bytes of input per
   core cycle on such codes. The input port carries
   8 bytes per ``fab_clk`` cycle, which is 8 x 1.176 / 1.876 = 5.0 bytes per
-  core cycle, and the output port carries the same.
+  core cycle (4.26 in the 1 GHz grade), and the output port carries the
+  same.
 
 The targets and the testbench runs that measure them are below.
 
@@ -522,6 +523,8 @@ Mode     ``scan_en``  ``scan_mode``  core_clk    fab_clk
 func     0            0              1.176 ns    1.876 ns
 shift    1            1              10 ns       10 ns
 =======  ===========  =============  ==========  ==========
+
+The 1 GHz grade's func mode runs ``core_clk`` at 1.000 ns.
 
 In ``scan_mode`` each reset synchronizer is bypassed, so the internal reset
 follows the ports and the flops behind it can shift. The flow's own SDC
@@ -893,13 +896,32 @@ each with its reason, and are handed on unchanged to later blocks.
 -----------------
 
 The 1 GHz grade runs ``core_clk`` at 1.000 ns in functional mode. The RTL,
-outline, macro rows, pins, fabric clock, shift clocks, uncertainties, port
-budgets and bars are those of the 850 MHz grade. The sideband outputs keep
-their 0.47 ns outside the block, because the controller's side of that
-path does not speed up with the block, so 0.495 ns of the period remains
-inside after the 35 ps of uncertainty. The macro power that the static
-drop takes is scaled by 1000/850 for the faster access rate, to 4.12 mW
-for each 2048x39 and 2.95 mW for each 256x128 macro.
+outline, macro rows, pins, fabric clock, shift clocks, uncertainties,
+derates, loads and drivers are those of the 850 MHz grade. The sideband
+outputs keep their 0.47 ns outside the block, because the controller's
+side of that path does not speed up with the block, so 0.495 ns of the
+period remains inside after the 35 ps of uncertainty. ``sb_enable`` and
+the scan ports in func mode keep 40% of the period, which is 400 ps at
+1.000 ns (471 ps at 850 MHz), so the controller must deliver
+``sb_enable`` 71 ps sooner after the core clock's edge. Every crossing and
+asynchronous input keeps its bound of one ``core_clk`` period, now
+1.000 ns. The macro power that the static drop takes is scaled by
+1000/850 for the faster access rate, to 4.12 mW for each 2048x39 and
+2.95 mW for each 256x128 macro.
+
+Figures counted in core cycles stay as sections 3 to 9 give them. Their
+values in time at 1.000 ns are below, where they differ in effect.
+
+==============================================  ================================================
+Figure                                          At 1.000 ns
+==============================================  ================================================
+output port rate (64 bits on ``fab_clk``)       4.26 bytes per core cycle, against 5.0 at
+                                                850 MHz; the throughput goals stay below it
+drain of a longest string (section 5)           about 900 core cycles, against 768
+reset pulse of 8 ns (section 8.2)               8.0 core cycles
+``sb_idle`` fall after an accepted beat         at most 6 core cycles still holds (5.9 by the
+                                                fabric cycles it counts)
+==============================================  ================================================
 
 The grade builds from its own settings file, which sets the period and
 every layout setting in which it differs. Those settings are the M8 pitch
@@ -908,11 +930,13 @@ of section 15.4 and the sideband port buffers of section 15.5.
 15.2 Path Classes at 1.000 ns
 -----------------------------
 
-The budget of each functional class comes from release 1.2's sign-off
-(run 10, SS corner, func mode). The core clock loses 176 ps, so a class
-on ``core_clk`` keeps its run 10 slack less 176 ps at face value, while
-the stream classes on ``fab_clk`` keep theirs. The planned fix of each
-class is given with it.
+The budget of each class comes from release 1.2 (run 10, SS corner, func
+mode). The core clock loses 176 ps, so a class on ``core_clk`` keeps its
+run 10 slack less 176 ps at face value, while the classes on ``fab_clk``
+keep theirs. The grade is synthesized and repaired at its own period, so
+these face values are where its repair starts, not where it ends. Each
+stage must still meet its guard band (Kiviuq-LZWD Stage Margins, section
+2), and a class below a band at face value has its fix planned below.
 
 ====================  ========  ===========  ===========  ==========================================
 Class                 Clock     Run 10 (ps)  1.000 ns     Planned fix
@@ -920,24 +944,31 @@ Class                 Clock     Run 10 (ps)  1.000 ns     Planned fix
 stack push            core_clk  +175.3       -0.7         synthesis and repair at the grade's period
                                                           size the stack's own control; SLVT within
                                                           the 25% limit if sizing falls short
-dictionary loop       core_clk  +214.0       +38.0        none beyond synthesis at the period; the
-                                                          engine's placement stays (section 11.3)
+engine to stacks      core_clk  +189.7       +13.7        as for the stack push
+dictionary loop       core_clk  +214.0       +38.0        synthesis and repair at the period; if short,
+                                                          useful skew: ``address_value`` clocked later,
+                                                          from the address cycle's slack
+loop address cycle    core_clk  +370.0       +194.0       none; it lends the loop its skew if needed
 sideband registers    core_clk  +223.1       +47.1        sizing
-sideband outputs      core_clk  +230 (path)  +235         port buffers at the pins (section 15.5)
+sideband outputs      core_clk  +356.6       +180.6       none for setup; port buffers at the pins for
+                                                          the outside load (section 15.5)
 stack to packer       core_clk  +293.0       +117.0       none
-macro access          core_clk  +657.4       +481.4       none; the spare slack of this cycle can
-                                                          serve the loop as useful skew if needed
+macro access          core_clk  +657.4       +481.4       none
 input stream          fab_clk   +479.3       +479.3       none
 output stream         fab_clk   +697.5       +697.5       none
 ====================  ========  ===========  ===========  ==========================================
 
-The stack push figure is the block's worst path in run 10 (``g_stack[5]``
-``push_address[1]`` to ``stack_room``). The dictionary loop figure is
-sign-off's worst path into the loop's endpoint, which starts at a walker's
-``waiting`` register. The sideband output row gives the longest register
-to port path of run 10 (230 to 260 ps) against the 495 ps that remain
-inside the block. The macro access row is the read cycle from a
-dictionary macro into ``read_word``, as timed on the same layout.
+The stack push row is the block's worst path in run 10 (``g_stack[5]``
+``push_address[1]`` to ``stack_room``), and the engine to stacks row is a
+walker's ``waiting`` register to a stack's ``fill_word``, both from
+sign-off's SS table. The dictionary loop row is sign-off's worst path into
+the loop's endpoint, which also starts at a walker's ``waiting`` register.
+The loop address cycle, sideband output and macro access rows come from
+``make path-classes`` on the same layout and parasitics, which reads
+output budgets up to 29 ps below sign-off (the run 10 record gives the
+cause). The crossing and reset bounds lose 176 ps as well. They are timed
+at every stage and by sign-off, and at the clock-tree stage of trial 11a
+(1.000 ns) the reset ports' worst path had +966 ps.
 
 No class needs a pipeline change. A class that could not be closed by
 placement, sizing, threshold or useful skew would need an RTL change in
@@ -947,33 +978,36 @@ again.
 15.3 Dictionary Loop Budget
 ---------------------------
 
-The select cycle of the dictionary loop (section 3.4) runs from
-``read_word`` through the bank select, root test, scheduler and
-next-address select into ``address_value``. Its stages on run 10's worst
-path of that cycle, and the budget of each at 1.000 ns, are given below.
-The delays are those of the timer at SS with the 5% late derate on cells
-and nets, and the clock skew is the capture clock's lead on the launch.
+The select cycle of the dictionary loop (section 3.4) ends in
+``address_value``. Its worst path on run 10 starts at a walker's
+``waiting`` register, whose clock comes late through the walker's own
+gate, while ``address_value`` is clocked through the engine's pipeline
+gate. The parts of that path on run 10, timed on sign-off's SS extraction
+in func mode, and the budget of each at 1.000 ns are given below. The
+delays carry the 5% late derate on cells and nets, and the clock skew is
+the capture clock's lead on the launch.
 
-========================  ===========  ==============
-Part                      Run 10 (ps)  Budget (ps)
-========================  ===========  ==============
-clock to Q                121          120
-bank select               140          140
-root test                 149          150
-scheduler                 175          175
-next-address select       179          180
-wire                      54           60
-setup                     23           25
-clock skew                31           40
-uncertainty               35           35
-total                     907          925
-period less total         269          75
-========================  ===========  ==============
+==================================  ===========  ==============
+Part                                Run 10 (ps)  Budget (ps)
+==================================  ===========  ==============
+clock to Q                          104          105
+walker ready and scheduler logic    746          750
+(16 stages with their wire)
+setup                               34           35
+clock skew                          60           60
+uncertainty                         35           35
+reconvergence credit                -8           -8
+total                               971          977
+period less total                   205          23
+==================================  ===========  ==============
 
-The budget leaves 75 ps at 1.000 ns. Sign-off's worst path into the
-same endpoint was 56 ps slower than this path on run 10, so the reserve
-covers it. The wire budget covers the run across the dictionary row, and
-the skew budget is the 40 ps loop allowance of the stage guard bands.
+The budget leaves 23 ps at 1.000 ns, under the clock-tree band of 60 ps,
+so the loop depends on the grade's own synthesis and repair. If it still
+falls short at the clock-tree stage, ``address_value`` is clocked later
+by up to 60 ps, which the address cycle (+194 ps at face value) can give.
+The path from ``read_word`` into the same endpoint, which ``make
+path-classes`` reports as the loop's select cycle, read +269.9 ps on run
+10 (+93.9 ps at face value).
 
 15.4 Power Grid
 ---------------
@@ -985,7 +1019,8 @@ static drop (``make drop-estimate``), which solves both rails on a
 database from each instance's power, with the platform's layer
 resistances and the M9 supply pins as the feed. On run 10's final layout
 and power it read 2.558% and 2.527%, 0.2 points above sign-off, with the
-same worst pin, the east stack macro ``g_stack[6]``.
+same worst pin, the east stack macro ``g_stack[6]``. Over most other pins
+it read below sign-off (median ratio 0.92), and the cause was not found.
 
 The share of the worst drop that each part of the grid carries was found
 by lowering each layer group's resistance in turn. It is given below.
@@ -1001,10 +1036,11 @@ macro pins and M4 vias                4.5%       5.1%
 rails                                 1.2%       1.1%
 ====================================  =========  =========
 
-The east stacks lie beyond the last M9 pin (x 402.8 to 404.4 um), and
-the M8 straps at 43.2 um end 17 um short of ``g_stack[6]``, so its
-current runs far on M8. The candidates below were drawn on run 10's
-layout and estimated at 1000/850 of its power with the 1 GHz macro power.
+The east stacks lie beyond the last M9 pin (x 402.8 to 404.4 um), and the
+M8 straps at 43.2 um pitch leave two pairs over the stack row, so the
+stacks' current runs far along M8 to reach M9. The candidates below were
+drawn on run 10's layout and estimated at 1000/850 of its power with the
+1 GHz macro power.
 
 ========================================  ==========  ==========  =================================
 Candidate                                 VDD         VSS         Signal tracks on M5 to M7
@@ -1018,22 +1054,28 @@ M7 straps twice as wide                   2.413%      2.465%      M7 share from 
 M6 at 4.32 um pitch                       2.573%      2.520%      M6 share from 8.9% to 17.8%
 ========================================  ==========  ==========  =================================
 
-The 1 GHz grade takes M8 at 21.6 um (1.6 um wide, 13 pairs in place of 7)
-and keeps every other strap of section 12. M8 carries power only, so the
-signal track counts of section 11.2 stand as they are. Corrected by the
-estimate's 0.2 point excess at run 10's worst pin, the grid should land
-near 1.7% per rail, which leaves about 0.8 points of the limit for the
-difference between run 10's cells and the grade's own.
+The 1 GHz grade takes M8 at 21.6 um (1.6 um wide, 13 pairs in place of 7,
+four of them over the stack row) and keeps every other strap of section
+12. M8 carries power only, so the signal track counts of section 11.2
+stand as they are. On the raw estimate the grid leaves 0.64 points of
+the limit for the difference between run 10's cells and the grade's own.
+The 240 added V7 arrays and 120 added V8 arrays use the same cut pitches
+as the 850 MHz grade's, and are first checked by the router and the rule
+deck on the grade's first routed layout.
 
 15.5 Sideband Port Buffers
 --------------------------
 
 In release 1.2 the output buffer of ``sb_done[2]`` stood 103 um from its
-pin, beside its register, so the pin drove the long wire (23.7 fF). At
-1.000 ns the sideband output paths have 495 ps inside the block, and the
-controller should see a buffer at the pin. The 1 GHz grade moves every
-``sb_*`` output buffer to its pin before placement repair, which then
-drives the long net from the register.
+pin, beside its register, so the pin drove the long wire (23.7 fF). The
+move is for the outside load and not for setup, since the sideband
+outputs keep about +180 ps at face value. The 1 GHz grade moves every
+``sb_*`` output buffer to its pin in the placement repair step, which
+then repairs the design again, so the long net from each register, which
+also feeds internal logic such as the report clock gate's enable, gets
+its buffers there. Three paths of release 1.2's pending RC correlation
+miss end on these ports, and the move puts their long wire inside the
+block, where the correlation check times it like any other net.
 
 15.6 Stage Guard Bands
 ----------------------
@@ -1041,5 +1083,9 @@ drives the long net from the register.
 The stage guard bands of the flow stay as they are in picoseconds. Each
 covers an error of an estimate in time (the scan mux, the loop's skew
 allowance, the wires that a stage cannot see, and 5% of a path of about
-800 ps at global route), and none of these shrinks with the period. The
-longest paths at 1.000 ns still carry about 800 ps of logic and wire.
+800 ps at global route), and none of these shrinks with the period. A
+path that closes at 1.000 ns can carry up to 911 ps of clock-to-Q, logic
+and wire, for which 5% is 45.6 ps, so the global-route band is 5.6 ps
+short for the longest such path. The 1 GHz grade keeps 40 ps, and the
+layer RC correlation on its routed layout (1,000 worst paths within 5%)
+bounds the error of that estimate directly.
