@@ -177,11 +177,12 @@ set_false_path -hold -from $reset_ports
 # scan_mode is static in every test and held by case analysis in both
 # sign-off modes. In the flow it is left free and bounded like the resets,
 # because it selects the same reset nets. Its paths through the scan output
-# gates get the shift period, as scan_en's do, since those outputs follow it
-# only while a test is being set up.
+# gates keep 1,176 ps in both grades: those outputs follow it only while a
+# test is being set up, and at 1,000 ps the bound would leave them 249 ps
+# against the scan outputs' 751 ps budget.
 if {$mode eq "flow"} {
     set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_mode]
-    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_mode] -to [get_ports scan_out*]
+    set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_mode] -to [get_ports scan_out*]
     set_false_path -hold -from [get_ports scan_mode]
 }
 

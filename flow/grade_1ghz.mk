@@ -21,3 +21,16 @@ export PORT_BUFFERS_AT_PINS = sb_*
 # M8 at half the pitch of the 850 MHz grade, for the drop at 1000/850 of
 # its power. The specification's power grid section derives it.
 export PDN_M8_PITCH = 21.6
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The late-net rule of config.mk took 861 long nets at 1.000 ns, against
+# 410 in release 1.2, and the first global route of trial 11b nearly
+# doubled its overflow and left one M6 edge a track over. Nets on paths
+# within 200 ps of failing were 522 in trial 11c, and five of the eight
+# nets on its worst edge (M6, over stack 3) were long late nets at double
+# spacing. Spacing goes to the 410 of least slack, release 1.2's count.
+export LATE_NET_SLACK_PS      = 200
+export LATE_NET_SPACING_COUNT = 410

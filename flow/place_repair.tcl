@@ -10,9 +10,9 @@ use_stage_margin place
 # Output buffers at their pins
 # Placement leaves a port's output buffer anywhere along the wire from its
 # register, since either spot gives the same length. A grade that lists
-# ports in PORT_BUFFERS_AT_PINS gets those buffers moved to their pins
-# before repair, so that the outside load sees a short wire and the long
-# one is driven and repaired inside the block.
+# ports in PORT_BUFFERS_AT_PINS gets those buffers moved to their pins, so
+# that the outside load sees a short wire and the long one is driven and
+# repaired inside the block.
 if {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS) ne ""} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -57,6 +57,11 @@ if {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS) ne
         error "place_repair.tcl: PORT_BUFFERS_AT_PINS matches no output port"
     }
     puts "place_repair.tcl: $moved output buffers moved to their pins"
+
+    # The long nets now hang on the registers' side, and design repair has
+    # already run in this step, so it runs again for them.
+    estimate_parasitics -placement
+    repair_design_helper
 }
 
 estimate_parasitics -placement
