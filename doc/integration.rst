@@ -10,7 +10,10 @@ Kiviuq-LZWD Integration
 ========
 
 Kiviuq-LZWD is a hardened block of the printer controller that decodes seven
-TIFF-style LZW streams at once. Compressed data arrives from the DMA on a
+TIFF-style LZW streams at once. It comes in two speed grades, with
+``core_clk`` at 850 MHz or at 1 GHz, on the same RTL, outline and pins.
+Sections 1 to 10 give the 850 MHz grade, and section 11 gives where the
+1 GHz grade differs. Compressed data arrives from the DMA on a
 64-bit AXI4-Stream at the west edge, and decoded bytes leave for the image
 pipeline on a second one at the east edge. Both streams run on ``fab_clk``
 (533 MHz), the decoder runs on ``core_clk`` (850 MHz), and the controller
@@ -48,8 +51,9 @@ routing layers                  M2 to M7 for signals, M8 and M9 for power
 ================
 
 ``make views`` writes the hand-off files from the final layout into
-``build/views``. The abstract LEF and the three Liberty files are also
-committed under ``views/``, so that the top can be built without a layout
+``build/850mhz/views`` (``build/1ghz/views`` with ``GRADE=1ghz``). The
+abstract LEF and the three Liberty files are also committed under
+``views/``, so that the top can be built without a layout
 run. The committed files are those of run 10 and match the ones that its
 ``make views`` wrote byte for byte. The Liberty files carry the setup tables
 shifted as described below. The LEF differs from run 09's only in the
@@ -57,7 +61,7 @@ shapes of the 94 output-stream and sideband pins, which moved (section 3).
 The files are listed below.
 
 =========  ==============================  ===========  ===============================================
-View       File in ``build/views``         Committed    Contents
+View       File in ``build/GRADE/views``   Committed    Contents
 =========  ==============================  ===========  ===============================================
 GDS        ``kiviuq_lzwd.gds``             no           layout with standard cells and macros merged
 LEF        ``kiviuq_lzwd.lef``             yes          abstract with outline, pins and obstructions
@@ -205,7 +209,7 @@ tree and timed to arrive ahead of the registers that drive their addresses,
 which is why their range starts earlier. After clock tree synthesis of
 run 10 each macro was clocked between 23.2 and 63.3 ps ahead of its address
 registers at the slow corner (late arrival), from the flow's macro clock
-report (``build/flow/cts/macro_clocks.txt``).
+report (``build/850mhz/flow/cts/macro_clocks.txt``).
 
 The Liberty views carry the tree as a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc on each clock port. Their rise values for run 10
@@ -400,7 +404,7 @@ ports ``scan_in[31:0]`` and ``scan_out[31:0]``. The flops are stitched by
 leaf clock gate inside each location band, in a nearest-neighbour walk, so
 the flops on each chain differ from those of earlier runs. The chains of
 run 10 are listed below, from the chain report of the layout flow
-(``build/flow/reports/asap7/kiviuq_lzwd/base/scan_chains.txt``, with the
+(``build/850mhz/flow/reports/asap7/kiviuq_lzwd/base/scan_chains.txt``, with the
 flop order in ``scan_order.txt`` beside it). They hold 14,820 flops, and
 their lengths are those of run 09. The four flops of the two reset
 synchronizers have an asynchronous reset, which no scan flop of the kit
@@ -482,3 +486,101 @@ worst setup path (+175.3 ps, inside the stack control of stream 5) and
 worst hold path (+15.9 ps, a scan hop inside the stream 2 input buffer)
 pass through no macro either. The clock
 latency of section 4 counts the macro clock pins only as sinks.
+
+11 The 1 GHz Grade
+==================
+
+11.1 What Differs
+-----------------
+
+The 1 GHz grade is release 1.3's second layout (run 11, commit 12df909,
+signoff 1.6d). Its outline, pins, pin map, keep-outs, reset sequence and
+scan chains are those of sections 1 to 9, and its abstract LEF
+(``views/1ghz/kiviuq_lzwd.lef``) differs from the 850 MHz grade's only in
+its first line. The differences for the top are listed below.
+
+==============================  =================================  =================================
+Item                            850 MHz grade (run 10)             1 GHz grade (run 11)
+==============================  =================================  =================================
+``core_clk`` period, func       1.176 ns                           1.000 ns
+``sb_*`` output budget          0.47 ns of 1.176 ns                0.47 ns of 1.000 ns
+``sb_enable`` input budget      0.471 ns (40%)                     0.400 ns (40%)
+scan ports on ``core_clk``      0.471 ns (40%)                     0.400 ns (40%)
+bound of crossings and resets   1.176 ns                           1.000 ns
+``sb_*`` output pin load        2.2 to 23.7 fF                     0.19 to 0.34 fF
+M8 power straps                 43.2 um pitch                      21.6 um pitch
+committed views                 ``views/``                         ``views/1ghz/``
+==============================  =================================  =================================
+
+Every other budget, driver, load and uncertainty is the same. The
+sideband outputs keep their absolute budget, so the controller's side of
+those paths does not change. ``sb_enable`` must arrive 71 ps sooner
+after the core clock's edge. The sideband output buffers stand at their
+pins in this grade, so the outputs' pin capacitance is that of the buffer
+alone. ``make views GRADE=1ghz`` writes the grade's hand-off files into
+``build/1ghz/views``, and its sign-off configuration compares the
+committed LEF and Liberty files with them.
+
+11.2 Clock Latency
+------------------
+
+The latency from each clock port to the clock pins of the registers and
+macros is given below at each corner for run 11, read as section 4
+describes (``make handoff-timing GRADE=1ghz``, with sign-off's SPEF of
+each corner). The mean at the registers agrees with sign-off's clock
+arrival figures of run 11 (261.5, 192.4 and 153.7 ps for ``core_clk``)
+to within 0.1 ps.
+
+=========  ======  =========  ======  =========  =========  =============
+Clock      Corner  Sinks      Count   Least ps   Mean ps    Greatest ps
+=========  ======  =========  ======  =========  =========  =============
+core_clk   SS      registers  10,087  245.3      261.6      299.8
+core_clk   SS      macros     21      211.2      240.2      258.6
+fab_clk    SS      registers  4,737   217.0      221.4      232.1
+core_clk   TT      registers  10,087  181.8      192.4      223.2
+core_clk   TT      macros     21      155.2      179.6      194.8
+fab_clk    TT      registers  4,737   159.1      164.8      171.4
+core_clk   FF      registers  10,087  143.3      153.7      178.7
+core_clk   FF      macros     21      123.7      145.6      159.1
+fab_clk    FF      registers  4,737   127.2      133.3      138.3
+=========  ======  =========  ======  =========  =========  =============
+
+The ``core_clk`` tree is 19 ps shorter at SS than the 850 MHz grade's
+(280.7 ps mean), so a top that builds both grades balances each to its
+own figure.
+
+11.3 Port Arcs
+--------------
+
+The tables below are generated from the committed Liberty views of the
+grade by ``scripts/port_arcs.py``, which reads them as section 5
+describes and gives every figure of the 850 MHz grade's tables when run
+on ``views/``.
+
+.. include:: port_arcs_1ghz.rst
+
+The sideband outputs' clock-to-output is 64 to 97 ps shorter at SS than
+in the 850 MHz grade, because their buffers stand at the pins and drive
+only the pin. ``scan_in[20:0]`` needs 67 ps more setup and the
+``s_axis_*`` inputs 94 ps less than in the 850 MHz grade's views. The worst slack of the paths at the macros, read as section 10
+describes, was 200.3 ps (setup into the macros, SS) and 25.6 ps (hold
+into the macros, FF, the write data of the stream 4 stack) in run 11.
+
+11.4 Power
+----------
+
+The grade's grid is the 850 MHz grade's with the M8 straps at 21.6 um
+(Kiviuq-LZWD Specification, section 15.4). The M9 supply pins are the
+same. Sign-off analysed the static drop of run 11 with the workload's
+power at the typical corner, 152.4 mW at 0.70 V, of which the macros
+take 139.0 mW. Its figures are below.
+
+=====  ===============  ================  =================================
+Rail   Drop             Left of 2.5%      Worst point
+=====  ===============  ================  =================================
+VDD    1.79% (12.5 mV)  0.71% (5.0 mV)    stream 6 stack macro (423.6, 44.1)
+VSS    1.82% (12.7 mV)  0.68% (4.8 mV)    stream 6 stack macro (423.6, 44.1)
+=====  ===============  ================  =================================
+
+What section 6 says of the top's share of the drop and the feeds along
+the straps holds for this grade too.
