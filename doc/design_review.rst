@@ -325,7 +325,7 @@ results.
        fix, if the grade's own repair falls short, is useful skew on
        ``address_value`` from the address cycle (section 15.3).
      - ``make check-margins`` and the stage-margins step of ``make signoff``,
-       run 11 (planned)
+       run 11
    * - 29
      - Section 15.3 budgets run 10's path from ``read_word`` to
        ``address_value``, which is not the loop's worst. Sign-off's worst into
@@ -342,7 +342,7 @@ results.
        of 746 ps, skew 60 ps, 23 ps left at 1.000 ns), names
        ``address_value`` as the clocks that useful skew would move, and no
        longer speaks of the dictionary row.
-     - sign-off ``setup`` items and ``make path-classes``, run 11 (planned)
+     - sign-off ``setup`` items and ``make path-classes``, run 11
    * - 30
      - The sideband outputs row puts a path delay (+230) in the slack column,
        and its +235 ps is 495 ps less a 260 ps path. Run 10's path classes read
@@ -355,7 +355,7 @@ results.
      - minor
      - Section 15.2 gives +356.6 ps (run 10) and +180.6 ps (1.000 ns) for the
        sideband outputs and names the source of each row.
-     - sign-off ``setup`` items of the ``sb_*`` ports, run 11 (planned)
+     - sign-off ``setup`` items of the ``sb_*`` ports, run 11
    * - 31
      - Section 15.1 keeps the sideband outputs' 470 ps because the
        controller's side does not speed up. ``sb_enable`` and the core-clock
@@ -367,7 +367,7 @@ results.
      - Decided: ``sb_enable`` keeps 40% of the period, as the grade's limits
        give for the other ports. Section 15.1 states the 400 ps, and
        Kiviuq-LZWD Integration gives the budgets of both grades.
-     - sign-off port budget items, run 11 (planned), and none for the
+     - sign-off port budget items, run 11, and none for the
        integration text
    * - 32
      - Every crossing and asynchronous input is bounded by one ``core_clk``
@@ -383,7 +383,7 @@ results.
        1.000 ns) and the loop's address cycle, and states that the crossing
        and reset bounds lose 176 ps and are timed at every stage.
      - sign-off ``setup`` items (func, SS) and ``make check-margins`` for the
-       flow's bounds, run 11 (planned)
+       flow's bounds, run 11
    * - 33
      - Section 15.6 keeps the global-route band of 40 ps as 5% of a path of
        about 800 ps. With run 10's loop figures for uncertainty (35 ps), setup
@@ -396,7 +396,7 @@ results.
      - Decided: the band stays 40 ps. Section 15.6 states the 45.6 ps for a
        911 ps path and that the layer RC correlation on the routed layout
        bounds the estimate's error directly.
-     - ``make check-rc`` and ``make check-margins``, run 11 (planned)
+     - ``make check-rc`` and ``make check-margins``, run 11
    * - 34
      - Section 15.5 gives no timing need for the move, since the sideband
        outputs keep about +180 ps (row 30). The move runs in the placement hook
@@ -414,7 +414,7 @@ results.
        placement repair hook now runs design repair again after the move, so
        the long nets get their buffers at placement.
      - sign-off ``setup``, slew and capacitance items and ``make check-rc``,
-       run 11 (planned)
+       run 11
    * - 35
      - Section 15.4 lowers the chosen grid's estimate (1.860% on VDD, 1.855%
        on VSS) by the 0.2 point excess seen at run 10's worst pin and leaves
@@ -429,7 +429,7 @@ results.
        states that the added vias are first checked on the grade's first
        routed layout.
      - ``make drop-estimate`` on run 11's database, and sign-off ``ir`` and
-       DRC items, run 11 (planned)
+       DRC items, run 11
    * - 36
      - Section 15.4 says the M8 straps at 43.2 um end 17 um short of
        ``g_stack[6]``. The findings put their end at x 418.5 um on the last M7
@@ -458,4 +458,4 @@ results.
      - Section 15.1 gives the grade's figures in time, sections 3.3, 3.4, 6
        and 9.1 name the grade.
      - testbench runs ``test=longstring`` and ``test=workload`` at 1.000 ns,
-       run 11 (planned), and none (arithmetic) for the rest
+       run 11, and none (arithmetic) for the rest

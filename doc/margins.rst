@@ -19,18 +19,31 @@ carries none.
 The bands were set for Kiviuq-LZWD, an ASAP7 block closed at 1.176 ns and
 1.876 ns at the SS corner, before its first layout. The repair aim of
 section 3 was added after its run 03, and its runs 07 (commit 9345692),
-08 (commit 94a9696), 09 (commit b5a50bf) and 10 (commit 67afee5) met
-every band. The slack of each stage over its band, from ``make
+08 (commit 94a9696), 09 (commit b5a50bf), 10 (commit 67afee5) and 11
+(commit 12df909) met every band. The slack of each stage over its band, from ``make
 check-margins``, is given below.
 
-=================  ==========  ==============  ==============  ==============  ==============
-Stage              Guard (ps)  Run 07 (ps)     Run 08 (ps)     Run 09 (ps)     Run 10 (ps)
-=================  ==========  ==============  ==============  ==============  ==============
-synthesis          150         +5.3            +6.3            +1.6            +3.7
-placement          100         +68.6           +68.5           +52.1           +35.9
-clock tree         60          +12.2           +13.2           +13.2           +65.1
-global route       40          +51.5           +95.5           +52.9           +117.4
-=================  ==========  ==============  ==============  ==============  ==============
+=================  ==========  ============  ============  ============  ============  ============
+Stage              Guard (ps)  Run 07 (ps)   Run 08 (ps)   Run 09 (ps)   Run 10 (ps)   Run 11 (ps)
+=================  ==========  ============  ============  ============  ============  ============
+synthesis          150         +5.3          +6.3          +1.6          +3.7          +3.3
+placement          100         +68.6         +68.5         +52.1         +35.9         +34.0
+clock tree         60          +12.2         +13.2         +13.2         +65.1         +36.8
+global route       40          +51.5         +95.5         +52.9         +117.4        +60.7
+=================  ==========  ============  ============  ============  ============  ============
+
+Runs 07 to 10 are the 850 MHz grade (1.176 ns). Run 11 (commit 12df909)
+is the 1 GHz grade, with ``core_clk`` at 1.000 ns, which met every band
+with the bands unchanged. The bands carry over to that grade in
+picoseconds and not as a share of the period, because each covers the
+error of an estimate in time: the scan mux, the loop's skew allowance,
+the wire that a stage cannot see, and at global route 5% of a path of
+about 800 ps. At 1.000 ns a path can carry up to 911 ps of clock-to-Q,
+logic and wire, for which 5% would be 45.6 ps. The 1 GHz grade keeps
+40 ps (Kiviuq-LZWD Specification, section 15.6). The layer RC
+correlation on the routed layout measures that error directly; in run 11
+14 of the 1,000 worst paths lay outside 5% (worst 7.43%), which is that
+grade's one open own check.
 
 A later block takes this document and ``flow/margins.mk`` unchanged,
 applies the bands as section 3 describes and records its own stage slacks
