@@ -18,7 +18,9 @@ trials of run 09, n/k marks a figure that was not kept, because the next
 trial was built in the same folder; 09b built the same layout as run 09.
 The trials of run 10 give the flow's own final report (func mode), and
 10n built the same layout as run 10 (the final DEFs are equal byte for
-byte).
+byte). Runs 01 to 10 are the 850 MHz grade. Run 11 and its trials are the
+1 GHz grade (``core_clk`` at 1.000 ns), whose trials give the flow's own
+final report like those of run 10; 11d built the same layout as run 11.
 
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
 Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cells (um2)  Record
@@ -58,4 +60,10 @@ Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cell
 10n   26 Dec 17:05    final       +162.8   0       +15.8   0         0      10,254 flow  10_release_1_2.rst (trial)
 10o   26 Dec 17:08    final       +160.1   0       +15.1   0         0      10,242 flow  10_release_1_2.rst (trial)
 10    26 Dec 17:08    sign-off    +175.3   0       +15.9   0         0      9,840        10_release_1_2.rst
+11a   26 Dec 19:58    clock tree  +96.1    0       +16.7   n/a       n/a    10,108 flow  11_release_1_3.rst (trial)
+11b   26 Dec 20:09    final       +125.9   0       +14.9   1         0      10,281 flow  11_release_1_3.rst (trial)
+11c   26 Dec 20:24    final       +84.4    0       +13.4   2         0      10,246 flow  11_release_1_3.rst (trial)
+11d   26 Dec 20:35    final       +95.0    0       +16.0   0         0      10,296 flow  11_release_1_3.rst (trial)
+11e   26 Dec 20:55    final       +88.1    0       +15.9   0         0      10,302 flow  11_release_1_3.rst (trial)
+11    26 Dec 20:49    sign-off    +93.4    0       +15.3   0         0      9,882        11_release_1_3.rst
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================

@@ -16,3 +16,20 @@ kiviuq_lzwd,setup_slack_ns,0.17526
 kiviuq_lzwd,synth_cells,49816
 kiviuq_lzwd,timed_endpoints,62862
 kiviuq_lzwd,wire_length_um,714138
+kiviuq_lzwd_1ghz,bench_bytes_per_cycle,1.188
+kiviuq_lzwd_1ghz,bench_four_stream_bytes_per_cycle,1.326
+kiviuq_lzwd_1ghz,bench_lone_bytes_per_cycle,0.38
+kiviuq_lzwd_1ghz,bench_longstring_bytes_per_cycle,1.014
+kiviuq_lzwd_1ghz,cell_area_um2,9881.73
+kiviuq_lzwd_1ghz,core_area_um2,125437
+kiviuq_lzwd_1ghz,die_area_um2,128579
+kiviuq_lzwd_1ghz,excepted_endpoints,5937
+kiviuq_lzwd_1ghz,exceptions,11
+kiviuq_lzwd_1ghz,hold_slack_ns,0.015292
+kiviuq_lzwd_1ghz,max_delays_ns,12.876
+kiviuq_lzwd_1ghz,period_ns,1
+kiviuq_lzwd_1ghz,power_mw,152.376
+kiviuq_lzwd_1ghz,setup_slack_ns,0.093391
+kiviuq_lzwd_1ghz,synth_cells,50143
+kiviuq_lzwd_1ghz,timed_endpoints,62862
+kiviuq_lzwd_1ghz,wire_length_um,695464
