@@ -1088,4 +1088,4 @@ path that closes at 1.000 ns can carry up to 911 ps of clock-to-Q, logic
 and wire, for which 5% is 45.6 ps, so the global-route band is 5.6 ps
 short for the longest such path. The 1 GHz grade keeps 40 ps, and the
 layer RC correlation on its routed layout (1,000 worst paths within 5%)
-bounds the error of that estimate directly.
+measures the error of that estimate directly.
