@@ -30,8 +30,8 @@ another source is named. Its sign-off command (signoff 1.6d) gave the
 verdict PASS.
 
 Some figures were not read again for run 10. The grid pitches of section 6
-and the keep-out distances of section 7 come from the flow scripts, which are
-unchanged since run 07. The proposed 2 um halo around the block has not been
+and the keep-out distances of section 7 come from the flow scripts, which
+give the 850 MHz grade the same values as in run 07. The proposed 2 um halo around the block has not been
 tried on a top.
 
 The main physical figures of run 10 are listed below.
@@ -321,8 +321,9 @@ y 2.151 um to 291.339 um, one of each net every 43.2 um, with each VSS strap
 2.6 um west of a VDD strap. Their x positions are in the pin map. The top
 connects its supply to these straps and to nothing else in the block.
 
-The block's grid is built as below. The grid script is unchanged since
-run 07, and the strap widths match the run 10 final DEF. The M1 and M2
+The block's grid is built as below. The grid script gives the 850 MHz
+grade the grid of run 07, and the strap widths match the run 10 final
+DEF (section 11.4 gives the 1 GHz grade's M8 pitch). The M1 and M2
 rails follow the standard-cell rows, M5 straps also cross each macro to reach its M4 supply
 pins, and via stacks join every layer to the next.
 

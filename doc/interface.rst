@@ -24,7 +24,7 @@ The ports are listed below by interface. Widths use the top-level parameters.
 ===================  =====  ============  =========  =========================================
 Port                 Dir    Width         Clock      Function
 ===================  =====  ============  =========  =========================================
-core_clk             in     1                        decoder clock, 850 MHz
+core_clk             in     1                        decoder clock, 850 MHz or 1 GHz by grade
 fab_clk              in     1                        fabric clock, 533 MHz
 core_rst_n           in     1             async      core reset, active low
 fab_rst_n            in     1             async      fabric reset, active low
