@@ -79,8 +79,9 @@ mode at SS, with the loop's select cycle at +187.8 ps, stack to packer at
 +126.3 ps and the sideband registers at +116.4 ps (``make path-classes
 PATHS_STAGE=cts``). No class needed a fix beyond synthesis and repair at
 the period, and the useful skew held in reserve for the loop was not
-used. Synthesis at the default effort met its guard band by 3.3 ps
-(50,164 cells); high effort gave 1.0 ps and was not taken.
+used. Synthesis met its guard band by 3.3 ps (50,164 cells); a slower
+synthesis setting gave 1.0 ps and was not taken (Kiviuq-LZWD Tool
+Set-up, section 3).
 
 In the flow's own mode trial 11a's clock-tree stage read -3.5 ps, from
 ``scan_mode`` through the scan output gate of chain 21 to
