@@ -925,7 +925,10 @@ reset pulse of 8 ns (section 8.2)               8.0 core cycles
 
 The grade builds from its own settings file, which sets the period and
 every layout setting in which it differs. Those settings are the M8 pitch
-of section 15.4 and the sideband port buffers of section 15.5.
+of section 15.4, the sideband port buffers of section 15.5, and the
+late-net rule of global routing, which at 1.000 ns takes the long nets of
+paths within 200 ps of failing and spaces the 410 of least slack, the
+count of the 850 MHz grade.
 
 15.2 Path Classes at 1.000 ns
 -----------------------------
