@@ -122,7 +122,7 @@ Trial 11b's workload power was 152.5 mW, of which the macros took
 
 Trial 11b left one M6 edge over capacity after global route. Its
 first routes overflowed 79,960 tracks on 30,156 edges, against 44,518 on
-17,381 in release 1.2, because the late-net rule (long nets on paths
+17,381 in release 1.2, while the late-net rule (long nets on paths
 within 300 ps of failing at the clock-tree stage, at double spacing on
 M6 and M7) took 861 long nets where release 1.2 took 410. Lowering the
 rule to 200 ps (trial 11c) took 522 nets and still left two edges over,
@@ -176,10 +176,13 @@ packer, which the estimate reads 5.5 to 7.4% fast (707.1 ps against
 763.9 ps on the worst). ``make layer-moves`` on trial 11d found that 39 of
 the 87 nets on the 14 paths moved more than 5 um between layer bands
 from global to detailed routing, the largest a 159 um net that global
-routing left on M2 and M3 and the router put on M4 and M5. These nets lie
-outside the late-net rule, which at 1.000 ns takes nets on paths within
-200 ps of failing. Widening the rule to 300 ps (trial 11e) put 32 paths
-outside, so it was not taken. The miss stands in ``signoff/pending``
+routing left on M2 and M3 and the router put on M4 and M5. On the worst
+path itself, four nets of 8 to 12 fF by the estimate are late nets
+already (three on M4 to M7, one on M6 and M7 at double spacing), and
+extraction reads 27 to 43% more capacitance on them than the estimate
+does (``nets_estimate.txt`` against ``nets_extracted.txt`` of the
+check); the cause of that excess was not found. Widening the late-net
+rule to 300 ps (trial 11e) put 32 paths outside, so it was not taken. The miss stands in ``signoff/pending``
 with its figures.
 
 8 Release 1.3
@@ -258,7 +261,7 @@ more after synthesis and repair at 1.000 ns. The loop's path from
 ``fab_clk``, reads 102.7 ps less than in run 10 (reset drive 210 ps in 5
 stages against 151 ps in 4), and the stack-to-packer class 23.6 ps less
 than its face value; neither cause was examined further, since both
-classes meet with more than their bands.
+classes meet with margin.
 
 8.4 Against Release 1.2
 -----------------------
