@@ -305,6 +305,21 @@ views differ from release 1.2's only in their first line, which names
 the grade's build folder; ``signoff run signoff/kiviuq_lzwd.toml --only
 rebuilt`` on a build of the same layout gave ``PASS rebuilt 4 of 4``.
 
+The 850 MHz grade's sign-off configuration, which now names its build
+folder and sets ``CORE_PERIOD_PS`` in its modes, was then run whole on
+the clean build of b118c8f, after ``make views THREADS=8`` there
+(22:38 to 23:45 UTC). It recorded nothing and compared its figures with
+release 1.2's:
+
+::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS kiviuq_lzwd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its setup slack (+175.3 ps), hold slack (+15.9 ps) and power (130.2 mW)
+are release 1.2's. The project's own checks were not run again on this
+build, since the layout is release 1.2's.
+
 8.6 Not Done
 ------------
 

@@ -29,8 +29,10 @@ checks misses its target: the layer RC correlation (1,000 worst setup
 paths within 5% of extraction). The 850 MHz grade has 5 paths outside
 (worst 11.06%), the 1 GHz grade 14 (worst 7.43%), each with its cause in
 `signoff/pending` and in its run record. The 850 MHz grade's final DEF
-built from this release is byte-identical to release 1.2's
-(runs/11_release_1_3.rst, section 8.5). The RTL is frozen.
+built from this release is byte-identical to release 1.2's, and its
+sign-off configuration, run whole on that build, gave SIGNOFF PASS (30
+checks, record 19 of 19 against release 1.2's figures;
+runs/11_release_1_3.rst, section 8.5). The RTL is frozen.
 
 The table below gives each target with the figure of each grade and the
 run that measured it.
