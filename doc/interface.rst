@@ -110,7 +110,12 @@ Bits   Field          Reset value  Meaning
                                    1: from the least significant bit.
 1      early_change   1            1: the code width grows one code early
                                    (TIFF). 0: it grows at the power of two.
-63:2   reserved       0            ignored
+2      reverse_bits   0            1: the bits of every compressed byte are
+                                   taken in reverse order (bit 7 as received
+                                   becomes bit 0) before codes are read
+                                   (TIFF FillOrder 2). 0: bytes are taken as
+                                   received.
+63:3   reserved       0            ignored
 =====  =============  ===========  ==========================================
 
 A configuration beat is held as the stream's pending setting and takes effect
@@ -148,10 +153,19 @@ early_change      width of the next code
 With early change on, the width becomes 10 bits when ``N`` reaches 511, 11
 at 1023 and 12 at 2047. With it off, at 512, 1024 and 2048.
 
-With ``lsb_first`` low each code is taken most significant bit first, from the
-most significant free bit of each byte (TIFF). With it high each code is taken
-least significant bit first, from the least significant free bit of each
-byte.
+The three settings apply in this order. First, with ``reverse_bits`` high,
+each compressed byte of the job is replaced by its bit reversal (bit ``i``
+of the byte as received becomes bit ``7 - i``); with it low the byte is
+kept as received. Then, with ``lsb_first`` low, each code is taken most
+significant bit first, from the most significant free bit of each byte
+(TIFF); with it high, least significant bit first, from the least
+significant free bit of each byte. Last, ``early_change`` gives the width
+of each code, as in the table above. Null bytes are skipped before any of
+this, and a byte's reversal never moves bits between bytes, so the four
+combinations of ``lsb_first`` and ``reverse_bits`` read the same bytes in
+the same order. A TIFF strip with FillOrder 2 and the usual MSB-first LZW
+codes is read with ``reverse_bits`` = 1, ``lsb_first`` = 0 and
+``early_change`` = 1.
 
 4.2 Entries
 -----------

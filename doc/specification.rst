@@ -90,13 +90,26 @@ and a full stream cannot hold up the others.
 ------------------
 
 Each stream has its own extractor. It takes the bytes of its stream's beats
-in lane order, skips null lanes, and assembles codes most significant bit
-first (TIFF) or least significant bit first. It keeps its own copy of the
+in lane order, skips null lanes, reverses the bits of each byte when the
+job's ``reverse_bits`` setting is 1 (TIFF FillOrder 2), and assembles codes
+most significant bit first (TIFF) or least significant bit first. It keeps its own copy of the
 next entry number ``N``, so the width of the next code is known without a
 reply from the engine, and it applies the early-change rule. It passes one
 code per cycle to the engine and detects errors E1 to E3 of Kiviuq-LZWD
 Interface, section 4.3. A configuration beat is held as the pending setting
-and applied when the stream's next job starts.
+(``lsb_first``, ``early_change`` and ``reverse_bits``) and applied when the
+stream's next job starts.
+
+Bytes enter the extractor's bit window in the order in which codes are
+read least significant bit first: a byte of an MSB-first job is bit
+reversed on entry, so one code select serves both orders. The byte
+reversal of ``reverse_bits`` folds into the same entry select: a byte
+enters the window as received when ``lsb_first`` and ``reverse_bits``
+differ, and bit reversed when they are equal. The setting therefore costs
+each extractor two flip-flops (pending and active ``reverse_bits``) and
+one exclusive-or on the entry select; the code select, width and checks
+are unchanged. The active flip-flop loads from the pending one when a job
+starts, exactly as ``lsb_first`` does.
 
 2.3 Chain Engine
 ----------------
