@@ -76,7 +76,12 @@ if {$units} {
     set_keep_hierarchy lzwd_stack
 }
 
-read_rtl -top kiviuq_lzwd -parameter STREAMS=$streams [lsort [glob rtl/*.sv]]
+# SYNTH_RTL_DIR names another source folder, such as the ECO's patched copy.
+set rtl_dir rtl
+if {[info exists ::env(SYNTH_RTL_DIR)] && $::env(SYNTH_RTL_DIR) ne ""} {
+    set rtl_dir $::env(SYNTH_RTL_DIR)
+}
+read_rtl -top kiviuq_lzwd -parameter STREAMS=$streams [lsort [glob $rtl_dir/*.sv]]
 link_design
 
 # The RTL instantiates its clock gates. An enable that is constant at some

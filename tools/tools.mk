@@ -21,7 +21,14 @@ SYNTH_DIR := $(BUILD)/synth
 include flow/margins.mk
 include $(TECH_DIR)/cells.mk
 
-RTL_FILES     := $(sort $(wildcard rtl/*.sv))
+# With ECO=1 synthesis reads the patched copy of the RTL that flow/eco.mk
+# writes.
+ifeq ($(ECO),1)
+SYNTH_RTL_DIR := $(ECO_SOURCE)/rtl
+else
+SYNTH_RTL_DIR := rtl
+endif
+RTL_FILES     := $(sort $(wildcard $(SYNTH_RTL_DIR)/*.sv))
 SYNTH_SDC     := constraints/kiviuq_lzwd.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/kiviuq_lzwd.v
 
@@ -48,6 +55,7 @@ $(TECH_DIR)/cells.mk $(TECH_DIR)/dont_use.txt &: flow/tech_setup.py $(TECH_DIR)/
 SYNTH_ENV = SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" \
             SYNTH_LEF_FILES="$(TECH_LEF_FILE) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)" \
             DONT_USE_FILE=$(TECH_DIR)/dont_use.txt \
+            SYNTH_RTL_DIR=$(SYNTH_RTL_DIR) \
             SYNTH_GUARD_PS=$(SYNTH_GUARD_PS)
 
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl flow/layer_rc.tcl flow/margins.mk \
