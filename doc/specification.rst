@@ -1105,3 +1105,144 @@ and wire, for which 5% is 45.6 ps, so the global-route band is 5.6 ps
 short for the longest such path. The 1 GHz grade keeps 40 ps, and the
 layer RC correlation on its routed layout (1,000 worst paths within 5%)
 measures the error of that estimate directly.
+
+16 Release 1.4 ECO
+==================
+
+16.1 Start and Patch
+--------------------
+
+Release 1.4 adds ``reverse_bits`` (Kiviuq-LZWD Interface, section 3.4) to
+both grades by a functional ECO on their release 1.3 layouts. The RTL,
+bench and flow of release 1.3 stay frozen, so make rebuilds each grade's
+final database from them (``make eco-base``), and its final DEF must equal
+that of the release run byte for byte: run 10 for the 850 MHz grade (MD5
+``2d8cbf57...``) and run 11 for the 1 GHz grade (``47251dd7...``). The
+patch to the RTL and the bench stands in eco/ and is applied to a copy of
+the sources. The outline, pins, macros, power grid, clock tree and every
+base cell keep their places.
+
+The patch is derived from the base's final netlist by flow/eco_patch.py,
+one extractor at a time, as listed below. No base cell is removed or
+resized, and no base register changes its function.
+
+===========================  ===============================================
+Part                         Change in each extractor
+===========================  ===============================================
+``pending_reverse_bits``     a new scan flop, with a copy of the fan-in cone
+                             of ``pending_lsb_first`` in which
+                             ``buf_data[0]`` becomes ``buf_data[2]`` (the
+                             stream buffer's ``read_data[2]``)
+``reverse_bits``             a new scan flop, with a copy of the fan-in cone
+                             of ``lsb_first`` in which the pending and active
+                             ``lsb_first`` become their ``reverse_bits``
+                             twins
+entry select                 one XOR2 (and one XNOR2 where the select also
+                             runs inverted) of the two active flops' QN
+                             outputs, which equals ``lsb_first`` xor
+                             ``reverse_bits``
+moved pins                   the window's entry-select pins and any buffer
+                             or inverter whose whole fan-out is the window
+                             move from ``lsb_first`` to the new select
+===========================  ===============================================
+
+A cone copy takes only the gates that depend on a substituted input, and
+shares the rest (reset, job start, configuration pop). Derived on the
+release netlists before the first ECO run, the patch has the figures
+below. Design repair and hold repair add buffers to these.
+
+==============================  ==============  ==============
+Figure                          850 MHz, run 10  1 GHz, run 11
+==============================  ==============  ==============
+new flops (SDFHx1)              14              14
+copied cone gates               49              46
+select gates (XOR2, XNOR2)      10              8
+patch cells, total              73              68
+entry-select pins moved         164             114
+base cells removed or resized   0               0
+==============================  ==============  ==============
+
+16.2 Places, Scan and Clock
+---------------------------
+
+A patch cell starts at the centre of the base cells on its nets, which
+puts it among its extractor's cells on the west side of the engine
+(section 11.3), and the legalizer then finds it a free site with every
+base cell locked. Fill is removed before legalization and inserted again
+after it, so the new cells take sites that fill held. The power straps of
+section 12 run on M5 and above and block no site, and the channels
+between macro rows hold standard-cell rows like the rest of the core, so
+the legalizer treats a site under a strap or in a channel like any other.
+
+Each new flop joins a different core chain of 480 flops at the link that
+adds the least wire, between two flops whose order is otherwise kept, so
+14 of the 21 core chains grow from 480 to 481 and the longest chain stays
+at 481 flops. The scan input of the new flop takes the net that fed the
+next flop, and the next flop's scan input takes the new flop's QN, so a
+chain gains one inversion, as every link has. The chain list that the
+scan check reads is written again with the new lengths.
+
+The clock pin of each new flop joins the leaf net of its sibling
+(``pending_lsb_first`` or ``lsb_first``), which comes from the same
+extractor clock gate. The ECO report gives the clock arrival of each new
+flop against its sibling's.
+
+16.3 Timing
+-----------
+
+The patch's paths fall into the extractor's own class. Their worst slack
+today is below, timed on the release layouts in a session of their own
+with the project's constraints in func mode and sign-off's slow-corner
+extraction of each release run. The new select adds one XOR2 to the select paths,
+tens of picoseconds against hundreds of slack, so no patch path is
+expected to bind.
+
+=========================================  ===============  ===============
+Path                                       850 MHz, run 10  1 GHz, run 11
+=========================================  ===============  ===============
+``lsb_first`` to window or code select     +479.9 ps        +390.1 ps
+into ``lsb_first`` (job start)             +480.3 ps        +372.9 ps
+into ``pending_lsb_first`` (config pop)    +710.1 ps        +514.6 ps
+=========================================  ===============  ===============
+
+Hold is repaired on the patch's nets with the flow's margin of 5 ps, in
+the patch round on estimated wires and in the repair round on the
+extraction of the patched layout. A scan link from a new flop to its
+neighbour is as short as the chain's other links and takes hold buffers
+like them.
+
+16.4 Frozen Layout
+------------------
+
+Each grade's ECO configuration compares the final layout with the base's
+final database. The layout keeps its ports, pins, pin order, outline,
+placement and clock tree, with the exceptions below, each for its
+reason.
+
+==============================================  ====================================
+Exception                                       Reason
+==============================================  ====================================
+the 14 new flops as clock-tree sinks            they hang on existing leaf nets
+the 15 ``sb_*`` output buffers (850 MHz only)   moved to their pins (section 16.5)
+==============================================  ====================================
+
+The ECO configurations hold these goals on the frozen figures.
+
+==================  ============  ============  ===============================
+Figure              850 MHz       1 GHz         Basis
+==================  ============  ============  ===============================
+cells_added         at most 160   at most 150   patch cells and their repair
+cells_removed       0             0             no base cell goes
+cells_moved         at most 15    0             the sideband buffers only
+nets_rerouted       at most 500   at most 400   patch nets and shared inputs
+==================  ============  ============  ===============================
+
+16.5 Sideband Buffers of the 850 MHz Grade
+------------------------------------------
+
+In the same ECO round the 850 MHz grade moves its 15 ``sb_*`` output
+buffers to their pins and repairs their nets, as the 1 GHz grade's
+placement does (section 15.5). Three of release 1.2's five paths outside
+the layer RC limit run from sideband registers to these ports, so the
+move is a fourth attempt at that correlation miss, measured with the RC
+table unchanged.
