@@ -25,7 +25,15 @@ routed layout (trial 11b) was being built and without its results, with
 the requirements, the grade's sign-off limits, run 10's
 path classes and the drop estimate's findings to hand. It ran no layout.
 The fixes of those rows were applied to section 15 after the review, and
-rows 28, 31 and 33 were decided as their fix column says. The table below gives each finding
+rows 28, 31 and 33 were decided as their fix column says. Rows 38 to 41
+come from a review of the release 1.4 ECO (Kiviuq-LZWD Specification,
+section 16, with the RTL patch and the ECO scripts), made before the first
+ECO run. It worked job-boundary, mid-packet, reset, scan and placement
+cases by hand, compared every extractor flop's next-state function of the
+base and the patched netlists over 512 random vectors in both grades
+(no mismatch, and a mismatch when the select's exclusive-or was left out),
+and timed the patched netlists on placement estimates in scratch
+sessions. The table below gives each finding
 with its fix and the test or run that covers it. A cover marked planned does
 not exist yet in the repository. The table names the covers and records no
 results.
@@ -459,3 +467,41 @@ results.
        and 9.1 name the grade.
      - testbench runs ``test=longstring`` and ``test=workload`` at 1.000 ns,
        run 11, and none (arithmetic) for the rest
+   * - 38
+     - The scan step let new flops into the 16 chains of 480 flops only,
+       which hold engine, stack and packer flops. Each new flop's cheapest
+       link there added 66 um to 352 um of wire (1 GHz) and 101 um to 372 um
+       (850 MHz), against 2.9 um for a mean link, put the slew of all 14 new
+       QN nets over 320 ps (468 ps at worst), and in the 850 MHz grade hung
+       one new flop on a synchronizer's first stage. In chains 0 to 4 the
+       cheapest links cost 0 to 6.3 um (1 GHz).
+     - serious
+     - Any core chain may take one new flop after legalization, no chain
+       takes two, and no link next to a synchronizer stage takes one, so
+       the longest chain may grow from 481 to 482 flops (section 16.2).
+     - ECO report of run 12 (wire per link), ``make check-scan`` on run 12
+   * - 39
+     - The copied cones load base nets that the plan's timing table left
+       out: the stream buffer's ``read_valid`` net into each cone, a long
+       M6 and M7 net with 198.8 ps of slack (1 GHz), and nets with 138 ps
+       to 275 ps in both grades. Each gains a load and is routed again.
+     - minor
+     - Section 16.3 lists the shared nets, and the ECO report gives the
+       worst setup slack through each before the patch and after the
+       repair round.
+     - ECO report of run 12
+   * - 40
+     - Section 16.2 promised the clock arrival of each new flop against its
+       sibling's, but the ECO script wrote none.
+     - minor
+     - The script reports both arrivals for each new flop after each
+       round's repair.
+     - ECO report of run 12
+   * - 41
+     - The chain list was read as Tcl lists and written back without the
+       escapes of its names and with new column widths. The scan checks
+       read only the index, clock and length, so none failed.
+     - note
+     - Each line is kept as read, with only the length of a grown chain
+       replaced.
+     - ``make check-scan`` on run 12

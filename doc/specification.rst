@@ -1174,12 +1174,14 @@ section 12 run on M5 and above and block no site, and the channels
 between macro rows hold standard-cell rows like the rest of the core, so
 the legalizer treats a site under a strap or in a channel like any other.
 
-Each new flop joins a different core chain of 480 flops at the link that
-adds the least wire, between two flops whose order is otherwise kept, so
-14 of the 21 core chains grow from 480 to 481 and the longest chain stays
-at 481 flops. The scan input of the new flop takes the net that fed the
-next flop, and the next flop's scan input takes the new flop's QN, so a
-chain gains one inversion, as every link has. The chain list that the
+Each new flop joins a different core chain once it has its legal place,
+at the link that adds the least wire, between two flops whose order is
+otherwise kept. Any of the 21 core chains may take one, none takes two,
+and no link next to a synchronizer stage takes one, so 14 chains grow by
+one flop and the longest grows at most from 481 to 482 flops, well under
+the 600 of section 9.2. The scan input of the new flop takes the net that
+fed the next flop, and the next flop's scan input takes the new flop's QN,
+so a chain gains one inversion, as every link has. The chain list that the
 scan check reads is written again with the new lengths.
 
 The clock pin of each new flop joins the leaf net of its sibling
@@ -1204,6 +1206,13 @@ Path                                       850 MHz, run 10  1 GHz, run 11
 into ``lsb_first`` (job start)             +480.3 ps        +372.9 ps
 into ``pending_lsb_first`` (config pop)    +710.1 ps        +514.6 ps
 =========================================  ===============  ===============
+
+The copied cones also load base nets that the patch shares (the stream
+buffer's valid and user bits, the reset and job-start terms), and the
+moved select pins unload the old select nets. Some of these are long nets
+with 138 ps to 275 ps of slack in the release layouts. The ECO report
+gives the worst setup slack through each such net before the patch and
+after the repair round.
 
 Hold is repaired on the patch's nets with the flow's margin of 5 ps, in
 the patch round on estimated wires and in the repair round on the
