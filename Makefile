@@ -6,7 +6,9 @@ SHELL   := /bin/bash
 TOP     := kiviuq_lzwd
 STREAMS ?= 7
 GRADE   ?= 850mhz
+ECO     ?= 0
 BUILD   := build/$(GRADE)
+ECO_SOURCE := build/eco/src
 PYTHON  ?= python3
 THREADS ?= 4
 
@@ -33,6 +35,19 @@ endif
 
 include $(GRADE_SETTINGS)
 export GRADE
+
+# ECO=1 selects the release 1.4 layout: the grade's release 1.3 layout in
+# build/GRADE with the reverse_bits patch applied by flow/eco.mk, built in
+# build/GRADE/eco from the patched RTL and signed off by its own
+# configuration.
+ifeq ($(ECO),1)
+BASE_BUILD     := $(BUILD)
+BUILD          := $(BUILD)/eco
+SIGNOFF_CONFIG := $(ECO_SIGNOFF_CONFIG)
+else ifneq ($(ECO),0)
+$(error ECO must be 0 or 1)
+endif
+export ECO
 CORE_PERIOD_NS := $(shell $(PYTHON) -c 'print($(CORE_PERIOD_PS) / 1000)')
 
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
@@ -45,6 +60,7 @@ export SIGNOFF_CONFIG SIGNOFF_OUT
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 include scripts/timing.mk
 include scripts/views.mk
@@ -121,7 +137,20 @@ check-scan:
 FINAL_DEF     := $(FLOW_DIR)/final/kiviuq_lzwd.def
 FINAL_NETLIST := $(FLOW_DIR)/final/kiviuq_lzwd.v
 
-signoff: final
+# make signoff builds the release 1.3 layout, applies the ECO and signs off
+# the result; make signoff-base signs off the release 1.3 layout itself.
+.PHONY: signoff-base signoff-eco
+signoff:
+	$(MAKE) --no-print-directory eco-base ECO=0
+	$(MAKE) --no-print-directory eco-source ECO=0
+	$(MAKE) --no-print-directory signoff-eco ECO=1
+
+signoff-eco: final
+	@test "$(ECO)" = 1 || { echo "signoff-eco: run it with ECO=1"; exit 1; }
+	BUILD=$(BUILD) bash scripts/signoff.sh
+
+signoff-base: final
+	@test "$(ECO)" = 0 || { echo "signoff-base: run it with ECO=0"; exit 1; }
 	BUILD=$(BUILD) bash scripts/signoff.sh
 
 # ----------------------------------------------------------------------------

@@ -56,8 +56,17 @@ cts:   $(FLOW_DIR)/cts/kiviuq_lzwd.def $(FLOW_DIR)/cts/report.txt $(FLOW_DIR)/ct
 grt:   $(FLOW_DIR)/grt/kiviuq_lzwd.def $(FLOW_DIR)/grt/report.txt
 route: $(FLOW_DIR)/route/kiviuq_lzwd.def $(FLOW_DIR)/route/report.txt
 eco: $(FLOW_DIR)/eco/kiviuq_lzwd.def
+ifeq ($(ECO),1)
+final: $(addprefix $(FLOW_DIR)/final/kiviuq_lzwd.,odb def v sdc gds png) $(FLOW_DIR)/final/report.txt \
+       $(FLOW_DIR)/final/kiviuq_lzwd_patch.png
+else
 final: $(addprefix $(FLOW_DIR)/final/kiviuq_lzwd.,odb def v sdc gds png) $(FLOW_DIR)/final/report.txt \
        $(foreach stage,place cts grt route,$(FLOW_DIR)/$(stage)/report.txt) $(FLOW_DIR)/cts/macro_clocks.txt
+endif
+
+# The stages up to the hold ECO build the release layout. With ECO=1,
+# flow/eco.mk gives the routed and repaired stages in their place.
+ifneq ($(ECO),1)
 
 # ----------------------------------------------------------------------------
 # Netlist in
@@ -148,6 +157,8 @@ $(FLOW_DIR)/eco/kiviuq_lzwd.odb: $(FLOW_DIR)/route/kiviuq_lzwd.odb $(FLOW_DIR)/r
 	$(call save_stage,eco,5_route,5_route)
 
 $(FLOW_DIR)/eco/kiviuq_lzwd.def: $(FLOW_DIR)/eco/kiviuq_lzwd.odb
+
+endif
 
 # ----------------------------------------------------------------------------
 # Final database, netlist and GDS
@@ -255,7 +266,8 @@ $(FLOW_DIR)/%/report.txt: $(FLOW_DIR)/%/kiviuq_lzwd.odb $(FLOW_SDC) flow/stage_r
 	    "$$(grep -h 'Elapsed time' $$log | tail -1 | cut -d' ' -f3 | cut -d'[' -f1)"; \
 	done > $(@D)/stage_times.txt
 	$(PYTHON) flow/route_figures.py --stage $* --logs $(FLOW_LOGS) --results $(FLOW_RESULTS) \
-	  --reports $(FLOW_DIR)/reports/asap7/kiviuq_lzwd/base > $(@D)/route_figures.txt
+	  --reports $(FLOW_DIR)/reports/asap7/kiviuq_lzwd/base $(if $(filter 1,$(ECO)),--eco $(ECO_DIR)) \
+	  > $(@D)/route_figures.txt
 	{ for mode in $(REPORT_MODES); do cat $(@D)/summary_$$mode.txt; echo; done; \
 	  cat $(@D)/route_figures.txt; echo; \
 	  echo "Run time by step (min:s)"; echo; cat $(@D)/stage_times.txt; \

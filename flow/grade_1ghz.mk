@@ -34,3 +34,11 @@ export PDN_M8_PITCH = 21.6
 # spacing. Spacing goes to the 410 of least slack, release 1.2's count.
 export LATE_NET_SLACK_PS      = 200
 export LATE_NET_SPACING_COUNT = 410
+
+# ----------------------------------------------------------------------------
+# Release 1.4 ECO
+# ----------------------------------------------------------------------------
+
+ECO_SIGNOFF_CONFIG := signoff/kiviuq_lzwd_1ghz_eco.toml
+ECO_BASE_RUN       := run 11
+ECO_BASE_DEF_MD5   := 47251dd76994d69402479fac047a227a

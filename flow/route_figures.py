@@ -15,9 +15,28 @@ def main():
     parser.add_argument("--logs", required=True, type=pathlib.Path)
     parser.add_argument("--reports", required=True, type=pathlib.Path)
     parser.add_argument("--results", required=True, type=pathlib.Path)
+    parser.add_argument("--eco", type=pathlib.Path,
+                        help="an ECO's folder: its rounds' router figures replace the flow's")
     args = parser.parse_args()
 
     rows = []
+
+    # An ECO's rounds route incrementally. Their detailed route's violations
+    # by iteration come from each round's log and the violations left from
+    # its report.
+    if args.eco:
+        for round_name in ("patch", "repair"):
+            report = args.reports / f"eco_route_drc_{round_name}.rpt"
+            log = args.eco / f"{round_name}.log"
+            if not report.exists() or not log.exists():
+                sys.exit(f"route_figures.py: {report} or {log} is missing")
+            violations = len(re.findall(r"violation type", report.read_text(errors="replace")))
+            rows.append((f"eco_{round_name}_router_violations", str(violations)))
+            iterations = re.findall(r"Number of violations = (\d+)", log.read_text(errors="replace"))
+            if not iterations:
+                sys.exit(f"route_figures.py: no iteration count in {log}")
+            rows.append((f"eco_{round_name}_violations_by_iteration", " ".join(iterations)))
+        args.stage = "eco"
 
     # Global route: the congestion report of the stage's last global route.
     # The router writes one only where edges overflow, so a report older

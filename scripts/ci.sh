@@ -27,14 +27,18 @@ step() {
 # Model, bench and sign-off's source checks of both grades
 # ----------------------------------------------------------------------------
 
-# The walk-limit bench goes first: it builds the 850 MHz grade's cell lists
-# before the layout lane reaches that grade.
+# The model, bench and sign-off's source checks run on the release 1.4
+# sources, which make eco-source writes from the frozen ones and the
+# patches in eco/, and the layout lane waits for them. The walk-limit bench
+# builds the 850 MHz grade's cell lists before the layout lane reaches that
+# grade.
 function_lane() {
+  step eco-source        make eco-source
   step walk-limit        make check-walk-limit
-  step model             python3 -m pytest -q -p no:cacheprovider model
-  step function          signoff run signoff/kiviuq_lzwd.toml --only lock,design,bench,coverage,mutants \
+  step model             python3 -m pytest -q -p no:cacheprovider build/eco/src/model
+  step function          signoff run signoff/kiviuq_lzwd_eco.toml --only lock,design,bench,coverage,mutants \
                            --out build/ci/signoff/function -j 8
-  step function-1ghz     signoff run signoff/kiviuq_lzwd_1ghz.toml --only lock,design,bench \
+  step function-1ghz     signoff run signoff/kiviuq_lzwd_1ghz_eco.toml --only lock,design,bench \
                            --out build/ci/signoff/function_1ghz -j 8
 }
 
@@ -42,11 +46,19 @@ function_lane() {
 # Synthesis, layout through placement, equivalence, early sign-off
 # ----------------------------------------------------------------------------
 
-# The 1 GHz grade first, then the 850 MHz grade
+# For each grade, the patched RTL is synthesized and proved equal to its
+# netlist, and the release 1.3 layout that the ECO starts from is built
+# through placement and checked. The ECO itself needs the routed layout,
+# which CI does not build. The 1 GHz grade goes first.
 layout_lane() {
   local grade config
+  until [ -f build/eco/src/.patched ] || [ -f build/ci/eco-source.result ]; do
+    sleep 5
+  done
   for grade in 1ghz 850mhz; do
     config=signoff/kiviuq_lzwd$([ "$grade" = 1ghz ] && echo _1ghz).toml
+    step eco-synth-$grade    make synth GRADE=$grade ECO=1
+    step eco-equiv-$grade    make equiv GRADE=$grade ECO=1
     step synth-$grade        make synth GRADE=$grade
     step place-$grade        make place GRADE=$grade
     step place-checks-$grade make check-place GRADE=$grade
@@ -79,4 +91,4 @@ for result in build/ci/*.result; do
   fi
 done
 echo "$passed passed, $failed failed"
-[ "$passed" -eq 16 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 21 ] && [ "$failed" -eq 0 ]
