@@ -479,6 +479,9 @@ results.
      - Any core chain may take one new flop after legalization, no chain
        takes two, and no link next to a synchronizer stage takes one, so
        the longest chain may grow from 481 to 482 flops (section 16.2).
+       The siblings lie on six chains, so in run 12 the links still add
+       0 um to 192 um (1 GHz) and 0.1 um to 251 um (850 MHz), and design
+       repair buffers them.
      - ECO report of run 12 (wire per link), ``make check-scan`` on run 12
    * - 39
      - The copied cones load base nets that the plan's timing table left

@@ -1179,10 +1179,14 @@ at the link that adds the least wire, between two flops whose order is
 otherwise kept. Any of the 21 core chains may take one, none takes two,
 and no link next to a synchronizer stage takes one, so 14 chains grow by
 one flop and the longest grows at most from 481 to 482 flops, well under
-the 600 of section 9.2. The scan input of the new flop takes the net that
-fed the next flop, and the next flop's scan input takes the new flop's QN,
-so a chain gains one inversion, as every link has. The chain list that the
-scan check reads is written again with the new lengths.
+the 600 of section 9.2. The 14 sibling flops lie on only six chains
+(0 to 5), so most new flops must join a chain that passes further away,
+and a link can add up to about 250 um of wire. Design repair in the patch
+round buffers such a link where its slew or load needs it. The scan input
+of the new flop takes the net that fed the next flop, and the next flop's
+scan input takes the new flop's QN, so a chain gains one inversion, as
+every link has. The chain list that the scan check reads is written again
+with the new lengths.
 
 The clock pin of each new flop joins the leaf net of its sibling
 (``pending_lsb_first`` or ``lsb_first``), which comes from the same
@@ -1216,9 +1220,9 @@ after the repair round.
 
 Hold is repaired on the patch's nets with the flow's margin of 5 ps, in
 the patch round on estimated wires and in the repair round on the
-extraction of the patched layout. A scan link from a new flop to its
-neighbour is as short as the chain's other links and takes hold buffers
-like them.
+extraction of the patched layout. The long scan links of section 16.2
+are timed like every other link, for setup in shift mode and for hold in
+both modes.
 
 16.4 Frozen Layout
 ------------------
