@@ -60,6 +60,13 @@ BASE_CHAINS := $(BASE_FLOW)/reports/asap7/kiviuq_lzwd/base/scan_chains.txt
 ECO_DIR     := $(BUILD)/patch
 ECO_CHAINS  := $(FLOW_DIR)/reports/asap7/kiviuq_lzwd/base/scan_chains.txt
 
+# The stage margins of an ECO layout are those of the base's stages, with
+# the ECO's sign-off at the end.
+MARGIN_SYNTH    ?= $(BASE_BUILD)/synth/stage_slack.txt
+MARGIN_PLACE_DB ?= $(BASE_FLOW)/place/kiviuq_lzwd.odb
+MARGIN_CTS_DB   ?= $(BASE_FLOW)/cts/kiviuq_lzwd.odb
+MARGIN_GRT_DB   ?= $(BASE_FLOW)/results/asap7/kiviuq_lzwd/base/5_1_grt.odb
+
 ECO_SETUP_MARGIN_PS ?= 10
 ECO_HOLD_MARGIN_PS  ?= 5
 ECO_EXTRACTOR       ?= openroad
