@@ -123,6 +123,21 @@ $(FLOW_DIR)/eco/kiviuq_lzwd.odb: $(FLOW_DIR)/route/kiviuq_lzwd.odb $(FLOW_DIR)/r
 
 $(FLOW_DIR)/eco/kiviuq_lzwd.def: $(FLOW_DIR)/eco/kiviuq_lzwd.odb
 
+# Worst setup and hold path through the patch's cells at the slow and the
+# fast corner, on sign-off's extraction of each, one session a corner
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_DIR)/paths
+	@for corner in SS FF; do \
+	  libs="$(SLOW_LIB_FILES)"; [ $$corner = FF ] && libs="$(FAST_LIB_FILES)"; \
+	  ECO_PATHS_DB=$(FLOW_DIR)/final/kiviuq_lzwd.odb ECO_PATHS_LIBS="$$libs" ECO_PATHS_SDC=$(FLOW_SDC) \
+	  ECO_PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef ECO_PATHS_CELLS=$(ECO_DIR)/cells.txt \
+	  ECO_PATHS_CORNER=$$corner ECO_PATHS_OUT=$(ECO_DIR)/paths/$$corner.txt \
+	    $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/eco_paths.tcl \
+	    > $(ECO_DIR)/paths/$$corner.log 2>&1 || { tail -5 $(ECO_DIR)/paths/$$corner.log; exit 1; }; \
+	done
+	@cat $(ECO_DIR)/paths/SS.txt $(ECO_DIR)/paths/FF.txt
+
 # The final layout's picture with the patch's cells circled
 $(FLOW_DIR)/final/kiviuq_lzwd_patch.png: $(FLOW_DIR)/final/kiviuq_lzwd.def $(FLOW_DIR)/final/kiviuq_lzwd.png \
                                           $(FLOW_DIR)/eco/kiviuq_lzwd.odb flow/eco_picture.tcl flow/eco_marks.py
