@@ -585,3 +585,77 @@ VSS    1.82% (12.7 mV)  0.68% (4.8 mV)    stream 6 stack macro (423.6, 44.1)
 
 What section 6 says of the top's share of the drop and the feeds along
 the straps holds for this grade too.
+
+12 Release 1.4
+==============
+
+12.1 What Changes for the Top
+-----------------------------
+
+Release 1.4 adds ``reverse_bits``, bit 2 of the configuration beat
+(Kiviuq-LZWD Interface, section 3.4). A controller that sends a TIFF strip
+with FillOrder 2 sets it with the usual ``lsb_first`` = 0 and
+``early_change`` = 1. The reset value is 0, so a controller that leaves
+bit 2 clear sees release 1.3's behaviour. Bits 63:3 stay reserved and are
+ignored.
+
+Both grades were changed by an ECO on their release 1.3 layouts (run 12),
+so the outline, pins, pin order, macros, power grid and clock tree are
+those of sections 3 to 7 and 11. The hand-off files of release 1.4 are
+committed in ``views/eco/`` (850 MHz) and ``views/1ghz/eco/`` (1 GHz),
+and ``make views ECO=1`` writes them into ``build/GRADE/eco/views``. The
+release 1.3 files stay in ``views/`` and ``views/1ghz/`` for the layouts
+that release built. The differences are listed below.
+
+==============================  ==============================================
+Item                            Release 1.4 against release 1.3
+==============================  ==============================================
+abstract LEF                    the same pins, obstructions and outline; only
+                                the first line, which names the layout,
+                                differs
+Liberty, 1 GHz grade            the same 1,340 tables; none moves by 5 ps or
+                                more, 44 by more than 1 ps at the slow corner,
+                                the largest ``s_axis_room[*]`` from
+                                ``core_clk`` (2.2 ps)
+Liberty, 850 MHz grade          ``sb_*`` outputs 30 to 66 ps faster and with
+                                output transitions up to 145 ps shorter (their
+                                buffers moved to the pins), the largest other
+                                change ``s_axis_room[*]`` (3.4 ps at the slow
+                                corner) and ``scan_in[13]`` setup (5.6 ps)
+``sb_*`` pin load, 850 MHz      that of the buffer alone, as in the 1 GHz
+                                grade (section 11.1)
+scan chains                     14 of the 21 core chains one flop longer
+                                (section 12.2)
+clock tree                      14 new sinks on existing leaf nets
+==============================  ==============================================
+
+The ``s_axis_room`` and ``scan_in[13]`` changes come from nets that the ECO
+routed again: the copied cones of the patch take new loads on the core
+reset's buffer nets, through which the core reset forces ``s_axis_room``
+low, and a new flop joined chain 13. ``scripts/lib_compare.py`` compares two
+views table by table and gave the figures above. A table whose axes the
+model writer chose afresh (up to 129 of the 850 MHz grade's, all on
+``sb_*`` pins, and up to 24 of the 1 GHz grade's) is compared at its first
+entry alone.
+
+12.2 Scan Chains
+----------------
+
+Each of the 14 new flops joined a different core chain, so the chains of
+release 1.4 are as below in both grades. A chain of odd length delivers the
+complement of the bit shifted in, so chains 0 to 13 change their output
+polarity against section 9.
+
+=========  ========  ========================================  =====  ========
+Chains     Clock     Ports                                     Flops  Output
+=========  ========  ========================================  =====  ========
+0 to 4     core_clk  ``scan_in[4:0]``, ``scan_out[4:0]``       482    true
+5 to 13    core_clk  ``scan_in[13:5]``, ``scan_out[13:5]``     481    inverted
+14 to 20   core_clk  ``scan_in[20:14]``, ``scan_out[20:14]``   480    true
+21 to 25   fab_clk   ``scan_in[25:21]``, ``scan_out[25:21]``   431    inverted
+26 to 31   fab_clk   ``scan_in[31:26]``, ``scan_out[31:26]``   430    true
+=========  ========  ========================================  =====  ========
+
+A full shift now takes 1,704 cycles in the project's shift check, against
+1,701, since its patterns are three times the longest chain and 258 bits
+more.
