@@ -659,3 +659,18 @@ Chains     Clock     Ports                                     Flops  Output
 A full shift now takes 1,704 cycles in the project's shift check, against
 1,701, since its patterns are three times the longest chain and 258 bits
 more.
+
+12.3 Power
+----------
+
+The grids are unchanged. Sign-off analysed the static drop of run 12 with
+the workload's power at the typical corner. The workload run now carries
+the ``reverse_bits`` phase after the release 1.3 workload. The figures are
+below, each at the stream 6 stack macro (423.6, 44.1) as in release 1.3.
+
+=======  ==============  ============  ============
+Grade    Power           VDD drop      VSS drop
+=======  ==============  ============  ============
+850 MHz  130.7 mW        2.36%         2.35%
+1 GHz    153.0 mW        1.79%         1.82%
+=======  ==============  ============  ============

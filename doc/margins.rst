@@ -32,6 +32,11 @@ clock tree         60          +12.2         +13.2         +13.2         +65.1  
 global route       40          +51.5         +95.5         +52.9         +117.4        +60.7
 =================  ==========  ============  ============  ============  ============  ============
 
+Run 12, the release 1.4 ECO (commit 213e21c), starts from the routed
+layouts of runs 10 and 11, so its stages before sign-off are theirs, and
+``make check-margins`` on it reads those stages. Its sign-off slack is
++178.3 ps at 850 MHz and +93.3 ps at 1 GHz.
+
 Runs 07 to 10 are the 850 MHz grade (1.176 ns). Run 11 (commit 12df909)
 is the 1 GHz grade, with ``core_clk`` at 1.000 ns, which met every band
 with the bands unchanged. The bands carry over to that grade in

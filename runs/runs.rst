@@ -21,6 +21,9 @@ The trials of run 10 give the flow's own final report (func mode), and
 byte). Runs 01 to 10 are the 850 MHz grade. Run 11 and its trials are the
 1 GHz grade (``core_clk`` at 1.000 ns), whose trials give the flow's own
 final report like those of run 10; 11d built the same layout as run 11.
+Run 12 is the release 1.4 ECO on both grades' release layouts (one row
+for each grade); 12a gives the flow's own final report of the ECO layout,
+which run 12 built again byte for byte, and 12b was stopped in sign-off.
 
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
 Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cells (um2)  Record
@@ -66,4 +69,9 @@ Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cell
 11d   26 Dec 20:35    final       +95.0    0       +16.0   0         0      10,296 flow  11_release_1_3.rst (trial)
 11e   26 Dec 20:55    final       +88.1    0       +15.9   0         0      10,302 flow  11_release_1_3.rst (trial)
 11    26 Dec 20:49    sign-off    +93.4    0       +15.3   0         0      9,882        11_release_1_3.rst
+12a   27 Dec 00:43    ECO final   +94.9    0       +16.0   0         0      n/k          12_release_1_4.rst (1 GHz)
+12a   27 Dec 00:43    ECO final   +167.0   0       +15.8   0         0      n/k          12_release_1_4.rst (850 MHz)
+12b   27 Dec 01:53    sign-off    n/k      n/k     n/k     0         n/k    n/k          12_release_1_4.rst (stopped)
+12    27 Dec 03:39    sign-off    +178.3   0       +15.9   0         0      9,852        12_release_1_4.rst (850 MHz)
+12    27 Dec 04:39    sign-off    +93.3    0       +15.3   0         0      9,893        12_release_1_4.rst (1 GHz)
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
