@@ -137,10 +137,30 @@ check-scan:
 FINAL_DEF     := $(FLOW_DIR)/final/kiviuq_lzwd.def
 FINAL_NETLIST := $(FLOW_DIR)/final/kiviuq_lzwd.v
 
-# make signoff builds the release 1.3 layout, applies the ECO and signs off
-# the result; make signoff-base signs off the release 1.3 layout itself.
-.PHONY: signoff-base signoff-eco
+# make signoff builds and signs off both grades, one after the other, from
+# a clean checkout. Each grade's release 1.3 layout is rebuilt and checked
+# against its released DEF, the ECO is applied, and the result is signed
+# off. The layouts are built with the 8 threads that the released DEFs were
+# built with, and sign-off runs 8 jobs. Two sign-offs at 8 jobs each side
+# by side ran out of the machine's 47 GB in run 12, so the grades never run
+# at once. make signoff-grade does one grade, and make signoff-base signs
+# off the release 1.3 layout itself.
+SIGNOFF_GRADES  := 850mhz 1ghz
+LAYOUT_THREADS  := 8
+SIGNOFF_JOBS    := 8
+export SIGNOFF_JOBS
+
+.PHONY: signoff-grade signoff-base signoff-eco
 signoff:
+	@failed=; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "==== sign-off of the $$grade grade, $$(date -u +%FT%TZ)"; \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade THREADS=$(LAYOUT_THREADS) || failed="$$failed $$grade"; \
+	done; \
+	echo "==== end, $$(date -u +%FT%TZ)"; \
+	test -z "$$failed" || { echo "signoff: failed grades:$$failed"; exit 1; }
+
+signoff-grade:
 	$(MAKE) --no-print-directory eco-base ECO=0
 	$(MAKE) --no-print-directory eco-source ECO=0
 	$(MAKE) --no-print-directory signoff-eco ECO=1

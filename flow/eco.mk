@@ -148,3 +148,20 @@ $(FLOW_DIR)/final/kiviuq_lzwd_patch.png: $(FLOW_DIR)/final/kiviuq_lzwd.def $(FLO
 	  --picture $(FLOW_DIR)/final/kiviuq_lzwd.png --output $@ --convert $(IMAGE_CONVERT)
 
 endif
+
+# ----------------------------------------------------------------------------
+# Patched RTL at other stream counts
+# ----------------------------------------------------------------------------
+
+# The layout stays at seven streams. The patched RTL is synthesized at each
+# count in STREAMS_SYNTH into a folder of its own, and each netlist is
+# proved equal to the RTL at that count.
+STREAMS_SYNTH ?= 5 8
+
+.PHONY: synth-streams
+
+synth-streams: eco-source
+	@for streams in $(STREAMS_SYNTH); do \
+	  $(MAKE) --no-print-directory synth equiv ECO=1 STREAMS=$$streams \
+	    SYNTH_DIR=build/$(GRADE)/eco/streams_$$streams/synth || exit 1; \
+	done

@@ -40,7 +40,7 @@ step views          make views GRADE=$GRADE
 
 # The sign-off command itself, both modes, every check. SIGNOFF_ARGS can
 # add --record once the figures have moved.
-step signoff        signoff run "$SIGNOFF_CONFIG" -j 8 --out "$SIGNOFF_OUT" ${SIGNOFF_ARGS:-}
+step signoff        signoff run "$SIGNOFF_CONFIG" -j "${SIGNOFF_JOBS:-8}" --out "$SIGNOFF_OUT" ${SIGNOFF_ARGS:-}
 
 # Own checks of the targets that the command does not measure
 step scan           make check-scan GRADE=$GRADE SCAN_STAGE=final
