@@ -156,11 +156,13 @@ and the 850 MHz grade's own checks shared the machine's 47 GB. It was run
 again alone on the same build, with ``-j 4`` in place of 8 (02:38 UTC),
 and the three own checks that read its outputs (stage margins, views
 check, idle power) were run again after it. The ``--release`` runs used
-``-j 4`` as well, on the same layouts. The clone stood in /work,
-beside the lead's copy of the locked limits, and the lock check of every
-run 12 sign-off found them included. Run 11's clean clone stood
-elsewhere and saw an older copy, without the 1 GHz limits, and its lock
-check noted that no locked limits file was included. The verdicts are below.
+``-j 4`` as well, on the same layouts. Sign-off's lock check compares
+the project's copies of the locked limits (``signoff/*.limits.toml``)
+with the locked files that stand beside the project in the lock folder.
+In every run 12 sign-off it passed, with the line ``PASS  lock  1 of 1
+items passed``. Run 11's clean clone stood where the lock folder held an
+older set without the 1 GHz limits, and its lock check noted that no
+locked limits file was included. The verdicts are below.
 
 ==========================================  ==========================================  ===================
 Run                                         Verdict                                     Ended (UTC)
