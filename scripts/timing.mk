@@ -174,9 +174,11 @@ check-margins:
 # Clock latency from the clock ports to the register and macro clock pins of
 # the final layout, and the worst slack of the paths at the macros, one
 # corner a session with sign-off's SPEF of that corner. The macros have a
-# typical view only, so every corner reads that one.
+# typical view only, so every corner reads that one. The database is the
+# saved final one beside the final DEF, because any later flow step may
+# overwrite the flow's results folder.
 HANDOFF_DIR       ?= $(BUILD)/checks/handoff
-HANDOFF_DB        ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_DB        ?= $(FLOW_DIR)/final/kiviuq_lzwd.odb
 HANDOFF_SPEF_DIR  ?= $(SIGNOFF_OUT)/parasitics
 TYPICAL_LIB_FILES  = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
 
