@@ -180,26 +180,32 @@ fab_clk    1.876 ns     10 ns         55 ps                8 ps
 
 The block has its own clock tree from each clock port. Its latency, from the
 port to the clock pins of the registers and of the macros, is given below at
-each corner for run 10. It was read with the router's timer on the run 10
-final layout, with sign-off's SPEF of each corner (``make handoff-timing``).
-Each pin counts midway between its early and late arrival, so the derates of
-the constraints cancel. The mean at the registers agrees with sign-off's
-clock arrival figures of run 10 to within the 0.1 ps step of the table at
-every corner.
+each corner for run 12's layout, read with ``make handoff-timing`` on
+27 December 2026. The command times the final database with the router's
+timer and with the SPEF of each corner that sign-off extracted from the same
+final DEF (round 12a of run 12, whose final DEFs are run 12's). Each pin
+counts midway between its early and late arrival, so the derates of the
+constraints cancel. The 14 ``reverse_bits`` flops of release 1.4 are among
+the ``core_clk`` registers. The mean at the registers agrees with the clock
+arrival that the same sign-off run gives at the same registers to within
+the 0.1 ps step of the table at every corner.
 
 =========  ======  =========  ======  =========  =========  =============
 Clock      Corner  Sinks      Count   Least ps   Mean ps    Greatest ps
 =========  ======  =========  ======  =========  =========  =============
-core_clk   SS      registers  10,087  262.5      280.7      323.4
-core_clk   SS      macros     21      235.4      248.5      262.7
-fab_clk    SS      registers  4,737   222.5      230.0      238.4
-core_clk   TT      registers  10,087  197.7      207.6      231.5
-core_clk   TT      macros     21      170.5      184.0      195.6
-fab_clk    TT      registers  4,737   160.2      168.4      176.4
-core_clk   FF      registers  10,087  155.2      166.8      184.7
-core_clk   FF      macros     21      134.5      148.0      158.8
-fab_clk    FF      registers  4,737   124.9      134.1      141.8
+core_clk   SS      registers  10,101  262.5      280.8      323.4
+core_clk   SS      macros     21      235.5      248.6      262.7
+fab_clk    SS      registers  4,737   222.8      230.3      238.7
+core_clk   TT      registers  10,101  197.7      207.7      231.5
+core_clk   TT      macros     21      170.6      184.0      195.6
+fab_clk    TT      registers  4,737   160.4      168.6      176.6
+core_clk   FF      registers  10,101  155.2      166.9      185.5
+core_clk   FF      macros     21      134.5      148.1      158.9
+fab_clk    FF      registers  4,737   125.0      134.2      141.9
 =========  ======  =========  ======  =========  =========  =============
+
+Against run 10's layout, the release 1.3 layout of this grade, no mean moved
+by more than 0.3 ps and no greatest figure by more than 0.8 ps.
 
 The top's clock tree should treat each clock port as a sink whose insertion
 delay is the mean latency at the registers, so that the block's registers
@@ -526,29 +532,30 @@ committed LEF and Liberty files with them.
 ------------------
 
 The latency from each clock port to the clock pins of the registers and
-macros is given below at each corner for run 11, read as section 4
-describes (``make handoff-timing GRADE=1ghz``, with sign-off's SPEF of
-each corner). The mean at the registers agrees with sign-off's clock
-arrival figures of run 11 (261.5, 192.4 and 153.7 ps for ``core_clk``)
-to within 0.1 ps.
+macros is given below at each corner for run 12's 1 GHz layout, read as
+section 4 describes with ``make handoff-timing GRADE=1ghz ECO=1`` on
+27 December 2026. The mean at the registers agrees with the clock arrival
+that sign-off gives at the same registers (261.7, 192.5 and 153.8 ps for
+``core_clk``) to within 0.1 ps.
 
 =========  ======  =========  ======  =========  =========  =============
 Clock      Corner  Sinks      Count   Least ps   Mean ps    Greatest ps
 =========  ======  =========  ======  =========  =========  =============
-core_clk   SS      registers  10,087  245.3      261.6      299.8
-core_clk   SS      macros     21      211.2      240.2      258.6
-fab_clk    SS      registers  4,737   217.0      221.4      232.1
-core_clk   TT      registers  10,087  181.8      192.4      223.2
+core_clk   SS      registers  10,101  245.3      261.7      300.0
+core_clk   SS      macros     21      211.2      240.3      258.6
+fab_clk    SS      registers  4,737   217.4      221.7      232.3
+core_clk   TT      registers  10,101  181.8      192.5      223.4
 core_clk   TT      macros     21      155.2      179.6      194.8
-fab_clk    TT      registers  4,737   159.1      164.8      171.4
-core_clk   FF      registers  10,087  143.3      153.7      178.7
-core_clk   FF      macros     21      123.7      145.6      159.1
-fab_clk    FF      registers  4,737   127.2      133.3      138.3
+fab_clk    TT      registers  4,737   159.4      165.0      171.5
+core_clk   FF      registers  10,101  143.3      153.8      178.8
+core_clk   FF      macros     21      123.7      145.7      159.2
+fab_clk    FF      registers  4,737   127.5      133.5      138.4
 =========  ======  =========  ======  =========  =========  =============
 
-The ``core_clk`` tree is 19 ps shorter at SS than the 850 MHz grade's
-(280.7 ps mean), so a top that builds both grades balances each to its
-own figure.
+Against run 11's layout, the release 1.3 layout of this grade, no figure
+moved by more than 0.4 ps. The ``core_clk`` tree is 19 ps shorter at SS
+than the 850 MHz grade's (280.8 ps mean), so a top that builds both grades
+balances each to its own figure.
 
 11.3 Port Arcs
 --------------
