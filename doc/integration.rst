@@ -24,44 +24,55 @@ at the SS corner.
 
 The transfer rules for the source, the sink and the controller are given in
 Kiviuq-LZWD Interface, and the structure and budgets behind the figures here
-in Kiviuq-LZWD Specification. Every figure here was read from run 10, the
-release 1.2 run, which built commit 67afee5 from a clean clone, unless
-another source is named. Its sign-off command (signoff 1.6d) gave the
-verdict PASS.
+in Kiviuq-LZWD Specification. The notes give release 1.4, which run 12
+built from a clean clone of commit 213e21c. Run 12 put the ``reverse_bits``
+ECO into each grade's release 1.3 layout (run 10's at 850 MHz, run 11's at
+1 GHz), and its sign-off command (signoff 1.6d) gave the verdict PASS for
+both grades. Every figure names the run whose layout it was read from. A
+figure that was read on a release 1.3 layout says so, and says what
+release 1.4 changes in it. Section 12 lists what changed for the top.
 
-Some figures were not read again for run 10. The grid pitches of section 6
-and the keep-out distances of section 7 come from the flow scripts, which
-give the 850 MHz grade the same values as in run 07. The proposed 2 um halo around the block has not been
-tried on a top.
+The grid pitches of section 6 and the keep-out distances of section 7 come
+from the flow scripts, which give the 850 MHz grade the same values as in
+run 07, and the ECO changed neither. The proposed 2 um halo around the
+block has not been tried on a top.
 
-The main physical figures of run 10 are listed below.
+The main physical figures of run 12's 850 MHz layout are listed below.
 
 ==============================  ==========================================
 Item                            Value
 ==============================  ==========================================
 die (outline)                   438.102 x 293.490 um, 128,578.6 um2
 core                            433.782 x 289.170 um, 2.160 um inside
-cells at synthesis              49,816
-placed cells (sign-off count)   58,176
-utilization                     53.81%
+cells at synthesis              49,935
+placed cells (sign-off count)   58,271
+utilization                     53.82%
 routing layers                  M2 to M7 for signals, M8 and M9 for power
 ==============================  ==========================================
+
+The cells at synthesis are sign-off's count for run 12's synthesis of the
+patched RTL, from which the patch was derived. The layout itself keeps
+release 1.3's 58,176 placed cells and adds the patch's 95. The placed cells
+were counted in run 12's final DEF as sign-off counts them, without the
+macros and the fill, tap and decap cells. The utilization is the
+standard cells (9,852 um2 in sign-off), the tap cells (414 um2) and the
+macros (57,249 um2) over the core.
 
 2 Hand-off Files
 ================
 
-``make views`` writes the hand-off files from the final layout into
-``build/850mhz/views`` (``build/1ghz/views`` with ``GRADE=1ghz``). The
-abstract LEF and the three Liberty files are also committed under
-``views/``, so that the top can be built without a layout
-run. The committed files are those of run 10 and match the ones that its
-``make views`` wrote byte for byte. The Liberty files carry the setup tables
-shifted as described below. The LEF differs from run 09's only in the
-shapes of the 94 output-stream and sideband pins, which moved (section 3).
-The files are listed below.
+``make views ECO=1`` writes the hand-off files of release 1.4 from the
+final layout into ``build/850mhz/eco/views`` (``build/1ghz/eco/views`` with
+``GRADE=1ghz``). The abstract LEF and the three Liberty files are also
+committed, so that the top can be built without a layout run. Release 1.4's
+are in ``views/eco`` and ``views/1ghz/eco``, and release 1.3's stay in
+``views`` and ``views/1ghz``. The release 1.4 files match byte for byte the
+ones that run 12's ``make views`` wrote. The Liberty files carry the setup
+tables shifted as described below. The LEF differs from release 1.3's only
+in its first line, which names the layout. The files are listed below.
 
 =========  ==============================  ===========  ===============================================
-View       File in ``build/GRADE/views``   Committed    Contents
+View       File                            Committed    Contents
 =========  ==============================  ===========  ===============================================
 GDS        ``kiviuq_lzwd.gds``             no           layout with standard cells and macros merged
 LEF        ``kiviuq_lzwd.lef``             yes          abstract with outline, pins and obstructions
@@ -95,9 +106,10 @@ The parasitics are extracted once, in OpenROAD from the final DEF with the
 platform's via resistance on the cut layers, as sign-off extracts them.
 ASAP7 has one set of extraction rules, so the three corner files are copies
 of ``kiviuq_lzwd.spef`` and differ only in the corner they are read with.
-On run 10 the views' SPEF differs from sign-off's SS, TT and FF files only
-in its date line. The hold repair after routing extracts in the same way,
-so the layout was repaired on the parasitics that sign-off reads.
+On run 12's layouts of both grades the views' SPEF differs from sign-off's
+SS, TT and FF files (round 12a's sign-off run) only in its date line. The hold repair after routing
+and the ECO's repair round extract in the same way, so the layout was
+repaired on the parasitics that sign-off reads.
 
 Each Liberty file is written in a session that loads its corner alone,
 because with several corners loaded the fast model takes the slow
@@ -111,8 +123,9 @@ on the paths from the inputs. In ASAP7 these are the CON to SN arcs of the
 full and half adders, which flat timing takes. Each Liberty session
 therefore times every input flat with and without those arcs, and shifts
 each setup or hold table whose arc differs by the difference, marked by a
-comment in the file. The shifts on the run 10 layout are listed below in
-ps, from the logs of its ``make views``. No hold table changed. The
+comment in the file. The shifts on run 12's 850 MHz layout are listed below
+in ps, from the logs of ``make views ECO=1`` in ``build/850mhz/eco/views``,
+and they equal run 10's. No hold table changed. The
 clock-to-output arcs are left as written, because the writer follows the
 adders' arcs on the paths to the outputs (seen on a test netlist of two
 adders).
@@ -129,13 +142,14 @@ Port                   Arc         SS     TT     FF
 
 ``make check-views`` compares the arcs of 25 ports in each Liberty file
 with flat timing of the extracted block, at zero transition on the ports,
-within 5 ps. On the run 10 layout, in the release's own run of the check,
-every arc of the committed files lies within 0.5 ps. Before the shift the
-setup of ``s_axis_tdest[1]`` at SS would have lain 7.4 ps under flat
-timing. That figure is the check's difference less the shift, because the
-check was not run again on unshifted models for run 10. Sign-off's timer
-follows the adders' arcs in flat timing, as the router does. On run 10
-this was read only in sign-off's SS setup report, whose path from
+within 5 ps. In run 12's own run of the check, every arc of the committed
+files lies within 0.6 ps at 850 MHz and 0.7 ps at 1 GHz. On run 10's
+layout the setup of ``s_axis_tdest[1]`` at SS would have lain 7.4 ps under
+flat timing before the shift. That figure is the check's difference less
+the shift, because the check was not run on unshifted models. It was not
+read again for run 12, whose shift of that table is the same. Sign-off's
+timer follows the adders' arcs in flat timing, as the router does. On
+run 10 this was read only in sign-off's SS setup report, whose path from
 ``s_axis_tdest[1]`` takes the CON to SN arc of a full adder.
 
 The LEF is the abstract of the whole outline (``CLASS BLOCK``, origin at the
@@ -156,8 +170,9 @@ Specification, section 11.2), and no pin lies behind a stack, in a stack
 channel or in the slot. The output-stream ports lie on the east edge beside
 the strip between the stacks and the dictionary row. The sideband ports,
 ``sb_enable`` included, lie on the south edge between ``core_clk`` and the
-west end of the stack row. The map below is generated from the final DEF of
-run 10 and the constraints.
+west end of the stack row. The map below is generated from run 12's final
+DEF of the 850 MHz grade and the constraints. The ECO moved no pin, and the
+1 GHz grade's final DEF gives the same map.
 
 .. include:: pin_table.rst
 
@@ -215,25 +230,16 @@ tree and timed to arrive ahead of the registers that drive their addresses,
 which is why their range starts earlier. After clock tree synthesis of
 run 10 each macro was clocked between 23.2 and 63.3 ps ahead of its address
 registers at the slow corner (late arrival), from the flow's macro clock
-report (``build/850mhz/flow/cts/macro_clocks.txt``).
+report (``build/850mhz/flow/cts/macro_clocks.txt``). Release 1.4 keeps that
+tree, to which the ECO only added its 14 flops on existing leaf nets (the 14
+clock-tree changes that sign-off's frozen check allowed). The lead was not
+read again on run 12's layout.
 
 The Liberty views carry the tree as a ``min_clock_tree_path`` and a
-``max_clock_tree_path`` arc on each clock port. Their rise values for run 10
-are given below in ps, read from the tables at a clock transition of 20 ps
-at the port. The views are written without the input drivers, whereas the
+``max_clock_tree_path`` arc on each clock port, which section 5 gives with
+the port arcs. The views are written without the input drivers, whereas the
 table above was read with the BUFx4_ASAP7_75t_R driver of the constraints on
 each clock port, so the two tables do not compare figure for figure.
-
-=========  ======  =========================  =========================
-Clock      Corner  ``min_clock_tree_path``    ``max_clock_tree_path``
-=========  ======  =========================  =========================
-core_clk   SS      222.5                      320.7
-fab_clk    SS      192.2                      221.2
-core_clk   TT      163.8                      231.6
-fab_clk    TT      143.7                      167.7
-core_clk   FF      130.1                      187.0
-fab_clk    FF      114.2                      137.0
-=========  ======  =========================  =========================
 
 5 Port Budgets
 ==============
@@ -262,33 +268,19 @@ loaded with 5 fF. A weaker driver or a larger load must be timed at the top
 with the block's Liberty or flat. Each port has a buffer of its own inside
 the block.
 
-The port arcs of the committed Liberty views (run 10 layout) are
-summarized below in ps.
-They were read at a transition of 20 ps on the clock port and on the data
-port. Setup and hold are the greatest over the ports of a row.
-Clock-to-output runs from the least early figure to the greatest late
-figure, at the first load point of each table, which equals the output's own
-pin capacitance in the view (0.2 to 23.7 fF).
+The tables below are generated from the committed Liberty views of
+release 1.4 (``views/eco``) by ``scripts/port_arcs.py``. The first load
+point of each clock-to-output table equals the output's own pin
+capacitance in the view.
 
-===============  ========================================  ========  ===============  ===============  ===============
-Arc              Ports                                     Clock     SS               TT               FF
-===============  ========================================  ========  ===============  ===============  ===============
-setup            ``s_axis_*`` inputs                       fab_clk   219.2            136.4            95.3
-hold             ``s_axis_*`` inputs                       fab_clk   129.3            101.6            83.1
-setup            ``m_axis_tready``                         fab_clk   212.1            131.6            89.7
-hold             ``m_axis_tready``                         fab_clk   124.4            99.6             84.4
-setup            ``sb_enable``                             core_clk  -43.6            -47.1            -44.5
-hold             ``sb_enable``                             core_clk  167.2            129.1            104.2
-setup            ``scan_in[20:0]``                         core_clk  9.5              3.8              13.1
-hold             ``scan_in[20:0]``                         core_clk  216.2            152.9            119.4
-setup            ``scan_in[31:21]``                        fab_clk   -14.4            -24.3            -27.9
-hold             ``scan_in[31:21]``                        fab_clk   154.3            114.5            92.3
-clock-to-output  ``s_axis_tready``, ``s_axis_room``        fab_clk   362.3 to 454.5   263.6 to 329.9   207.2 to 260.4
-clock-to-output  ``m_axis_*`` outputs                      fab_clk   351.9 to 554.7   253.1 to 397.4   196.3 to 308.5
-clock-to-output  ``sb_*`` outputs                          core_clk  432.6 to 525.7   307.5 to 371.2   234.5 to 289.2
-clock-to-output  ``m_axis_tvalid``, ``s_axis_tready``,
-                 ``s_axis_room``                           core_clk  496.6 to 663.9   374.1 to 487.0   304.5 to 386.3
-===============  ========================================  ========  ===============  ===============  ===============
+.. include:: port_arcs_850mhz.rst
+
+The ``sb_*`` outputs' clock-to-output is longer than in release 1.3, whose
+views gave 432.6 to 525.7 ps at SS on run 10's layout. The ECO moved their
+output buffers to the pins, so their pin capacitance is now that of the
+buffer alone (0.17 to 0.20 fF), and the long wire inside the block runs
+from each register to its buffer. At the first load point of each table
+their output transitions are shorter, by up to 145 ps at SS.
 
 The hold arcs of the inputs are positive at every corner, where those of
 run 09 were negative. Since run 10 the flow reads the port budgets after the
@@ -328,10 +320,11 @@ y 2.151 um to 291.339 um, one of each net every 43.2 um, with each VSS strap
 connects its supply to these straps and to nothing else in the block.
 
 The block's grid is built as below. The grid script gives the 850 MHz
-grade the grid of run 07, and the strap widths match the run 10 final
-DEF (section 11.4 gives the 1 GHz grade's M8 pitch). The M1 and M2
-rails follow the standard-cell rows, M5 straps also cross each macro to reach its M4 supply
-pins, and via stacks join every layer to the next.
+grade the grid of run 07, and the supply wires of run 12's final DEF are
+those of run 10's, wire for wire (section 11.4 gives the 1 GHz grade's M8
+pitch). The M1 and M2 rails follow the standard-cell rows, M5 straps also
+cross each macro to reach its M4 supply pins, and via stacks join every
+layer to the next.
 
 =====  ==========  =========  ===========  ==============================
 Layer  Direction   Width um   Pitch um     Role
@@ -345,17 +338,18 @@ M8     horizontal  1.600      43.2         mesh
 M9     vertical    1.600      43.2         mesh and supply pins
 =====  ==========  =========  ===========  ==============================
 
-Sign-off analysed the static drop with the workload's power at the typical
-corner (130.2 mW at 0.70 V, of which the macros take 118.8 mW) and with
-each net held at its ideal voltage along the full length of its ten M9
-straps. Its figures for run 10 are below.
+Sign-off analysed the static drop of run 12 with the workload's power at
+the typical corner (130.7 mW at 0.70 V) and with each net held at its ideal
+voltage along the full length of its ten M9 straps. Its figures are below,
+as run 12's record gives them, in percent of 0.70 V. The macros took
+118.8 mW of run 10's 130.2 mW. Their share of run 12's power was not read.
 
-=====  ===============  ================  =================================
-Rail   Drop             Left of 2.5%      Worst point
-=====  ===============  ================  =================================
-VDD    2.36% (16.5 mV)  0.14% (0.99 mV)   stream 6 stack macro (423.6, 44.1)
-VSS    2.34% (16.4 mV)  0.16% (1.11 mV)   stream 6 stack macro (423.6, 44.1)
-=====  ===============  ================  =================================
+=====  ======  ============  =================================
+Rail   Drop    Left of 2.5%  Worst point
+=====  ======  ============  =================================
+VDD    2.36%   0.14%         stream 6 stack macro (423.6, 44.1)
+VSS    2.35%   0.15%         stream 6 stack macro (423.6, 44.1)
+=====  ======  ============  =================================
 
 The block's drop counts from its straps, so the top's drop up to each point
 of the straps adds to it. Where the chip holds the whole path from its supply
@@ -374,10 +368,10 @@ the top must route nothing across the block. This follows from the layout,
 in which M2 to M7 carry the block's signals over its macros as well, and M8
 and M9 carry its power mesh over the whole area. Above M7 the top reaches the
 block only at the VDD and VSS straps of section 6. The committed abstract
-of run 10 holds these obstructions, each one rectangle over the whole
-outline, and the same over the six threshold-voltage implant layers (LVTN
-to SLVTP). They are the same as in run 09, although the stack macros moved,
-because they cover the outline and not the macros.
+of release 1.4 (run 12) holds these obstructions, each one rectangle over
+the whole outline, and the same over the six threshold-voltage implant
+layers (LVTN to SLVTP). They are those of release 1.3, because they cover
+the outline and not the cells.
 
 The block's cells and macros keep 2.16 um from the outline, and the power
 straps stop 2.15 um short of the north and south edges. The top should hold
@@ -410,18 +404,20 @@ The block has full scan in 32 chains, each inside one clock domain, on the
 ports ``scan_in[31:0]`` and ``scan_out[31:0]``. The flops are stitched by
 leaf clock gate inside each location band, in a nearest-neighbour walk, so
 the flops on each chain differ from those of earlier runs. The chains of
-run 10 are listed below, from the chain report of the layout flow
-(``build/850mhz/flow/reports/asap7/kiviuq_lzwd/base/scan_chains.txt``, with the
-flop order in ``scan_order.txt`` beside it). They hold 14,820 flops, and
-their lengths are those of run 09. The four flops of the two reset
+release 1.4 are listed below, from the chain report of run 12's ECO
+(``build/850mhz/eco/flow/reports/asap7/kiviuq_lzwd/base/scan_chains.txt``).
+The 1 GHz grade's report gives the same lengths. The chains hold 14,834
+flops, release 1.3's 14,820 and the 14 ``reverse_bits`` flops, one on each
+of chains 0 to 13 (section 12.2). The four flops of the two reset
 synchronizers have an asynchronous reset, which no scan flop of the kit
 has, and are not on a chain.
 
 =========  ========  ========================================  =====  ========
 Chains     Clock     Ports                                     Flops  Output
 =========  ========  ========================================  =====  ========
-0 to 4     core_clk  ``scan_in[4:0]``, ``scan_out[4:0]``       481    inverted
-5 to 20    core_clk  ``scan_in[20:5]``, ``scan_out[20:5]``     480    true
+0 to 4     core_clk  ``scan_in[4:0]``, ``scan_out[4:0]``       482    true
+5 to 13    core_clk  ``scan_in[13:5]``, ``scan_out[13:5]``     481    inverted
+14 to 20   core_clk  ``scan_in[20:14]``, ``scan_out[20:14]``   480    true
 21 to 25   fab_clk   ``scan_in[25:21]``, ``scan_out[25:21]``   431    inverted
 26 to 31   fab_clk   ``scan_in[31:26]``, ``scan_out[31:26]``   430    true
 =========  ========  ========================================  =====  ========
@@ -429,9 +425,9 @@ Chains     Clock     Ports                                     Flops  Output
 Every scan flop of the kit passes its inverted output to the next, so a
 chain of odd length delivers the complement of the bit shifted in. The
 project's shift check (``make check-scan``), run by the release into its
-own sign-off steps, shifted every chain of the run 10 netlist for 1,701
-cycles at 10 ns and read each one back with its parity. All 32 chains
-passed.
+own sign-off steps, shifted every chain of run 12's netlists of both grades
+for 1,704 cycles at 10 ns and read each one back with its parity. All 32
+chains passed in both grades.
 
 The test signals are set and timed as below. Both resets must be held high
 in shift.
@@ -458,20 +454,20 @@ view at the typical corner only (0.70 V, 25 C). At every corner the
 constraints derate that view by 10% each way (Kiviuq-LZWD Specification,
 section 10). The figures that rest on it are therefore estimates at the slow
 and fast corners. The worst slack of the paths that start or end at a macro
-is given below in ps for run 10, read with ``make handoff-timing`` as in
-section 4.
+is given below in ps for run 12's layout, read with ``make handoff-timing``
+on 27 December 2026 as in section 4.
 
 =====  ================  ======  ======  ======
 Check  Paths             SS      TT      FF
 =====  ================  ======  ======  ======
-setup  into the macros   283.1   556.4   707.7
-setup  from the macros   499.2   611.4   666.4
-hold   into the macros   88.0    47.7    23.5
+setup  into the macros   283.2   556.4   707.8
+setup  from the macros   499.1   611.4   666.4
+hold   into the macros   87.9    47.6    23.4
 hold   from the macros   106.7   125.9   135.6
 =====  ================  ======  ======  ======
 
 The least of them, hold at the fast corner into the write data of a
-dictionary macro (stream 3, bank 0, ``wd_in[6]``), has 23.5 ps over the
+dictionary macro (stream 3, bank 0, ``wd_in[6]``), has 23.4 ps over the
 50 ps of hold that the typical view asks at that pin. At the slow and
 typical corners the least hold into a macro is at the write data of the
 stream 3 stack (``wd_in[5]``).
@@ -483,16 +479,19 @@ The estimates are these:
 * the macro clock feed, which clocks each macro ahead of its address
   registers to meet the view's 50 ps of hold at every corner
 * the macros' share of the power (118.8 mW of 130.2 mW at the typical
-  corner) and so the static drop of section 6
+  corner on run 10's layout, not read for run 12) and so the static drop of
+  section 6
 
-The port timing does not rest on the macros. On the run 10 layout no macro
-lies in the fan-in of any output or in the fan-out of any input other than
-the clocks (``make handoff-timing``, at every corner), so the arcs of the
-Liberty files at the ports do not depend on the macro views. Sign-off's
-worst setup path (+175.3 ps, inside the stack control of stream 5) and
-worst hold path (+15.9 ps, a scan hop inside the stream 2 input buffer)
-pass through no macro either. The clock
-latency of section 4 counts the macro clock pins only as sinks.
+The port timing does not rest on the macros. On run 12's layouts of both
+grades no macro lies in the fan-in of any output or in the fan-out of any
+input other than the clocks (``make handoff-timing``, at every corner), so
+the arcs of the Liberty files at the ports do not depend on the macro
+views. Sign-off's worst setup path of run 12 (+178.3 ps, inside the stack
+control of stream 5) and its worst hold path (+15.9 ps, a scan hop inside
+the stream 2 input buffer) pass through no macro either. The two paths
+were read in the reports of round 12a's sign-off run on the same layout,
+whose worst slacks equal run 12's. The clock latency of section 4 counts
+the macro clock pins only as sinks.
 
 11 The 1 GHz Grade
 ==================
@@ -500,32 +499,35 @@ latency of section 4 counts the macro clock pins only as sinks.
 11.1 What Differs
 -----------------
 
-The 1 GHz grade is release 1.3's second layout (run 11, commit 12df909,
-signoff 1.6d). Its outline, pins, pin map, keep-outs, reset sequence and
-scan chains are those of sections 1 to 9, and its abstract LEF
-(``views/1ghz/kiviuq_lzwd.lef``) differs from the 850 MHz grade's only in
-its first line. The differences for the top are listed below.
+The 1 GHz grade's release 1.4 layout is run 12's ECO on release 1.3's
+second layout (run 11, commit 12df909). Its outline, pins, pin map,
+keep-outs, reset sequence and scan chains are those of sections 1 to 9,
+and its abstract LEF (``views/1ghz/eco/kiviuq_lzwd.lef``) differs from the
+850 MHz grade's only in its first line. The differences for the top are
+listed below, with the pin loads read from the committed release 1.4
+views.
 
 ==============================  =================================  =================================
-Item                            850 MHz grade (run 10)             1 GHz grade (run 11)
+Item                            850 MHz grade (run 12)             1 GHz grade (run 12)
 ==============================  =================================  =================================
 ``core_clk`` period, func       1.176 ns                           1.000 ns
 ``sb_*`` output budget          0.47 ns of 1.176 ns                0.47 ns of 1.000 ns
 ``sb_enable`` input budget      0.471 ns (40%)                     0.400 ns (40%)
 scan ports on ``core_clk``      0.471 ns (40%)                     0.400 ns (40%)
 bound of crossings and resets   1.176 ns                           1.000 ns
-``sb_*`` output pin load        2.2 to 23.7 fF                     0.19 to 0.34 fF
+``sb_*`` output pin load        0.17 to 0.20 fF                    0.19 to 0.34 fF
 M8 power straps                 43.2 um pitch                      21.6 um pitch
-committed views                 ``views/``                         ``views/1ghz/``
+committed views                 ``views/eco/``                     ``views/1ghz/eco/``
 ==============================  =================================  =================================
 
 Every other budget, driver, load and uncertainty is the same. The
 sideband outputs keep their absolute budget, so the controller's side of
 those paths does not change. ``sb_enable`` must arrive 71 ps sooner
 after the core clock's edge. The sideband output buffers stand at their
-pins in this grade, so the outputs' pin capacitance is that of the buffer
-alone. ``make views GRADE=1ghz`` writes the grade's hand-off files into
-``build/1ghz/views``, and its sign-off configuration compares the
+pins in both grades, so the outputs' pin capacitance is that of the buffer
+alone. In release 1.3 this held for the 1 GHz grade only. ``make views
+GRADE=1ghz ECO=1`` writes the grade's hand-off files into
+``build/1ghz/eco/views``, and its sign-off configuration compares the
 committed LEF and Liberty files with them.
 
 11.2 Clock Latency
@@ -561,34 +563,38 @@ balances each to its own figure.
 --------------
 
 The tables below are generated from the committed Liberty views of the
-grade by ``scripts/port_arcs.py``, which reads them as section 5
-describes and gives every figure of the 850 MHz grade's tables when run
-on ``views/``.
+grade's release 1.4 (``views/1ghz/eco``) by ``scripts/port_arcs.py``, as
+those of section 5 are.
 
 .. include:: port_arcs_1ghz.rst
 
-The sideband outputs' clock-to-output is 64 to 97 ps shorter at SS than
-in the 850 MHz grade, because their buffers stand at the pins and drive
-only the pin. ``scan_in[20:0]`` needs 67 ps more setup and the
-``s_axis_*`` inputs 94 ps less than in the 850 MHz grade's views. The worst slack of the paths at the macros, read as section 10
-describes, was 200.3 ps (setup into the macros, SS) and 25.6 ps (hold
-into the macros, FF, the write data of the stream 4 stack) in run 11.
+The sideband outputs' clock-to-output is 82 to 154 ps shorter at SS than
+in the 850 MHz grade. Both grades have these buffers at the pins, but in
+the 850 MHz grade the ECO moved them after routing and left the long wire
+between each register and its buffer (section 5). ``scan_in[20:0]`` needs
+67 ps more setup and the ``s_axis_*`` inputs 94 ps less than in the
+850 MHz grade's views. The worst slack of the paths at the macros, read as
+section 10 describes on run 12's layout, is 200.3 ps (setup into the
+macros, SS) and 25.6 ps (hold into the macros, FF, the write data of the
+stream 4 stack), as in run 11.
 
 11.4 Power
 ----------
 
 The grade's grid is the 850 MHz grade's with the M8 straps at 21.6 um
 (Kiviuq-LZWD Specification, section 15.4). The M9 supply pins are the
-same. Sign-off analysed the static drop of run 11 with the workload's
-power at the typical corner, 152.4 mW at 0.70 V, of which the macros
-take 139.0 mW. Its figures are below.
+same, and run 12's supply wires are those of run 11's final DEF, wire for
+wire. Sign-off analysed the static drop of run 12 with the workload's
+power at the typical corner, 153.0 mW at 0.70 V. The macros took
+139.0 mW of run 11's 152.4 mW, and their share of run 12's power was not
+read. The figures are below, as run 12's record gives them.
 
-=====  ===============  ================  =================================
-Rail   Drop             Left of 2.5%      Worst point
-=====  ===============  ================  =================================
-VDD    1.79% (12.5 mV)  0.71% (5.0 mV)    stream 6 stack macro (423.6, 44.1)
-VSS    1.82% (12.7 mV)  0.68% (4.8 mV)    stream 6 stack macro (423.6, 44.1)
-=====  ===============  ================  =================================
+=====  ======  ============  =================================
+Rail   Drop    Left of 2.5%  Worst point
+=====  ======  ============  =================================
+VDD    1.79%   0.71%         stream 6 stack macro (423.6, 44.1)
+VSS    1.82%   0.68%         stream 6 stack macro (423.6, 44.1)
+=====  ======  ============  =================================
 
 What section 6 says of the top's share of the drop and the feeds along
 the straps holds for this grade too.
@@ -624,15 +630,17 @@ Liberty, 1 GHz grade            the same 1,340 tables; none moves by 5 ps or
                                 more, 44 by more than 1 ps at the slow corner,
                                 the largest ``s_axis_room[*]`` from
                                 ``core_clk`` (2.2 ps)
-Liberty, 850 MHz grade          ``sb_*`` outputs 30 to 66 ps faster and with
-                                output transitions up to 145 ps shorter (their
-                                buffers moved to the pins), the largest other
-                                change ``s_axis_room[*]`` (3.4 ps at the slow
+Liberty, 850 MHz grade          ``sb_*`` outputs 18 to 66 ps slower and with
+                                output transitions up to 145 ps shorter at
+                                the first entry of each table at the slow
+                                corner (their buffers moved to the pins,
+                                section 5), the largest other change
+                                ``s_axis_room[*]`` (3.4 ps at the slow
                                 corner) and ``scan_in[13]`` setup (5.6 ps)
 ``sb_*`` pin load, 850 MHz      that of the buffer alone, as in the 1 GHz
                                 grade (section 11.1)
 scan chains                     14 of the 21 core chains one flop longer
-                                (section 12.2)
+                                (sections 9 and 12.2)
 clock tree                      14 new sinks on existing leaf nets
 ==============================  ==============================================
 
@@ -648,20 +656,11 @@ entry alone.
 12.2 Scan Chains
 ----------------
 
-Each of the 14 new flops joined a different core chain, so the chains of
-release 1.4 are as below in both grades. A chain of odd length delivers the
-complement of the bit shifted in, so chains 0 to 13 change their output
-polarity against section 9.
-
-=========  ========  ========================================  =====  ========
-Chains     Clock     Ports                                     Flops  Output
-=========  ========  ========================================  =====  ========
-0 to 4     core_clk  ``scan_in[4:0]``, ``scan_out[4:0]``       482    true
-5 to 13    core_clk  ``scan_in[13:5]``, ``scan_out[13:5]``     481    inverted
-14 to 20   core_clk  ``scan_in[20:14]``, ``scan_out[20:14]``   480    true
-21 to 25   fab_clk   ``scan_in[25:21]``, ``scan_out[25:21]``   431    inverted
-26 to 31   fab_clk   ``scan_in[31:26]``, ``scan_out[31:26]``   430    true
-=========  ========  ========================================  =====  ========
+Each of the 14 new flops joined a different core chain, chains 0 to 13, in
+both grades. Section 9 gives the chains of release 1.4. In release 1.3
+chains 0 to 4 held 481 flops and chains 5 to 20 held 480. A chain of odd
+length delivers the complement of the bit shifted in, so chains 0 to 13
+change their output polarity against release 1.3.
 
 A full shift now takes 1,704 cycles in the project's shift check, against
 1,701, since its patterns are three times the longest chain and 258 bits
