@@ -324,8 +324,10 @@ carry these figures.
   (both equivalent to the patched RTL) and by sign-off's equiv and rtl
   checks on run 12's; no other formal check of the patch was made.
 - The clock latency tables of the integration notes (section 4 and 11.2)
-  were not written again; the ECO report gives each new flop's arrival
-  within 1.0 ps of its sibling's.
+  were not written again in this run. They were written after it from
+  run 12's layouts with ``make handoff-timing ECO=1`` and round 12a's
+  sign-off SPEF of the same final DEFs (Kiviuq-LZWD Integration,
+  sections 4 and 11.2).
 - The review draws of section 6.1 of the testbench notes (seeds 2 and 3)
   were not answered with new tests, and the seed 2 draw misses the mutant
   bar (tb/README.rst, section 8).
