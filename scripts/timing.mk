@@ -106,6 +106,65 @@ layer-moves:
 	    $(if $(filter global,$(word 1,$(subst :, ,$(stage)))),global,detailed) \
 	    $(LM_DIR)/$(word 1,$(subst :, ,$(stage))).log) | tee $(LM_DIR)/summary.txt
 
+# Guide, detailed route, spacing rule, same-layer neighbours and coupling of
+# the nets on the paths that check-rc finds outside its limit, and the
+# same split of estimate against extraction over every net of 20 um and
+# more. RN_DEF and RC_SPEF must be the routed DEF and its extraction that
+# the check read. An ECO layout takes the base's list of late nets.
+RN_DIR  ?= $(BUILD)/checks/rc_nets
+RN_DEF  ?= $(FLOW_DIR)/route/kiviuq_lzwd.def
+RN_LATE ?= $(if $(filter 1,$(ECO)),$(BASE_FLOW)/results/asap7/kiviuq_lzwd/base,$(FLOW_RESULTS))/late_nets.txt
+
+rn_estimate = RN_DB=$(RC_DB) RN_LIBS="$(SLOW_LIB_FILES)" RN_LAYER_RC=$(RC_TABLE) RN_NETS=$(1) RN_OUT=$(2) \
+  $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/rc_nets.tcl > $(2)/estimate.log 2>&1 \
+  || { tail -5 $(2)/estimate.log; echo "rc-nets FAIL (cannot run: estimate of $(1))"; exit 1; }
+
+.PHONY: rc-nets
+rc-nets:
+	@test -f $(RC_DIR)/summary.txt || { echo "rc-nets FAIL (no check-rc output in $(RC_DIR))"; exit 1; }
+	@rm -rf $(RN_DIR) && mkdir -p $(RN_DIR)/paths $(RN_DIR)/all
+	@$(PYTHON) scripts/rc_nets.py nets $(RC_DIR) --paths $(RC_PATHS) --out $(RN_DIR)/paths/nets.txt
+	@$(call rn_estimate,$(RN_DIR)/paths/nets.txt,$(RN_DIR)/paths)
+	@$(call rn_estimate,all,$(RN_DIR)/all)
+	@set -o pipefail; $(PYTHON) scripts/rc_nets.py table --nets $(RN_DIR)/paths/nets.txt \
+	  --estimates $(RN_DIR)/paths --def $(RN_DEF) --spef $(RC_SPEF) --lef $(TECH_LEF_FILE) --table $(RC_TABLE) \
+	  --late-nets $(RN_LATE) --json $(RN_DIR)/nets.json | tee $(RN_DIR)/nets.txt
+	@set -o pipefail; $(PYTHON) scripts/rc_nets.py scatter $(RC_DIR) --estimates $(RN_DIR)/all \
+	  --def $(RN_DEF) --lef $(TECH_LEF_FILE) --table $(RC_TABLE) --late-nets $(RN_LATE) \
+	  --json $(RN_DIR)/scatter.json | tee $(RN_DIR)/scatter.txt
+
+# The RC paths of this layout against those of an earlier one (an ECO's
+# base by default): the paths outside the limit in either, and the worst
+# path that the other took to each of their endpoints, timed again on both
+# layouts, so that a change in the count splits into path selection and a
+# move of either side. Both check-rc folders must exist.
+RR_DIR       ?= $(BUILD)/checks/rc_runs
+RR_BASE_DIR  ?= $(BASE_BUILD)/checks/rc
+RR_BASE_DB   ?= $(BASE_FLOW)/route/kiviuq_lzwd.odb
+RR_BASE_SPEF ?= $(BASE_FLOW)/eco/route.spef
+
+rr_side = mkdir -p $(RR_DIR)/$(1) && cp $(RR_DIR)/selection.txt $(RR_DIR)/$(1)/ && \
+  for side in estimate extracted; do \
+    RC_SIDE=$$side RC_OUT=$(RR_DIR)/$(1) RC_DB=$(2) RC_SPEF=$(3) RC_KEEP_SELECTION=1 RC_LIBS="$(SLOW_LIB_FILES)" \
+    RC_SDC=$(FLOW_SDC) RC_MODE=func RC_LAYER_RC=$(RC_TABLE) RC_RULES=$(RC_RULES) RC_CLOCKS=$(RC_CLOCKS) \
+      $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/rc_correlation.tcl \
+      > $(RR_DIR)/$(1)/$$side.log 2>&1 \
+      || { tail -5 $(RR_DIR)/$(1)/$$side.log; echo "rc-runs FAIL (cannot run: $(1) $$side)"; exit 1; }; \
+  done
+
+.PHONY: rc-runs
+rc-runs:
+	@for dir in $(RR_BASE_DIR) $(RC_DIR); do \
+	  test -f $$dir/summary.txt || { echo "rc-runs FAIL (no check-rc output in $$dir)"; exit 1; }; \
+	done
+	@rm -rf $(RR_DIR) && mkdir -p $(RR_DIR)
+	@$(PYTHON) scripts/rc_runs.py select --base $(RR_BASE_DIR) --this $(RC_DIR) --paths $(RC_PATHS) \
+	  --out $(RR_DIR)/selection.txt
+	@$(call rr_side,base,$(RR_BASE_DB),$(RR_BASE_SPEF))
+	@$(call rr_side,this,$(RC_DB),$(RC_SPEF))
+	@set -o pipefail; $(PYTHON) scripts/rc_runs.py compare --base $(RR_BASE_DIR) --this $(RC_DIR) \
+	  --base-cross $(RR_DIR)/base --this-cross $(RR_DIR)/this --paths $(RC_PATHS) | tee $(RR_DIR)/summary.txt
+
 # Both sides of the comparison with the probes, for the refit
 .PHONY: rc-sides
 rc-sides:
