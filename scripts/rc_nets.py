@@ -270,7 +270,7 @@ def track_index(wires, lef):
     """{layer: {kind: (sorted track coordinates, {track: (lows, spans, longest)})}}"""
     index = {}
     for layer, items in wires.items():
-        if layer not in lef:
+        if layer not in SIGNAL_LAYERS:
             continue
         by_track = {"H": defaultdict(list), "V": defaultdict(list)}
         for x1, y1, x2, y2, width, net, rule in items:
@@ -686,6 +686,78 @@ def command_scatter(arguments):
 
 
 # ----------------------------------------------------------------------------
+# Table fitted on the worst paths' nets
+# ----------------------------------------------------------------------------
+
+def solve(matrix, vector):
+    """Gaussian elimination with partial pivoting."""
+    size = len(vector)
+    rows = [list(matrix[index]) + [vector[index]] for index in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda row: abs(rows[row][column]))
+        if abs(rows[pivot][column]) < 1e-12:
+            raise Unparsed(f"no length on layer {SIGNAL_LAYERS[column]} among the fitted nets")
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for row in range(column + 1, size):
+            factor = rows[row][column] / rows[column][column]
+            for position in range(column, size + 1):
+                rows[row][position] -= factor * rows[column][position]
+    result = [0.0] * size
+    for row in reversed(range(size)):
+        result[row] = (rows[row][size] - sum(rows[row][position] * result[position]
+                                             for position in range(row + 1, size))) / rows[row][row]
+    return result
+
+
+def command_fit(arguments):
+    """Per-layer capacitance that best fits the nets of the compared paths, by relative error."""
+    import rc_runs
+    figures = rc_runs.compared(arguments.rc_dir, arguments.paths)
+    selection = rc_correlation.read_selection_nets(arguments.rc_dir / "selection_nets.txt")
+    extracted = rc_correlation.read_loads(arguments.rc_dir / "nets_extracted.txt")
+    estimates = arguments.estimates
+    loads = {tag: {name: float(value) for name, value in read_pairs(estimates / f"estimate_{tag}.txt").items()}
+             for tag in ["table", "plain_rule"] + [f"probe_{layer}" for layer in SIGNAL_LAYERS]}
+    table = read_table_rc(arguments.table)
+    nets = set()
+    for value in figures.values():
+        if value["rank"] <= arguments.paths:
+            nets.update(name for name in selection[value["index"]][1] if extracted.get(name, 0.0) >= arguments.floor)
+    nets = sorted(nets)
+
+    # A ruled net's lengths are scaled by the estimate's price of its rule,
+    # so that the fitted values act on it as the estimate will.
+    rows = []
+    for name in nets:
+        price = loads["table"][name] / loads["plain_rule"][name] if loads["plain_rule"][name] > 0 else 1.0
+        rows.append(([loads[f"probe_{layer}"][name] * price for layer in SIGNAL_LAYERS], extracted[name]))
+    size = len(SIGNAL_LAYERS)
+    normal = [[sum(row[first] * row[second] / target ** 2 for row, target in rows) for second in range(size)]
+              for first in range(size)]
+    right = [sum(row[first] / target for row, target in rows) for first in range(size)]
+    fitted = dict(zip(SIGNAL_LAYERS, solve(normal, right)))
+
+    def rms(values):
+        errors = [(sum(row[index] * values[layer] for index, layer in enumerate(SIGNAL_LAYERS)) - target) / target
+                  for row, target in rows]
+        return 100.0 * (sum(error * error for error in errors) / len(errors)) ** 0.5
+
+    lines = []
+    for line in arguments.table.read_text().splitlines():
+        match = re.match(r"(\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+\S+\s+-capacitance\s+)(\S+)", line)
+        if match and match.group(2) in fitted:
+            line = f"{match.group(1)}{fitted[match.group(2)]:.5e}"
+        lines.append(line)
+    arguments.out.write_text("\n".join(lines) + "\n")
+    print(f"{len(nets)} nets of {arguments.floor:.0f} fF and more on the {arguments.paths} compared paths")
+    print(f"{'layer':<6} {'table fF/um':>11} {'fitted fF/um':>12}")
+    for layer in SIGNAL_LAYERS:
+        print(f"{layer:<6} {table[layer]:>11.4f} {fitted[layer]:>12.4f}")
+    print(f"per-net rms error {rms(table):.1f}% with the table, {rms(fitted):.1f}% fitted")
+    print(f"wrote {arguments.out}")
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
@@ -723,12 +795,22 @@ def main():
     scatter.add_argument("--crowd-length", type=float, default=40.0, help="least routed length for neighbours, um")
     scatter.add_argument("--json", type=Path, required=True)
 
+    fit = commands.add_parser("fit", help="per-layer capacitance fitted on the nets of the compared paths")
+    fit.add_argument("rc_dir", type=Path, help="output folder of make check-rc")
+    fit.add_argument("--estimates", type=Path, required=True, help="output folder of rc_nets.tcl on all nets")
+    fit.add_argument("--table", type=Path, required=True, help="layer RC table")
+    fit.add_argument("--paths", type=int, default=1000)
+    fit.add_argument("--floor", type=float, default=2.0, help="least extracted wire capacitance, fF")
+    fit.add_argument("--out", type=Path, required=True)
+
     arguments = parser.parse_args()
     try:
         if arguments.command == "nets":
             command_nets(arguments)
         elif arguments.command == "table":
             command_table(arguments)
+        elif arguments.command == "fit":
+            command_fit(arguments)
         else:
             command_scatter(arguments)
     except (Unparsed, rc_correlation.Unparsed, OSError, ValueError, KeyError) as error:

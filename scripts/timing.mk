@@ -133,6 +133,50 @@ rc-nets:
 	  --def $(RN_DEF) --lef $(TECH_LEF_FILE) --table $(RC_TABLE) --late-nets $(RN_LATE) \
 	  --json $(RN_DIR)/scatter.json | tee $(RN_DIR)/scatter.txt
 
+# Other estimates on the same layout, each timed on check-rc's own paths
+# against its own extraction: the spacing rule priced as a plain rule, a
+# table fitted per layer on the nets of the compared paths, and the
+# router's forecast from the extraction rules. Needs make check-rc and
+# make rc-nets first. The layouts are not changed; the plain-rule copy of
+# the database is written under RT_DIR.
+RT_DIR      ?= $(BUILD)/checks/rc_trials
+RT_RULE     ?= late_spacing
+RT_FORECAST ?= tools/estimate_forecast.tcl
+
+rt_estimate = mkdir -p $(RT_DIR)/$(1) && \
+  for file in selection.txt selection_nets.txt paths_extracted.rpt nets_extracted.txt inputs_extracted.txt; do \
+    ln -sf $(abspath $(RC_DIR))/$$file $(RT_DIR)/$(1)/$$file; \
+  done && \
+  RC_SIDE=estimate RC_OUT=$(RT_DIR)/$(1) RC_DB=$(2) RC_LIBS="$(SLOW_LIB_FILES)" RC_SDC=$(FLOW_SDC) \
+  RC_MODE=func RC_LAYER_RC=$(3) RC_CLOCKS=$(RC_CLOCKS) RC_KEEP_SELECTION=1 RT_TABLE=$(RC_TABLE) \
+  RC_RULES=$(RC_RULES) $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/rc_correlation.tcl \
+  > $(RT_DIR)/$(1)/estimate.log 2>&1 \
+  || { tail -5 $(RT_DIR)/$(1)/estimate.log; echo "rc-trials FAIL (cannot run: $(1))"; exit 1; }; \
+  $(PYTHON) scripts/rc_correlation.py $(RT_DIR)/$(1) --paths $(RC_PATHS) > $(RT_DIR)/$(1)/summary.txt; \
+  grep -q "^RC correlation \(PASS\|FAIL\)$$" $(RT_DIR)/$(1)/summary.txt \
+  || { tail -3 $(RT_DIR)/$(1)/summary.txt; echo "rc-trials FAIL (cannot run: $(1) comparison)"; exit 1; }
+
+.PHONY: rc-trials
+rc-trials:
+	@test -f $(RC_DIR)/summary.txt || { echo "rc-trials FAIL (no check-rc output in $(RC_DIR))"; exit 1; }
+	@test -f $(RN_DIR)/all/estimate_table.txt || { echo "rc-trials FAIL (no make rc-nets output in $(RN_DIR))"; exit 1; }
+	@rm -rf $(RT_DIR) && mkdir -p $(RT_DIR)
+	@RT_DB=$(RC_DB) RT_RULE=$(RT_RULE) RT_OUT_DB=$(RT_DIR)/plain_rule.odb \
+	  $(PNR_EXE) -no_init -exit scripts/rc_plain_rule.tcl > $(RT_DIR)/plain_rule.log 2>&1 \
+	  || { tail -5 $(RT_DIR)/plain_rule.log; echo "rc-trials FAIL (cannot run: plain rule)"; exit 1; }
+	@$(call rt_estimate,plain_rule,$(RT_DIR)/plain_rule.odb,$(RC_TABLE))
+	@rm -f $(RT_DIR)/plain_rule.odb
+	@$(PYTHON) scripts/rc_nets.py fit $(RC_DIR) --estimates $(RN_DIR)/all --table $(RC_TABLE) \
+	  --paths $(RC_PATHS) --out $(RT_DIR)/path_table.tcl > $(RT_DIR)/path_table.txt \
+	  || { cat $(RT_DIR)/path_table.txt; echo "rc-trials FAIL (cannot run: path table)"; exit 1; }
+	@$(call rt_estimate,path_table,$(RC_DB),$(RT_DIR)/path_table.tcl)
+	@$(call rt_estimate,forecast,$(RC_DB),$(RT_FORECAST))
+	@{ echo "as built   $$(grep '^path delay' $(RC_DIR)/summary.txt); $$(grep '^total net' $(RC_DIR)/summary.txt)"; \
+	  for trial in plain_rule path_table forecast; do \
+	    echo "$$trial $$(grep '^path delay' $(RT_DIR)/$$trial/summary.txt); $$(grep '^total net' $(RT_DIR)/$$trial/summary.txt)"; \
+	  done; grep '^per-net' $(RT_DIR)/path_table.txt; } \
+	  | tee $(RT_DIR)/summary.txt
+
 # The RC paths of this layout against those of an earlier one (an ECO's
 # base by default): the paths outside the limit in either, and the worst
 # path that the other took to each of their endpoints, timed again on both

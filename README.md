@@ -158,7 +158,7 @@ runs and two layout builds on the same machine.
 | `make rc-fit RC_FIT_SOURCE=...` | the layer RC table fitted on a routed database |
 | `make check-rc`, `make check-hold-estimate`, `make check-margins` | layer RC correlation, hold estimate against extraction, stage margins |
 | `make layer-moves`, `make path-classes PATHS_SOURCE=...` | layers of the nets on the paths outside the RC limit by stage; worst path of each functional class (PATHS_STAGE=cts for the clock-tree stage) |
-| `make rc-nets`, `make rc-runs` | guide, route, spacing rule and coupling of the nets on the paths outside the RC limit, with the same split over every net; the RC paths of a layout against its base's (both after `make check-rc`) |
+| `make rc-nets`, `make rc-runs`, `make rc-trials` | guide, route, spacing rule and coupling of the nets on the paths outside the RC limit, with the same split over every net; the RC paths of a layout against its base's; other estimates timed on the check's own paths (all after `make check-rc`) |
 | `make hold-classes`, `make input-hold` | hold buffers of a stage database by path class; input groups' hold slack by stage |
 | `make views`, `make check-views` | hand-off views, and the views against the layout |
 | `make drop-estimate` | the project's own static drop estimate of a database, for deriving a grid |
