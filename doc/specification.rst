@@ -820,6 +820,9 @@ drive its address.
 12 Power Grid and Layers
 ========================
 
+12.1 Grid
+---------
+
 Signals are routed on M2 to M7, which also run over the macros. M8 and M9
 carry power only. The grid has M1 and M2 rails along the standard-cell rows,
 vertical straps over each macro that meet its horizontal M4 supply pins, and
@@ -847,6 +850,200 @@ VSS). The drop is analysed with each 2048x39 macro at 3.5 mW and each
 256x128 macro at 2.5 mW, which is 14 x 3.5 + 7 x 2.5 = 66.5 mW of macro
 power at seven streams, together with the cells' power on the sustained
 workload.
+
+12.2 Layer RC of Single Nets
+----------------------------
+
+Until detailed routing, timing takes each net's wire capacitance from its
+global route, as the length that the estimate reads on each layer times
+that layer's capacitance per micron in the layer RC table (section 14).
+The table holds one value per layer, fitted over every net of a routed
+layout, and the capacitance of single nets scatters about it by 21 to 40%
+per layer in its own fit. The late nets of section 15.1 are held to M6 and
+M7 (long, 80 um of pin spread and more) or M4 to M7 (medium, 40 to 80 um),
+and the long ones of least slack carry a non-default rule of twice the
+least spacing. The router's estimate prices a net with that rule lower
+than the table, by 11% on the median net (5 to 25%) and by 15% on
+``net2926`` below.
+
+The per-net figures of this section are from run 11's and run 12's 1 GHz
+layouts (run 12 is the reverse_bits ECO on run 11's layout), read on
+27 December 2026 with ``make rc-nets``, ``make rc-runs`` and ``make
+rc-trials``. Extraction is
+the one that ``make check-rc`` reads, OpenRCX on the routed DEF with the
+platform's rules, whose SPEF keeps coupling above 0.1 fF. A wire is
+counted as beside a neighbour where a wire of another net runs parallel
+to it on the same layer at under twice the least spacing, which is on the
+next track (18 nm apart on M2 and M3, 24 nm on M4 and M5, 32 nm on M6 and
+M7).
+
+The four late nets of the worst path of both runs (stack 0's
+``full_index[6]`` to the packer's ``item_data[0][125]``, read 7.4% fast)
+are routed as below. The global route's lengths are as the router reports
+them, one gcell longer per wire than the guide, and the vias are those
+of the global and of the detailed route. The four nets and their figures
+are the same in both runs.
+
+==============  =====================  ===============================  ===============================  ======
+Net             Class and rule         Global route (um)                Detailed route (um)              Vias
+==============  =====================  ===============================  ===============================  ======
+``_050654_``    medium, none           57.6 (M5 23.9, M7 22.2, M4 7.4,  50.8 (M5 29.6, M7 15.1, M6 3.1,  21, 24
+                                       M6 4.0)                          M4 2.9)
+``_018571_``    medium, none           78.1 (M7 35.9, M5 34.8, M4 4.0,  72.6 (M5 37.3, M7 30.3, M6 3.0,  16, 29
+                                       M6 3.4)                          M4 2.0)
+``net2926``     long, double spacing   107.7 (M6 104.3, M7 3.4)         118.6 (M6 101.6, M7 16.8)        16, 51
+``_018576_``    medium, none           74.7 (M5 73.5, M4 1.1)           74.6 (M5 73.3, M6 0.8)           8, 17
+==============  =====================  ===============================  ===============================  ======
+
+Their capacitance is split below. The estimate is that of the check, the
+length is the one that it reads, and "at table" is the detailed route's
+length on each layer times the table. Beside is the share of the detailed
+route that runs beside a neighbour. Coupling is the SPEF's, with the
+largest neighbour's share, its parallel run and its spacing.
+
+==============  ========  =======  =======  ========  =========  ======  ==========  ==========================
+Net             Estimate  Without  Length   At table  Extracted  Beside  Ground,     Largest coupling
+                (fF)      rule     read     (fF)      (fF)       (%)     coupling
+                          (fF)     (um)                                  (fF)
+==============  ========  =======  =======  ========  =========  ======  ==========  ==========================
+``_050654_``    7.92      7.92     57.8     6.99      10.74      87      2.7, 8.0    1.78 fF, 16.4 um at 24 nm
+``_018571_``    11.30     11.30    82.8     9.92      14.40      71      4.4, 10.0   1.57 fF, 13.2 um at 32 nm
+``net2926``     11.75     13.84    97.7     16.68     16.76      0       6.8, 10.0   0.95 fF, 19.4 um at 72 nm
+``_018576_``    8.56      8.56     62.0     10.29     10.89      53      4.6, 6.3    4.66 fF, 43.9 um at 24 nm
+==============  ========  =======  =======  ========  =========  ======  ==========  ==========================
+
+Three of the four are medium late nets without the spacing rule, and each
+runs half or more of its route beside another wire at one track. Their
+extracted capacitance per routed micron is 1.54, 1.45 and 1.06 times the
+table's, and coupling is 58 to 75% of their load. ``_018576_`` is also
+routed 20% longer than the estimate reads. ``net2926`` kept its rule over
+its whole route (no same-layer wire nearer than 72 nm) and reads the
+table's own capacitance per micron (1.01 times), not less. Its estimate
+is low for two reasons: the rule's price (13.84 to 11.75 fF), and a length of
+97.7 um against a route of 118.6 um, which steps along the die's south
+edge between M6 tracks through 16.8 um of M7 jogs and 51 vias.
+
+Over every net of 20 um and more of detailed route on run 12's layout,
+the same split gives the figures below (median, with the 10th and 90th
+percentile).
+
+====================  =====  ===========  ==================  ==================  ==================  ======
+Nets                  Count  Total error  Extracted against   Route length        Per micron          Rule
+                             (%)          estimate            against estimate    against table       price
+====================  =====  ===========  ==================  ==================  ==================  ======
+long late, spaced     410    -14.1        1.15 (1.02, 1.32)   1.21 (1.06, 1.31)   0.88 (0.76, 0.99)   0.89
+long late, not        61     -8.2         1.06 (0.94, 1.30)   1.12 (0.96, 1.30)   0.93 (0.77, 1.32)   1.00
+spaced
+medium late           663    -2.3         1.00 (0.83, 1.23)   1.02 (0.85, 1.24)   0.98 (0.76, 1.33)   1.00
+other                 7,720  -0.6         1.00 (0.83, 1.23)   1.01 (0.86, 1.25)   0.98 (0.73, 1.32)   1.00
+====================  =====  ===========  ==================  ==================  ==================  ======
+
+Total error is the estimate against extraction, negative where the
+estimate reads low, and the rule price is the median of the estimate
+with the rule against the estimate without it. The 39 clock nets that
+carry the clock tree's rule are left out, since the estimate does not
+price that rule (they read +0.2% in total). For nets of 120 um and more
+the estimate reads a length about 20% below the route (median 1.21),
+and their capacitance per micron is about 20% below the table (0.79 for
+the other nets), so the two cancel for a long net without the rule. The
+spaced late nets get both and the rule's price on top, so the estimate
+reads them 14% low in total.
+
+The capacitance per micron of a net follows the share of its route that
+runs beside a neighbour, as below for the nets of 40 um and more.
+
+============  =====  ==================  =========
+Beside (%)    Nets   Per micron against  Late nets
+                     table
+============  =====  ==================  =========
+under 10      2,201  0.81 (0.64, 0.95)   727
+10 to 25      849    0.91 (0.79, 1.04)   116
+25 to 50      1,105  1.05 (0.92, 1.20)   126
+50 to 75      870    1.23 (1.08, 1.40)   119
+75 and over   375    1.37 (1.12, 1.57)   45
+============  =====  ==================  =========
+
+This is the cause of the miss. A net's capacitance per micron ranges from
+0.8 to 1.4 times the table with its neighbours on the same layer, which
+the global route cannot show and a per-layer value averages away. A path
+that chains several nets of the same kind keeps their error. Stack 0's
+``full_index[6]`` paths chain medium late nets that run beside other wires
+and the spaced ``net2926``, and read 7.4% fast. The engine and dictionary
+loop paths that read 5.0 to 5.7% slow chain long nets with almost no
+neighbour, such as ``_027507_`` (158 um on M5, 0% beside, 0.67 times the
+table, extracted 18% under its estimate) and ``net6974`` (0.66 times). The
+850 MHz grade's sideband paths, checked on its run 12 layout with the same
+script, split the same way: the register-to-buffer nets of the slow
+``sb_idle``, ``sb_error[3]`` and ``sb_error[0]`` paths have 0 to 6% beside
+and read 0.60 to 0.81 times the table, and ``sb_error[5]``, read fast,
+starts with a net of 95% beside at 1.09 times. There the spaced late nets
+also read 13.3% low in total.
+
+A per-layer table can carry a layer's mean and nothing of a single net's
+surroundings. On run 12's layout each of the trials below
+(``make rc-trials``) changed only the estimate side of ``make check-rc``,
+on the same paths and the same extraction.
+
+=============================================================  ========  =========  ===========
+Estimate                                                       Outside   Worst (%)  Total C (%)
+=============================================================  ========  =========  ===========
+layer RC table as built (the check of run 12)                  8         7.44       -1.36
+spaced nets priced without their rule                          17        6.84       -0.76
+table fitted per layer on the 794 nets of the 1,000 worst      17        6.93       -0.77
+paths (per-net rms error 13.6%, against 14.5% as built)
+the router's forecast from the extraction rules, as it comes   46        8.83       +7.26
+=============================================================  ========  =========  ===========
+
+None of these is a fix. Removing the rule's price helps the stack paths
+(-6.40%) and hurts the engine paths, whose spaced nets had read low and
+so offset their lone nets, which read high. The table fitted on the worst paths' own nets still
+leaves them 13.6% apart, because the nets on one side read 1.4 times the
+table and those on the other 0.7 times.
+
+The fix for the next layout is an estimate that prices a wire by its
+neighbours. Each layer gets a capacitance for a lone wire and one for a
+wire between neighbours, and the global route's track use along each
+wire chooses between them. Per routed micron the two lie near 0.8 and 1.4
+times today's values (table of neighbours above). They must be fitted by
+``make rc-fit`` against the length that the estimate reads, not the
+route's, because long nets already read about 20% short, and a spaced net
+must be priced as a lone wire with no further price for its rule. The
+next layout takes that estimate once a trial of it on run 12's layout,
+made as the trials above, brings the 1,000 paths within 5%. No such trial
+or layout has been made, and the gain is not measured. The router's own
+forecast from the extraction rules, the nearest setting that exists, read
+46 paths outside as it comes (above), so it is not that fix without its
+own fit.
+
+The difference between run 11's 14 paths outside and run 12's 8 is not a
+gain. ``make rc-runs`` timed the 14 paths again on both layouts, and no
+path's estimated or extracted delay moved by more than 0.6 ps. The six
+leave the count as below.
+
+==============================================  ===================================================
+Paths of run 11 (error)                         Why run 12's check does not count them
+==============================================  ===================================================
+stack 0 to ``item_data[0..3][70]`` (-5.47 to    no longer the worst path to their endpoints, so
+-5.55%)                                         not selected; stack 6's paths (-1.36 to -1.44%)
+                                                are taken instead
+
+stack 0 to ``item_data[2][125]`` (-7.42%)       slack 189.2 to 189.8 ps, past the 1,000th path
+                                                (rank 988 to 1023)
+
+``read_word[81]`` to walker 2's                 estimate 0.13 ps less, +5.01 to +4.99%
+``entry_suffix[5]``
+==============================================  ===================================================
+
+Both selection changes come from the estimate's clock. The ECO's
+incremental global route changed the guide of stack 0's gated clock net
+(``_049373_``, 4.13 to 4.01 fF by the estimate, extraction unchanged), so
+the launch latency of stack 0's ``full_index[6]`` fell 0.59 ps. Stack 6's
+path lost 0.17 ps of slack to run 11's hold buffers. Run 11's check does
+not see them, since it reads the routed database before the hold ECO,
+while run 12's check reads a layout that carries them. The one path that
+moved on the estimate side lost 0.13 ps on ``net2037``, whose guide the
+ECO's global route changed. On run 12's layout 13 of run 11's 14 paths still
+read more than 5% apart.
 
 13 Size
 =======
