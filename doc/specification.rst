@@ -899,7 +899,9 @@ Their capacitance is split below. The estimate is that of the check, the
 length is the one that it reads, and "at table" is the detailed route's
 length on each layer times the table. Beside is the share of the detailed
 route that runs beside a neighbour. Coupling is the SPEF's, with the
-largest neighbour's share, its parallel run and its spacing.
+largest neighbour's share, its parallel run and its spacing. Sign-off's
+SPEF of the ECO's round 12a at SS gives the same ground, coupling and
+neighbours for these four nets to within 0.01 fF.
 
 ==============  ========  =======  =======  ========  =========  ======  ==========  ==========================
 Net             Estimate  Without  Length   At table  Extracted  Beside  Ground,     Largest coupling
