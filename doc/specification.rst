@@ -949,7 +949,9 @@ the estimate reads a length about 20% below the route (median 1.21),
 and their capacitance per micron is about 20% below the table (0.79 for
 the other nets), so the two cancel for a long net without the rule. The
 spaced late nets get both and the rule's price on top, so the estimate
-reads them 14% low in total.
+reads them 14% low in total. Every one of the 410 kept its rule in the
+detailed route: at most 0.14% of any one's route lies nearer a same-layer
+wire than the rule's spacing, at its pins.
 
 The capacitance per micron of a net follows the share of its route that
 runs beside a neighbour, as below for the nets of 40 um and more.
