@@ -861,8 +861,8 @@ The table holds one value per layer, fitted over every net of a routed
 layout, and the capacitance of single nets scatters about it by 21 to 40%
 per layer in its own fit. The late nets of section 15.1 are held to M6 and
 M7 (long, 80 um of pin spread and more) or M4 to M7 (medium, 40 to 80 um),
-and the long ones of least slack carry a non-default rule of twice the
-least spacing. The router's estimate prices a net with that rule lower
+and the long ones (at 1 GHz the 410 of least slack) carry a non-default
+rule of twice the least spacing. The router's estimate prices a net with that rule lower
 than the table, by 11% on the median net (5 to 25%) and by 15% on
 ``net2926`` below.
 
