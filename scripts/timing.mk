@@ -106,6 +106,109 @@ layer-moves:
 	    $(if $(filter global,$(word 1,$(subst :, ,$(stage)))),global,detailed) \
 	    $(LM_DIR)/$(word 1,$(subst :, ,$(stage))).log) | tee $(LM_DIR)/summary.txt
 
+# Guide, detailed route, spacing rule, same-layer neighbours and coupling of
+# the nets on the paths that check-rc finds outside its limit, and the
+# same split of estimate against extraction over every net of 20 um and
+# more. RN_DEF and RC_SPEF must be the routed DEF and its extraction that
+# the check read. An ECO layout takes the base's list of late nets.
+RN_DIR  ?= $(BUILD)/checks/rc_nets
+RN_DEF  ?= $(FLOW_DIR)/route/kiviuq_lzwd.def
+RN_LATE ?= $(if $(filter 1,$(ECO)),$(BASE_FLOW)/results/asap7/kiviuq_lzwd/base,$(FLOW_RESULTS))/late_nets.txt
+
+rn_estimate = RN_DB=$(RC_DB) RN_LIBS="$(SLOW_LIB_FILES)" RN_LAYER_RC=$(RC_TABLE) RN_NETS=$(1) RN_OUT=$(2) \
+  $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/rc_nets.tcl > $(2)/estimate.log 2>&1 \
+  || { tail -5 $(2)/estimate.log; echo "rc-nets FAIL (cannot run: estimate of $(1))"; exit 1; }
+
+.PHONY: rc-nets
+rc-nets:
+	@test -f $(RC_DIR)/summary.txt || { echo "rc-nets FAIL (no check-rc output in $(RC_DIR))"; exit 1; }
+	@rm -rf $(RN_DIR) && mkdir -p $(RN_DIR)/paths $(RN_DIR)/all
+	@$(PYTHON) scripts/rc_nets.py nets $(RC_DIR) --paths $(RC_PATHS) --out $(RN_DIR)/paths/nets.txt
+	@$(call rn_estimate,$(RN_DIR)/paths/nets.txt,$(RN_DIR)/paths)
+	@$(call rn_estimate,all,$(RN_DIR)/all)
+	@set -o pipefail; $(PYTHON) scripts/rc_nets.py table --nets $(RN_DIR)/paths/nets.txt \
+	  --estimates $(RN_DIR)/paths --def $(RN_DEF) --spef $(RC_SPEF) --lef $(TECH_LEF_FILE) --table $(RC_TABLE) \
+	  --late-nets $(RN_LATE) --json $(RN_DIR)/nets.json | tee $(RN_DIR)/nets.txt
+	@set -o pipefail; $(PYTHON) scripts/rc_nets.py scatter $(RC_DIR) --estimates $(RN_DIR)/all \
+	  --def $(RN_DEF) --lef $(TECH_LEF_FILE) --table $(RC_TABLE) --late-nets $(RN_LATE) \
+	  --json $(RN_DIR)/scatter.json | tee $(RN_DIR)/scatter.txt
+
+# Other estimates on the same layout, each timed on check-rc's own paths
+# against its own extraction: the spacing rule priced as a plain rule, a
+# table fitted per layer on the nets of the compared paths, and the
+# router's forecast from the extraction rules. Needs make check-rc and
+# make rc-nets first. The layouts are not changed; the plain-rule copy of
+# the database is written under RT_DIR.
+RT_DIR      ?= $(BUILD)/checks/rc_trials
+RT_RULE     ?= late_spacing
+RT_FORECAST ?= tools/estimate_forecast.tcl
+
+rt_estimate = mkdir -p $(RT_DIR)/$(1) && \
+  for file in selection.txt selection_nets.txt paths_extracted.rpt nets_extracted.txt inputs_extracted.txt; do \
+    ln -sf $(abspath $(RC_DIR))/$$file $(RT_DIR)/$(1)/$$file; \
+  done && \
+  RC_SIDE=estimate RC_OUT=$(RT_DIR)/$(1) RC_DB=$(2) RC_LIBS="$(SLOW_LIB_FILES)" RC_SDC=$(FLOW_SDC) \
+  RC_MODE=func RC_LAYER_RC=$(3) RC_CLOCKS=$(RC_CLOCKS) RC_KEEP_SELECTION=1 RT_TABLE=$(RC_TABLE) \
+  RC_RULES=$(RC_RULES) $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/rc_correlation.tcl \
+  > $(RT_DIR)/$(1)/estimate.log 2>&1 \
+  || { tail -5 $(RT_DIR)/$(1)/estimate.log; echo "rc-trials FAIL (cannot run: $(1))"; exit 1; }; \
+  $(PYTHON) scripts/rc_correlation.py $(RT_DIR)/$(1) --paths $(RC_PATHS) > $(RT_DIR)/$(1)/summary.txt; \
+  grep -q "^RC correlation \(PASS\|FAIL\)$$" $(RT_DIR)/$(1)/summary.txt \
+  || { tail -3 $(RT_DIR)/$(1)/summary.txt; echo "rc-trials FAIL (cannot run: $(1) comparison)"; exit 1; }
+
+.PHONY: rc-trials
+rc-trials:
+	@test -f $(RC_DIR)/summary.txt || { echo "rc-trials FAIL (no check-rc output in $(RC_DIR))"; exit 1; }
+	@test -f $(RN_DIR)/all/estimate_table.txt || { echo "rc-trials FAIL (no make rc-nets output in $(RN_DIR))"; exit 1; }
+	@rm -rf $(RT_DIR) && mkdir -p $(RT_DIR)
+	@RT_DB=$(RC_DB) RT_RULE=$(RT_RULE) RT_OUT_DB=$(RT_DIR)/plain_rule.odb \
+	  $(PNR_EXE) -no_init -exit scripts/rc_plain_rule.tcl > $(RT_DIR)/plain_rule.log 2>&1 \
+	  || { tail -5 $(RT_DIR)/plain_rule.log; echo "rc-trials FAIL (cannot run: plain rule)"; exit 1; }
+	@$(call rt_estimate,plain_rule,$(RT_DIR)/plain_rule.odb,$(RC_TABLE))
+	@rm -f $(RT_DIR)/plain_rule.odb
+	@$(PYTHON) scripts/rc_nets.py fit $(RC_DIR) --estimates $(RN_DIR)/all --table $(RC_TABLE) \
+	  --paths $(RC_PATHS) --out $(RT_DIR)/path_table.tcl > $(RT_DIR)/path_table.txt \
+	  || { cat $(RT_DIR)/path_table.txt; echo "rc-trials FAIL (cannot run: path table)"; exit 1; }
+	@$(call rt_estimate,path_table,$(RC_DB),$(RT_DIR)/path_table.tcl)
+	@$(call rt_estimate,forecast,$(RC_DB),$(RT_FORECAST))
+	@{ echo "as built   $$(grep '^path delay' $(RC_DIR)/summary.txt); $$(grep '^total net' $(RC_DIR)/summary.txt)"; \
+	  for trial in plain_rule path_table forecast; do \
+	    echo "$$trial $$(grep '^path delay' $(RT_DIR)/$$trial/summary.txt); $$(grep '^total net' $(RT_DIR)/$$trial/summary.txt)"; \
+	  done; grep '^per-net' $(RT_DIR)/path_table.txt; } \
+	  | tee $(RT_DIR)/summary.txt
+
+# The RC paths of this layout against those of an earlier one (an ECO's
+# base by default): the paths outside the limit in either, and the worst
+# path that the other took to each of their endpoints, timed again on both
+# layouts, so that a change in the count splits into path selection and a
+# move of either side. Both check-rc folders must exist.
+RR_DIR       ?= $(BUILD)/checks/rc_runs
+RR_BASE_DIR  ?= $(BASE_BUILD)/checks/rc
+RR_BASE_DB   ?= $(BASE_FLOW)/route/kiviuq_lzwd.odb
+RR_BASE_SPEF ?= $(BASE_FLOW)/eco/route.spef
+
+rr_side = mkdir -p $(RR_DIR)/$(1) && cp $(RR_DIR)/selection.txt $(RR_DIR)/$(1)/ && \
+  for side in estimate extracted; do \
+    RC_SIDE=$$side RC_OUT=$(RR_DIR)/$(1) RC_DB=$(2) RC_SPEF=$(3) RC_KEEP_SELECTION=1 RC_LIBS="$(SLOW_LIB_FILES)" \
+    RC_SDC=$(FLOW_SDC) RC_MODE=func RC_LAYER_RC=$(RC_TABLE) RC_RULES=$(RC_RULES) RC_CLOCKS=$(RC_CLOCKS) \
+      $(PNR_EXE) -no_init -exit -threads $(TIMING_THREADS) scripts/rc_correlation.tcl \
+      > $(RR_DIR)/$(1)/$$side.log 2>&1 \
+      || { tail -5 $(RR_DIR)/$(1)/$$side.log; echo "rc-runs FAIL (cannot run: $(1) $$side)"; exit 1; }; \
+  done
+
+.PHONY: rc-runs
+rc-runs:
+	@for dir in $(RR_BASE_DIR) $(RC_DIR); do \
+	  test -f $$dir/summary.txt || { echo "rc-runs FAIL (no check-rc output in $$dir)"; exit 1; }; \
+	done
+	@rm -rf $(RR_DIR) && mkdir -p $(RR_DIR)
+	@$(PYTHON) scripts/rc_runs.py select --base $(RR_BASE_DIR) --this $(RC_DIR) --paths $(RC_PATHS) \
+	  --out $(RR_DIR)/selection.txt
+	@$(call rr_side,base,$(RR_BASE_DB),$(RR_BASE_SPEF))
+	@$(call rr_side,this,$(RC_DB),$(RC_SPEF))
+	@set -o pipefail; $(PYTHON) scripts/rc_runs.py compare --base $(RR_BASE_DIR) --this $(RC_DIR) \
+	  --base-cross $(RR_DIR)/base --this-cross $(RR_DIR)/this --paths $(RC_PATHS) | tee $(RR_DIR)/summary.txt
+
 # Both sides of the comparison with the probes, for the refit
 .PHONY: rc-sides
 rc-sides:
