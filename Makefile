@@ -62,6 +62,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
 include scripts/checks.mk
+include scripts/streams.mk
 include scripts/timing.mk
 include scripts/views.mk
 

@@ -426,6 +426,23 @@ bytes per core cycle, lone stream   >= 0.25     ``test=lone``
 bytes per core cycle, long strings  reported    ``test=longstring``
 ==================================  ==========  ====================================
 
+The figures at each stream count from run 13, make streams on commit
+b1a6e70, are below in bytes per core cycle. At five and six streams the
+workload case leaves one stream busy alone for 40% to 49% of its window, and
+``test=workload`` misses its target there. The same bytes, placed so that
+no stream holds far more than the others, meet it (Kiviuq-LZWD Testbench
+Notes, section 9.4).
+
+=======  =============  ===========  ============  ===========
+Streams  All streams    All streams  Four streams  Lone stream
+                        spread
+=======  =============  ===========  ============  ===========
+5        0.933 (miss)   1.210        1.320         0.380
+6        0.947 (miss)   1.087        1.357         0.380
+7        1.187          1.171        1.325         0.380
+8        1.200          1.361        1.325         0.380
+=======  =============  ===========  ============  ===========
+
 7 Clocks
 ========
 

@@ -74,12 +74,16 @@ check-idle-power:
 
 # Error E4 needs a corrupted dictionary, which no port can make, so its
 # bench writes the dictionary macros' models directly.
-WALK_DIR := $(CHECKS_DIR)/walk_limit
+WALK_DIR    := $(abspath $(CHECKS_DIR)/walk_limit)
 
-check-walk-limit:
+# The bench runs on release 1.4.1's patched sources in the copy that make
+# eco-source writes. WALK_SOURCE=. runs the frozen release 1.3 bench.
+WALK_SOURCE ?= $(ECO_SOURCE)
+
+check-walk-limit: $(if $(filter $(ECO_SOURCE),$(WALK_SOURCE)),eco-source)
 	$(need_simulator)
 	@mkdir -p $(WALK_DIR)
-	@$(call SIM_RUN,tb/walk_limit_tb.f,walk_limit_tb) > $(WALK_DIR)/sim.log 2>&1; status=$$?; \
+	@cd $(WALK_SOURCE) && $(call SIM_RUN,tb/walk_limit_tb.f,walk_limit_tb) > $(WALK_DIR)/sim.log 2>&1; status=$$?; \
 	    grep -E '^(BENCH|walk of)' $(WALK_DIR)/sim.log; \
 	    test $$status -eq 0 && grep -q '^BENCH PASS$$' $(WALK_DIR)/sim.log \
 	    || { echo "check-walk-limit: simulator exit $$status, see $(WALK_DIR)/sim.log"; exit 1; }

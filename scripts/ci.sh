@@ -36,6 +36,7 @@ function_lane() {
   step eco-source        make eco-source
   step walk-limit        make check-walk-limit
   step model             python3 -m pytest -q -p no:cacheprovider build/eco/src/model
+  step streams           make streams-short
   step function          signoff run signoff/kiviuq_lzwd_eco.toml --only lock,design,bench,coverage,mutants \
                            --out build/ci/signoff/function -j 8
   step function-1ghz     signoff run signoff/kiviuq_lzwd_1ghz_eco.toml --only lock,design,bench \
@@ -91,4 +92,4 @@ for result in build/ci/*.result; do
   fi
 done
 echo "$passed passed, $failed failed"
-[ "$passed" -eq 21 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 22 ] && [ "$failed" -eq 0 ]

@@ -1,0 +1,78 @@
+# =============================================================================
+# streams.mk  Testbench runs at every stream count
+# =============================================================================
+
+# STREAMS_SOURCE is the root of the RTL, bench and model that run: the copy
+# with release 1.4.1's patches that make eco-source writes.
+STREAMS_SOURCE ?= $(ECO_SOURCE)
+STREAMS_DIR    := $(BUILD)/streams
+STREAMS_COUNTS ?= 5 6 7 8
+STREAMS_RUNS   ?= config errors reset_core reset_fab reset_both backpressure idle repeat \
+                  workload spread four lone longstring
+
+# Short check of CI
+STREAMS_SHORT_COUNTS ?= 5 8
+STREAMS_SHORT_RUNS   ?= errors
+
+STREAMS_GENERATOR := $(STREAMS_SOURCE)/model/gen_cases.py $(STREAMS_SOURCE)/model/lzw.py
+
+.PHONY: streams streams-short
+.PRECIOUS: $(STREAMS_DIR)/rtl_%/kiviuq_lzwd.sv
+
+# The source root is kept in a file that changes only when the root does
+$(STREAMS_DIR)/source.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(STREAMS_SOURCE) | cmp -s - $@ || echo $(STREAMS_SOURCE) > $@
+
+# -----------------------------------------------------------------------------
+# Sources at one count
+# -----------------------------------------------------------------------------
+
+# Case files. They are written again only when the generator changes.
+$(STREAMS_DIR)/cases_%/.written: $(STREAMS_GENERATOR) $(STREAMS_DIR)/source.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(PYTHON) $(STREAMS_SOURCE)/model/gen_cases.py $(@D) --streams $* > $(@D)/gen_cases.log
+	touch $@
+
+# The workload run again, with each of the workload case's jobs placed on
+# the stream that holds the fewest bytes so far
+$(STREAMS_DIR)/spread_%/.written: $(STREAMS_DIR)/cases_%/.written
+	rm -rf $(@D)
+	cp -r $(<D) $(@D)
+	$(PYTHON) $(STREAMS_SOURCE)/model/gen_cases.py $(@D) --streams $* --spread > $(@D)/gen_cases.log
+	touch $@
+
+# The bench may not override the design's parameters, so a copy of the top
+# takes the count as its default.
+$(STREAMS_DIR)/rtl_%/kiviuq_lzwd.sv: $(STREAMS_SOURCE)/rtl/kiviuq_lzwd.sv $(STREAMS_DIR)/source.txt
+	mkdir -p $(@D)
+	sed -E 's/^( *parameter int STREAMS *=) 7,$$/\1 $*,/' $< > $@
+	@test "$$(grep -cE '^ *parameter int STREAMS *= $*,$$' $@)" = 1 \
+	    || { echo "$@: no STREAMS default of $* written"; rm -f $@; exit 1; }
+
+$(STREAMS_DIR)/streams_%.f: $(STREAMS_SOURCE)/tb/kiviuq_lzwd_tb.f $(STREAMS_DIR)/rtl_%/kiviuq_lzwd.sv
+	{ echo "+define+LZWD_STREAMS=$*"; \
+	  sed -e '/^\/\//d' -e '/^$$/d' \
+	      -e 's#^rtl/kiviuq_lzwd\.sv$$#$(STREAMS_DIR)/rtl_$*/kiviuq_lzwd.sv#' \
+	      -e 's#^\(tb\|rtl\)/#$(STREAMS_SOURCE)/\1/#' $<; } > $@
+
+streams_inputs = $(foreach count,$(1),$(STREAMS_DIR)/cases_$(count)/.written \
+                   $(STREAMS_DIR)/spread_$(count)/.written $(STREAMS_DIR)/streams_$(count).f)
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+# One run at a time, each on SIM_THREADS threads
+streams_run = $(PYTHON) scripts/stream_runs.py --dir $(STREAMS_DIR) --counts "$(1)" --runs "$(2)" \
+    --period-ns $(CORE_PERIOD_NS) --summary $(STREAMS_DIR)/$(3) \
+    --simulate "$(call SIM_RUN,{files},kiviuq_lzwd_tb)"
+
+streams: $(if $(filter $(ECO_SOURCE),$(STREAMS_SOURCE)),eco-source) $(call streams_inputs,$(STREAMS_COUNTS))
+	$(need_simulator)
+	@$(call streams_run,$(STREAMS_COUNTS),$(STREAMS_RUNS),summary.txt)
+
+streams-short: $(if $(filter $(ECO_SOURCE),$(STREAMS_SOURCE)),eco-source) $(call streams_inputs,$(STREAMS_SHORT_COUNTS))
+	$(need_simulator)
+	@$(call streams_run,$(STREAMS_SHORT_COUNTS),$(STREAMS_SHORT_RUNS),short.txt)

@@ -155,6 +155,7 @@ runs and two layout builds on the same machine.
 | `make check-floorplan`, `make equiv-place` | floorplan, scan and equivalence checks |
 | `make check-slvt`, `make check-four-state`, `make check-idle-power` | own target checks |
 | `make check-walk-limit` | walk-limit error E4 on a corrupted dictionary (tb/README.rst) |
+| `make streams`, `make streams-short` | every bench run at 5, 6, 7 and 8 streams, with a table in build/GRADE/streams; test=errors at 5 and 8 streams for CI (tb/README.rst) |
 | `make rc-fit RC_FIT_SOURCE=...` | the layer RC table fitted on a routed database |
 | `make check-rc`, `make check-hold-estimate`, `make check-margins` | layer RC correlation, hold estimate against extraction, stage margins |
 | `make layer-moves`, `make path-classes PATHS_SOURCE=...` | layers of the nets on the paths outside the RC limit by stage; worst path of each functional class (PATHS_STAGE=cts for the clock-tree stage) |
