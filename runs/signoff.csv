@@ -34,7 +34,7 @@ kiviuq_lzwd_1ghz,synth_cells,50143
 kiviuq_lzwd_1ghz,timed_endpoints,62862
 kiviuq_lzwd_1ghz,wire_length_um,695464
 kiviuq_lzwd_1ghz_eco,bench_bytes_per_cycle,1.188
-kiviuq_lzwd_1ghz_eco,bench_fillload_bytes_per_cycle,1.405
+kiviuq_lzwd_1ghz_eco,bench_fillload_bytes_per_cycle,1.193
 kiviuq_lzwd_1ghz_eco,bench_four_stream_bytes_per_cycle,1.326
 kiviuq_lzwd_1ghz_eco,bench_lone_bytes_per_cycle,0.38
 kiviuq_lzwd_1ghz_eco,bench_longstring_bytes_per_cycle,1.014
@@ -52,7 +52,7 @@ kiviuq_lzwd_1ghz_eco,synth_cells,50110
 kiviuq_lzwd_1ghz_eco,timed_endpoints,62918
 kiviuq_lzwd_1ghz_eco,wire_length_um,697879
 kiviuq_lzwd_eco,bench_bytes_per_cycle,1.187
-kiviuq_lzwd_eco,bench_fillload_bytes_per_cycle,1.404
+kiviuq_lzwd_eco,bench_fillload_bytes_per_cycle,1.193
 kiviuq_lzwd_eco,bench_four_stream_bytes_per_cycle,1.325
 kiviuq_lzwd_eco,bench_lone_bytes_per_cycle,0.38
 kiviuq_lzwd_eco,bench_longstring_bytes_per_cycle,1.014
