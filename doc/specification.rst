@@ -1369,16 +1369,16 @@ shares the rest (reset, job start, configuration pop). Derived on the
 release netlists before the first ECO run, the patch has the figures
 below. Design repair and hold repair add buffers to these.
 
-==============================  ==============  ==============
+==============================  ===============  ==============
 Figure                          850 MHz, run 10  1 GHz, run 11
-==============================  ==============  ==============
-new flops (SDFHx1)              14              14
-copied cone gates               49              46
-select gates (XOR2, XNOR2)      10              8
-patch cells, total              73              68
-entry-select pins moved         164             114
-base cells removed or resized   0               0
-==============================  ==============  ==============
+==============================  ===============  ==============
+new flops (SDFHx1)              14               14
+copied cone gates               49               46
+select gates (XOR2, XNOR2)      10               8
+patch cells, total              73               68
+entry-select pins moved         164              114
+base cells removed or resized   0                0
+==============================  ===============  ==============
 
 16.2 Places, Scan and Clock
 ---------------------------

@@ -2,9 +2,9 @@
 .. 01_synthesis_trial.rst  Stream count from the first synthesis
 .. ===========================================================================
 
-===================================
+=========================================
 Run 01: Synthesis Trial at 5 to 8 Streams
-===================================
+=========================================
 
 The full RTL of commit 2c61201 was synthesized at the slow corner with
 ``make synth-trial`` (4 threads, 25 December 2026, 19:01 UTC) for each

@@ -2,9 +2,9 @@
 .. 02_placement.rst  First placements and the constraint fixes
 .. ===========================================================================
 
-=========================================
+==========================================
 Run 02: Placement at Six and Seven Streams
-=========================================
+==========================================
 
 The first placements used ``make place`` (8 threads) on the synthesized
 netlist, with scan flops swapped in after the floorplan, scan chains

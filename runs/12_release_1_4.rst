@@ -247,16 +247,16 @@ Sign-off's figures of run 12 are below against those of the release
 layouts the ECO started from (run 10 for the 850 MHz grade, run 11 for the
 1 GHz grade). Setup is at SS and hold at FF, both in func mode.
 
-==========================  ==============  ==============  ==============  ==============
-Figure                      850 MHz, run 10 850 MHz, run 12 1 GHz, run 11   1 GHz, run 12
-==========================  ==============  ==============  ==============  ==============
-setup WNS                   +175.3 ps       +178.3 ps       +93.4 ps        +93.3 ps
-hold WNS                    +15.9 ps        +15.9 ps        +15.3 ps        +15.3 ps
-static drop, VDD / VSS      2.36% / 2.34%   2.36% / 2.35%   1.79% / 1.82%   1.79% / 1.82%
-workload power at TT        130.2 mW        130.7 mW        152.4 mW        153.0 mW
-standard-cell area          9,840 um2       9,852 um2       9,882 um2       9,893 um2
-port skew, core_clk         42.6 ps         38.9 ps         30.0 ps         30.1 ps
-==========================  ==============  ==============  ==============  ==============
+==========================  ===============  ===============  ===============  ===============
+Figure                      850 MHz, run 10  850 MHz, run 12  1 GHz, run 11    1 GHz, run 12
+==========================  ===============  ===============  ===============  ===============
+setup WNS                   +175.3 ps        +178.3 ps        +93.4 ps         +93.3 ps
+hold WNS                    +15.9 ps         +15.9 ps         +15.3 ps         +15.3 ps
+static drop, VDD / VSS      2.36% / 2.34%    2.36% / 2.35%    1.79% / 1.82%    1.79% / 1.82%
+workload power at TT        130.2 mW         130.7 mW         152.4 mW         153.0 mW
+standard-cell area          9,840 um2        9,852 um2        9,882 um2        9,893 um2
+port skew, core_clk         42.6 ps          38.9 ps          30.0 ps          30.1 ps
+==========================  ===============  ===============  ===============  ===============
 
 The workload run now carries the ``fillload`` phase after the release 1.3
 workload, so its power comes from a longer run. The worst setup path of
