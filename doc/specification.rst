@@ -426,8 +426,8 @@ bytes per core cycle, lone stream   >= 0.25     ``test=lone``
 bytes per core cycle, long strings  reported    ``test=longstring``
 ==================================  ==========  ====================================
 
-The figures at each stream count from run 13, make streams on commit
-b1a6e70, are below in bytes per core cycle. At five and six streams the
+The figures at each stream count from run 13 (``make streams`` on commit
+193f4df) are below in bytes per core cycle. At five and six streams the
 workload case leaves one stream busy alone for 40% to 49% of its window, and
 ``test=workload`` misses its target there. The same bytes, placed so that
 no stream holds far more than the others, meet it (Kiviuq-LZWD Testbench

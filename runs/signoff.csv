@@ -64,7 +64,7 @@ kiviuq_lzwd_eco,exceptions,11
 kiviuq_lzwd_eco,hold_slack_ns,0.015861
 kiviuq_lzwd_eco,max_delays_ns,13.052
 kiviuq_lzwd_eco,period_ns,1.176
-kiviuq_lzwd_eco,power_mw,130.694
+kiviuq_lzwd_eco,power_mw,130.201
 kiviuq_lzwd_eco,setup_slack_ns,0.178271
 kiviuq_lzwd_eco,synth_cells,49935
 kiviuq_lzwd_eco,timed_endpoints,62918
