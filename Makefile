@@ -151,12 +151,20 @@ LAYOUT_THREADS  := 8
 SIGNOFF_JOBS    := 8
 export SIGNOFF_JOBS
 
+# This make has read the default grade's settings and exports them, and a
+# setting that only one grade gives would reach the other grade's make. In
+# run 13 the 850 MHz grade's ECO_PORT_BUFFERS moved the 1 GHz grade's
+# sideband buffers, so each grade's make starts without any of them.
+GRADE_EXPORTS := $(sort $(shell sed -n 's/^export  *\([A-Z_0-9]*\).*/\1/p' flow/grade_*.mk))
+GRADE_ENV     := env $(addprefix -u ,$(GRADE_EXPORTS))
+
 .PHONY: signoff-grade signoff-base signoff-eco
 signoff:
 	@failed=; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  echo "==== sign-off of the $$grade grade, $$(date -u +%FT%TZ)"; \
-	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade THREADS=$(LAYOUT_THREADS) || failed="$$failed $$grade"; \
+	  $(GRADE_ENV) $(MAKE) --no-print-directory signoff-grade GRADE=$$grade THREADS=$(LAYOUT_THREADS) \
+	    || failed="$$failed $$grade"; \
 	done; \
 	echo "==== end, $$(date -u +%FT%TZ)"; \
 	test -z "$$failed" || { echo "signoff: failed grades:$$failed"; exit 1; }
