@@ -229,10 +229,8 @@ floorplan           pass                                      pass
 layer RC            **miss**: 6 of 1,000 outside (worst       **miss**: 8 of 1,000 outside (worst
                     9.26%), capacitance -2.48%                7.44%), capacitance -1.36%
 stage margins       synthesis +3.7, place +35.9, cts +65.1,   synthesis +3.3, place +34.0, cts +36.8,
-                    grt +60.7 over the bands, sign-off
-                    +93.3 ps
-                    grt +117.4 over the bands, sign-off
-                    +178.3 ps
+                    grt +117.4 over the bands, sign-off       grt +60.7 over the bands, sign-off
+                    +178.3 ps                                 +93.3 ps
 views check         pass, every arc within 0.6 ps             pass, every arc within 0.7 ps
 idle power          10.89% of full load                       10.19% of full load
 ==================  ========================================  ========================================

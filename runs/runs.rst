@@ -24,6 +24,9 @@ final report like those of run 10; 11d built the same layout as run 11.
 Run 12 is the release 1.4 ECO on both grades' release layouts (one row
 for each grade); 12a gives the flow's own final report of the ECO layout,
 which run 12 built again byte for byte, and 12b was stopped in sign-off.
+Run 13 is release 1.4.1 on the same layouts: 13a signed off the 850 MHz
+grade and failed the 1 GHz grade's frozen check (a setting crossed from
+the other grade), and 13b signed off the 1 GHz grade again after the fix.
 
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
 Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cells (um2)  Record
@@ -74,4 +77,7 @@ Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cell
 12b   27 Dec 01:53    sign-off    n/k      n/k     n/k     0         n/k    n/k          12_release_1_4.rst (stopped)
 12    27 Dec 03:39    sign-off    +178.3   0       +15.9   0         0      9,852        12_release_1_4.rst (850 MHz)
 12    27 Dec 04:39    sign-off    +93.3    0       +15.3   0         0      9,893        12_release_1_4.rst (1 GHz)
+13a   27 Dec 09:47    sign-off    +178.3   0       +15.9   0         0      9,852        13_release_1_4_1.rst (850 MHz)
+13a   27 Dec 11:26    sign-off    +93.3    0       +15.3   0         0      9,893        13_release_1_4_1.rst (1 GHz, failed)
+13b   27 Dec 12:53    sign-off    +93.3    0       +15.3   0         0      9,893        13_release_1_4_1.rst (1 GHz)
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================

@@ -19,28 +19,47 @@ were.
 
 ## Releases
 
-Release 1.4 is commit 213e21c. Its function differs from release 1.3 in
-`reverse_bits` alone (Kiviuq-LZWD Interface, sections 3.4 and 4.1): with
-bit 2 of a configuration beat set, the bits of every compressed byte of
-the stream's next job are taken in reverse order before codes are read.
-With the bit clear (its reset value) a stream decodes as before. Both
-layouts are release 1.3's with the ECO of runs/12_release_1_4.rst: 14 new
-scan flops and a select gate in the seven code extractors, 78 cells added
-in the 1 GHz grade and 95 in the 850 MHz grade, whose sideband output
-buffers also moved to their pins. The 850 MHz grade's picture is
-doc/images/eco_850mhz.png.
+Release 1.4.1 is commit 656ea69. It changes tests and notes and no
+layout: both grades' final DEFs are run 12's byte for byte, and their views
+are the committed ones. The bench, model and case generator take 5 to 8
+streams (`make streams`), new phases answer the survivors of two review
+mutant draws, the walk-limit bench walks the longest legal string on two
+streams and the walk limit on every stream, and two reset runs reset one
+domain with `reverse_bits` set. The integration notes' clock latency and
+other figures now come from release 1.4's layouts, and the specification
+gives the cause of the layer RC correlation misses. Run 13
+(runs/13_release_1_4_1.rst) signed off both grades with
+`make signoff SIGNOFF_ARGS=--release` on clean clones. In its first run
+(13a, commit eb6b887) the 850 MHz grade passed and the 1 GHz grade failed
+its frozen check, because a setting of the 850 MHz grade reached the
+1 GHz grade's make and moved its sideband buffers. Commit 656ea69 fixes
+the grade loop, and run 13b signed off the 1 GHz grade alone on it. Both
+grades in one command on one commit were not run again for lack of time.
 
-| Grade | Release run | Sign-off command | `--release` | Own checks | Signed off |
-|---|---|---|---|---|---|
-| 850 MHz | run 12, commit 213e21c, 27 Dec 2026 | SIGNOFF PASS, 30 checks (`--record`) | SIGNOFF PASS, 31 checks, record 20 of 20 | 9 of 10: layer RC correlation misses | **no** |
-| 1 GHz | run 12, commit 213e21c, 27 Dec 2026 | SIGNOFF PASS, 30 checks (`--record`, run again alone after an out-of-memory kill) | SIGNOFF PASS, 31 checks, record 20 of 20 | 9 of 10: layer RC correlation misses | **no** |
+| Grade | Release run | Sign-off command, `--release` | Own checks | Signed off |
+|---|---|---|---|---|
+| 850 MHz | run 13a, commit eb6b887, 27 Dec 2026 | SIGNOFF PASS, 31 checks, record 20 of 20 | 9 of 10: layer RC correlation misses | **no** |
+| 1 GHz | run 13b, commit 656ea69, 27 Dec 2026 (run 13a's failed, see above) | SIGNOFF PASS, 31 checks, record 20 of 20 | 9 of 10: layer RC correlation misses | **no** |
 
 Neither grade is signed off, because in each one of the project's own
 checks misses its target: the layer RC correlation (1,000 worst setup
 paths within 5% of extraction). The 850 MHz grade has 6 paths outside
-(worst 9.26%), four of them sideband register-to-port paths that moving
-the buffers to the pins did not cure, and the 1 GHz grade 8 (worst
-7.44%). Each stands in `signoff/pending` with its cause.
+(worst 9.26%) and the 1 GHz grade 8 (worst 7.44%). Both come from single
+nets whose neighbours a per-layer table cannot price (Kiviuq-LZWD
+Specification, section 12.2). Two verification items also miss and are
+listed with their cause in `signoff/pending`: the workload at five and
+six streams (0.933 and 0.947 bytes per core cycle, from the case's
+placement; spread over the streams it gives 1.210 and 1.087), and the
+review mutant draw of seed 2 (25 of 30, bar 26).
+
+Release 1.4 (commit 213e21c, run 12) added `reverse_bits`, bit 2 of the
+configuration beat (Kiviuq-LZWD Interface, sections 3.4 and 4.1): with it
+set, the bits of every compressed byte of the stream's next job are taken
+in reverse order before codes are read. Both layouts are release 1.3's
+with the ECO of runs/12_release_1_4.rst: 14 new scan flops and a select
+gate in the seven code extractors, 78 cells added in the 1 GHz grade and
+95 in the 850 MHz grade, whose sideband output buffers also moved to their
+pins. The 850 MHz grade's picture is doc/images/eco_850mhz.png.
 
 Release 1.3 (commit 12df909) and release 1.2 (commit 67afee5) built the
 layouts that the ECO starts from. The RTL, bench and flow of those
@@ -48,24 +67,26 @@ releases are frozen in this tree, so `make final` (or `make eco-base`,
 which also checks the final DEF's MD5 against the release run's) still
 builds them, and `make signoff-base` signs them off with their own
 configurations (signoff/kiviuq_lzwd.toml, signoff/kiviuq_lzwd_1ghz.toml),
-which run the frozen bench; it was not run for this release. Run 12
-rebuilt both layouts byte for byte. The ECO's changes to the RTL, model,
-cases and bench are the patches in eco/, which `make eco-source` applies
-to a copy in build/eco/src.
+which run the frozen bench; it was not run for this release. Run 13
+rebuilt both layouts byte for byte. The changes to the RTL, model, cases
+and bench since release 1.3 are the patches in eco/, which `make
+eco-source` applies to a copy in build/eco/src.
 
 The table below gives each target with the figure of each grade from run
-12 and the check that measured it.
+13 (run 13a for the 850 MHz grade, run 13b for the 1 GHz grade) and the
+check that measured it.
 
-| Target | Limit | 850 MHz, run 12 | 1 GHz, run 12 | Source |
+| Target | Limit | 850 MHz, run 13a | 1 GHz, run 13b | Source |
 |---|---|---|---|---|
 | Core clock at SS, both modes | 1.176 ns or 1.000 ns, setup and hold >= 0 | setup +178.3 ps (stack 5 `push_address[0]` to `stack_room`), hold +15.9 ps (FF) | setup +93.3 ps (stack 2 `push_address[9]` to packer `item_data[2][113]`), hold +15.3 ps (FF) | sign-off |
 | Fabric clock | 1.876 ns | met (slack, 42 of 42 items) | met (slack, 42 of 42 items) | sign-off |
-| Sustained throughput, 7 streams | >= 1.0 byte/cycle | 1.187; 1.404 with `reverse_bits` on four streams | 1.188; 1.405 with `reverse_bits` on four streams | sign-off bench |
+| Sustained throughput, 7 streams | >= 1.0 byte/cycle | 1.187; 1.193 with `reverse_bits` on four streams | 1.188; 1.193 with `reverse_bits` on four streams | sign-off bench |
+| Throughput at 5, 6 and 8 streams | >= 1.0, four streams >= 1.0, lone >= 0.25 | workload 0.933, 0.947, 1.200 (**miss** at 5 and 6, case placement; spread 1.210, 1.087, 1.361); four 1.320, 1.357, 1.325; lone 0.380 | not run at 1.000 ns | make streams (run 13, 850 MHz period) |
 | Four streams active | >= 1.0 byte/cycle | 1.325 | 1.326 | sign-off bench |
 | Lone stream | >= 0.25 byte/cycle | 0.380 | 0.380 | sign-off bench |
 | Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass; port skew 38.9 ps | sdc, constrained, exceptions pass; port skew 30.1 ps | sign-off |
-| Static IR drop | <= 2.5% per rail | VDD 2.36%, VSS 2.35% | VDD 1.79%, VSS 1.82% | sign-off |
-| Power, workload at TT | reported | 130.7 mW (macros 118.8) | 153.0 mW (macros 139.0) | sign-off |
+| Static IR drop | <= 2.5% per rail | VDD 2.36%, VSS 2.34% | VDD 1.79%, VSS 1.82% | sign-off |
+| Power, workload at TT | reported | 130.2 mW | 152.4 mW | sign-off |
 | DRC, LVS, routing | clean | drc, lvs and routing pass | drc, lvs and routing pass | sign-off |
 | ECO frozen items | ports, pins, pin order, outline, placement, clock tree kept | pass; 95 cells added, 0 removed or resized, 15 moved, 351 nets rerouted | pass; 78 cells added, 0 removed, resized or moved, 297 nets rerouted | sign-off frozen, goals |
 | Equivalence | final netlist against the patched RTL's synthesis and the RTL | equiv and rtl pass | equiv and rtl pass | sign-off |
@@ -82,6 +103,8 @@ The table below gives each target with the figure of each grade from run
 | Hand-off views | LEF ports, edges, die; arcs within 5 ps of flat timing | all pass; every arc within 0.6 ps | all pass; every arc within 0.7 ps | make check-views |
 | Cells at synthesis | about 48,000 | 49,935 (patched RTL) | 50,110 (patched RTL) | sign-off size |
 | Coverage, mutants | 90%, 85% and 70% | lines 99.79%, branches 99.58%, mutants 28 of 30 and 19 of 20 | lines 99.79%, branches 99.58%, mutants 28 of 30 and 19 of 20 | sign-off |
+| Review mutant draws | 85% and 70% | seed 2: 25 of 30 (**miss**) and 14 of 20; seed 3: 27 of 30 and 19 of 20 | not run | sign-off `--only coverage,mutants --seed N` (run 13) |
+| Patched RTL at 5 and 8 streams | synthesizes, equivalent | 37,604 and 56,673 cells, both proved | 37,674 and 57,299 cells, both proved | make synth-streams |
 
 The worst setup path of each functional class at SS in func mode on the
 1 GHz grade is given below against release 1.3 (slack from sign-off's SS
@@ -129,13 +152,18 @@ build/GRADE/eco, its synthesis reads the patched RTL of build/eco/src,
 its stages after synthesis are the ECO's rounds on the release 1.3 final
 database (flow/eco.mk), and its sign-off configuration is
 signoff/kiviuq_lzwd_eco.toml or signoff/kiviuq_lzwd_1ghz_eco.toml, which
-hold the frozen items and their goals. `make signoff GRADE=...` builds
-the release 1.3 layout, checks it against the release run's DEF, writes
-the patched sources, applies the ECO and signs off the result.
+hold the frozen items and their goals. `make signoff` takes both grades
+in turn, 850 MHz first, from a clean checkout: for each it builds the
+release 1.3 layout with 8 threads, checks it against the release run's
+DEF, writes the patched sources, applies the ECO and signs off the result
+with 8 sign-off jobs and every own check. The grades never run at once,
+because two sign-offs side by side at 8 jobs each ran out of the
+machine's 47 GB in run 12. `make signoff-grade GRADE=...` does one grade.
 
 The test command is `make test`. In two lanes side by side it writes the
-patched sources and runs the reference model's tests on them, the
-walk-limit bench, sign-off's lock, design, bench, coverage and mutant
+patched sources and runs the reference model's tests on them (at 5, 6, 7
+and 8 streams), the walk-limit bench, `test=errors` at 5 and 8 streams,
+sign-off's lock, design, bench, coverage and mutant
 checks on the 850 MHz ECO configuration and its lock, design and bench
 checks on the 1 GHz ECO configuration, and, for each grade in turn (1 GHz
 first), synthesis of the patched RTL with its equivalence proof, then
@@ -143,9 +171,9 @@ synthesis of the frozen RTL, the layout flow through placement, the
 placement, floorplan and scan checks, the equivalence proof of the placed
 netlist and sign-off's early run on the placed DEF. The ECO itself needs
 the routed release 1.3 layout, which CI does not build, so it runs only in
-`make signoff`. A run of `.ci/run` on a clean clone of commit f4a6251
-with an empty HOME passed 21 of 21 steps in 1,504 s, beside two sign-off
-runs and two layout builds on the same machine.
+`make signoff`. A run of `.ci/run` on a clean clone of commit 656ea69
+with an empty HOME passed 22 of 22 steps in 1,026 s, beside run 13b's
+sign-off on the same machine.
 
 | Target | Result |
 |---|---|
@@ -155,7 +183,8 @@ runs and two layout builds on the same machine.
 | `make check-floorplan`, `make equiv-place` | floorplan, scan and equivalence checks |
 | `make check-slvt`, `make check-four-state`, `make check-idle-power` | own target checks |
 | `make check-walk-limit` | walk-limit error E4 on a corrupted dictionary (tb/README.rst) |
-| `make streams`, `make streams-short` | every bench run at 5, 6, 7 and 8 streams, with a table in build/GRADE/streams; test=errors at 5 and 8 streams for CI (tb/README.rst) |
+| `make streams`, `make streams-short` | every bench run at 5, 6, 7 and 8 streams on the patched sources, with a table in build/GRADE/streams; test=errors at 5 and 8 streams for CI (tb/README.rst) |
+| `make synth-streams` | the patched RTL synthesized at 5 and 8 streams (STREAMS_SYNTH), each netlist proved equal to its RTL |
 | `make rc-fit RC_FIT_SOURCE=...` | the layer RC table fitted on a routed database |
 | `make check-rc`, `make check-hold-estimate`, `make check-margins` | layer RC correlation, hold estimate against extraction, stage margins |
 | `make layer-moves`, `make path-classes PATHS_SOURCE=...` | layers of the nets on the paths outside the RC limit by stage; worst path of each functional class (PATHS_STAGE=cts for the clock-tree stage) |
@@ -167,7 +196,7 @@ runs and two layout builds on the same machine.
 | `python3 scripts/port_arcs.py views/1ghz --run ...` | clock-tree and port-arc tables of a grade's Liberty views |
 | `make eco-base`, `make eco-source` | the release 1.3 layout with its DEF checked against the release run's; the patched sources in build/eco/src |
 | `make final ECO=1`, `make eco-paths ECO=1` | the ECO's rounds, final layout and a picture with the patch's cells circled; worst paths through the patch at SS and FF |
-| `make signoff`, `make signoff-base` | every level from a clean checkout to GDS with the ECO, the sign-off command and every own check; the same for the release 1.3 layout |
+| `make signoff`, `make signoff-grade`, `make signoff-base` | both grades in turn, from a clean checkout to GDS with the ECO, the sign-off command and every own check (`SIGNOFF_ARGS=--release` for the release bars); one grade; the release 1.3 layout of one grade |
 | `python3 scripts/lib_compare.py OLD.lib NEW.lib` | arc changes between two Liberty views |
 | `make cases`, `make model` | test vectors and the model's tests |
 
@@ -182,11 +211,11 @@ are listed in `tools/README.rst`.
 
 | Document | Contents |
 |---|---|
-| doc/specification.rst | function, units, dictionary loop, memories, clocks, resets, scan, floorplan, power grid, sizes, the 1 GHz grade, the release 1.4 ECO |
+| doc/specification.rst | function, units, throughput at 5 to 8 streams, dictionary loop, memories, clocks, resets, scan, floorplan, power grid, layer RC of single nets, sizes, the 1 GHz grade, the release 1.4 ECO |
 | doc/interface.rst | ports, transfers, configuration, errors, sideband and ordering rules |
 | doc/integration.rst | hand-off files, pin map, clock latency, port budgets, power, keep-outs, scan hookup |
 | doc/design_review.rst | review findings with their fixes and covering runs |
 | doc/margins.rst | stage guard bands |
-| tb/README.rst | testbench runs, the reverse_bits cases and every edit to release 1.3's, and the mutants that no port can show |
+| tb/README.rst | testbench runs, the walk-limit bench, the reverse_bits cases and every edit to release 1.3's, the review draws' survivors, the mutants that no port can show, and the runs at 5 to 8 streams |
 | eco/ | the ECO's patches to the RTL and to the model, cases and bench, and the design files of its sign-off configurations |
-| runs/ | run table and records; runs/12_release_1_4.rst is the release 1.4 ECO of both grades, runs/11_release_1_3.rst release 1.3 (1 GHz grade), runs/10_release_1_2.rst release 1.2 (850 MHz grade) |
+| runs/ | run table and records; runs/13_release_1_4_1.rst is release 1.4.1 (tests, notes, sign-off of both grades), runs/12_release_1_4.rst the release 1.4 ECO of both grades, runs/11_release_1_3.rst release 1.3 (1 GHz grade), runs/10_release_1_2.rst release 1.2 (850 MHz grade) |
