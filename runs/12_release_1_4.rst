@@ -141,8 +141,8 @@ the stream 3 buffer's ``read_valid``, +155.1 to +137.2 ps) and 14 ps
 5.1 Run
 -------
 
-Run 12 was built from a clean clone of commit 213e21c in /work/rel12
-(started 27 Dec 02:10 UTC), with ``make signoff GRADE=... THREADS=8
+Run 12 was built from a clean clone of commit 213e21c, beside the folder
+that holds the locked limits (started 27 Dec 02:10 UTC), with ``make signoff GRADE=... THREADS=8
 SIGNOFF_ARGS=--record`` for each grade side by side. Each build rebuilt its
 release layout first, and ``make eco-base`` found its final DEF equal to
 the release run's: run 11's for the 1 GHz grade (MD5

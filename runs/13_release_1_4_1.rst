@@ -166,8 +166,8 @@ the global route's track use; it was not built.
 6.1 Runs
 --------
 
-Run 13a was built from a clean clone of commit eb6b887 in /work/rel13,
-beside the lock folder that holds the locked limits, with one command
+Run 13a was built from a clean clone of commit eb6b887, beside the folder
+that holds the locked limits, with one command
 (started 27 Dec 08:23 UTC)::
 
    make signoff SIGNOFF_ARGS=--release
@@ -203,8 +203,9 @@ its own top-level make, so no setting crossed. The 1 GHz base layout still
 matched run 11's DEF, and every other check passed, among them the record
 (20 of 20). Commit 656ea69 runs each grade's make under ``env -u`` with
 every variable that the grade files export. Run 13b then built and signed
-off the 1 GHz grade from a clean clone of commit 656ea69 in /work/rel13b
-(started 11:31 UTC) with the same command for that grade alone::
+off the 1 GHz grade from a clean clone of commit 656ea69, beside the folder
+that holds the locked limits (started 11:31 UTC), with the same command for
+that grade alone::
 
    make signoff SIGNOFF_GRADES=1ghz SIGNOFF_ARGS=--release
 

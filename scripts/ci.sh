@@ -37,6 +37,7 @@ function_lane() {
   step walk-limit        make check-walk-limit
   step model             python3 -m pytest -q -p no:cacheprovider build/eco/src/model
   step streams           make streams-short
+  step streams-probe     make streams-probe
   step function          signoff run signoff/kiviuq_lzwd_eco.toml --only lock,design,bench,coverage,mutants \
                            --out build/ci/signoff/function -j 8
   step function-1ghz     signoff run signoff/kiviuq_lzwd_1ghz_eco.toml --only lock,design,bench \

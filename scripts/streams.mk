@@ -16,7 +16,7 @@ STREAMS_SHORT_RUNS   ?= errors
 
 STREAMS_GENERATOR := $(STREAMS_SOURCE)/model/gen_cases.py $(STREAMS_SOURCE)/model/lzw.py
 
-.PHONY: streams streams-short
+.PHONY: streams streams-short streams-probe
 .PRECIOUS: $(STREAMS_DIR)/rtl_%/kiviuq_lzwd.sv
 
 # The source root is kept in a file that changes only when the root does
@@ -76,3 +76,32 @@ streams: $(if $(filter $(ECO_SOURCE),$(STREAMS_SOURCE)),eco-source) $(call strea
 streams-short: $(if $(filter $(ECO_SOURCE),$(STREAMS_SOURCE)),eco-source) $(call streams_inputs,$(STREAMS_SHORT_COUNTS))
 	$(need_simulator)
 	@$(call streams_run,$(STREAMS_SHORT_COUNTS),$(STREAMS_SHORT_RUNS),short.txt)
+
+# -----------------------------------------------------------------------------
+# Probe of the four-or-more count
+# -----------------------------------------------------------------------------
+
+# A faulty copy of the bench in which a stream holds work from its first
+# input beat to the end of the run, so that a stream that has delivered its
+# last job still counts as busy. The workload at 5 and 6 streams, whose
+# last 40% or more of the window is one stream alone, must then fail on
+# each figure counted over four or more busy streams; the probe fails if
+# any of them passes or has no figure.
+STREAMS_PROBE_COUNTS ?= 5 6
+STREAMS_PROBE_TERM   := if (started\[s\] > 0 \&\& tlast_count\[s\] < job_limit\[s\])
+
+$(STREAMS_DIR)/probe/kiviuq_lzwd_tb.sv: $(STREAMS_SOURCE)/tb/kiviuq_lzwd_tb.sv $(STREAMS_DIR)/source.txt
+	mkdir -p $(@D)
+	sed 's/$(STREAMS_PROBE_TERM)/if (started[s] > 0)/' $< > $@
+	@test "$$(grep -c 'if (started\[s\] > 0)$$' $@)" = 1 \
+	    || { echo "$@: the busy term was not changed"; rm -f $@; exit 1; }
+
+$(STREAMS_DIR)/probe_%.f: $(STREAMS_DIR)/streams_%.f $(STREAMS_DIR)/probe/kiviuq_lzwd_tb.sv
+	sed 's#^$(STREAMS_SOURCE)/tb/kiviuq_lzwd_tb\.sv$$#$(abspath $(STREAMS_DIR))/probe/kiviuq_lzwd_tb.sv#' $< > $@
+	@test "$$(grep -c '/probe/kiviuq_lzwd_tb\.sv$$' $@)" = 1 \
+	    || { echo "$@: the bench was not replaced"; rm -f $@; exit 1; }
+
+streams-probe: $(if $(filter $(ECO_SOURCE),$(STREAMS_SOURCE)),eco-source) $(call streams_inputs,$(STREAMS_PROBE_COUNTS)) \
+               $(foreach count,$(STREAMS_PROBE_COUNTS),$(STREAMS_DIR)/probe_$(count).f)
+	$(need_simulator)
+	@$(call streams_run,$(STREAMS_PROBE_COUNTS),workload,probe.txt) --lists probe --probe
