@@ -417,31 +417,39 @@ high.
 
 The targets and the testbench runs that measure them are below.
 
-==================================  ==========  ====================================
+==================================  ==========  ==========================================
 Figure                              Target      Testbench run
-==================================  ==========  ====================================
-bytes per core cycle, all streams   >= 1.0      ``test=workload``
+==================================  ==========  ==========================================
+bytes per core cycle, all streams   >= 1.0      ``test=workload``, whole window and 4+
 bytes per core cycle, four streams  >= 1.0      ``test=four``
 bytes per core cycle, lone stream   >= 0.25     ``test=lone``
 bytes per core cycle, long strings  reported    ``test=longstring``
-==================================  ==========  ====================================
+==================================  ==========  ==========================================
 
-The figures at each stream count from run 13 (``make streams`` on commit
-193f4df) are below in bytes per core cycle. At five and six streams the
-workload case leaves one stream busy alone for 40% to 49% of its window, and
-``test=workload`` misses its target there. The same bytes, placed so that
-no stream holds far more than the others, meet it (Kiviuq-LZWD Testbench
-Notes, section 9.4).
+The figures at each stream count from run 14 (``make streams`` on a clean
+clone of commit 08c050d) are below in bytes per core cycle. The whole
+window counts every core cycle from the first input beat taken to the last
+output beat delivered. The 4+ columns count only the core cycles in which
+four or more streams hold work (a stream holds work from the first input
+beat of its first job to the last output beat of its last job), which is
+where the bound above applies, with the share of the window those cycles
+make up in brackets. At five and six streams the workload case leaves one
+stream busy alone for 40% to 49% of its window, and ``test=workload``
+misses its target over the whole window there. Over its cycles with four
+or more streams holding work it meets it at every count, and the same
+bytes, placed so that no stream holds far more than the others, meet it
+over the whole window too (Kiviuq-LZWD Testbench Notes, sections 9.3 and
+9.4).
 
-=======  =============  ===========  ============  ===========
-Streams  All streams    All streams  Four streams  Lone stream
-                        spread
-=======  =============  ===========  ============  ===========
-5        0.933 (miss)   1.210        1.320         0.380
-6        0.947 (miss)   1.087        1.357         0.380
-7        1.187          1.171        1.325         0.380
-8        1.200          1.361        1.325         0.380
-=======  =============  ===========  ============  ===========
+=======  ============  =============  ===========  =============  ============  ===========
+Streams  All streams   All streams,   All streams  All streams    Four streams  Lone stream
+         whole window  4+ (share)     spread       spread, 4+
+=======  ============  =============  ===========  =============  ============  ===========
+5        0.933 (miss)  1.415 (0.417)  1.210        1.514 (0.613)  1.320         0.380
+6        0.947 (miss)  1.653 (0.424)  1.087        1.554 (0.541)  1.357         0.380
+7        1.187         1.544 (0.646)  1.171        1.550 (0.649)  1.325         0.380
+8        1.200         1.520 (0.686)  1.361        1.506 (0.818)  1.325         0.380
+=======  ============  =============  ===========  =============  ============  ===========
 
 7 Clocks
 ========

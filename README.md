@@ -163,6 +163,7 @@ machine's 47 GB in run 12. `make signoff-grade GRADE=...` does one grade.
 The test command is `make test`. In two lanes side by side it writes the
 patched sources and runs the reference model's tests on them (at 5, 6, 7
 and 8 streams), the walk-limit bench, `test=errors` at 5 and 8 streams,
+the probe of the four-or-more throughput count,
 sign-off's lock, design, bench, coverage and mutant
 checks on the 850 MHz ECO configuration and its lock, design and bench
 checks on the 1 GHz ECO configuration, and, for each grade in turn (1 GHz
@@ -183,7 +184,7 @@ sign-off on the same machine.
 | `make check-floorplan`, `make equiv-place` | floorplan, scan and equivalence checks |
 | `make check-slvt`, `make check-four-state`, `make check-idle-power` | own target checks |
 | `make check-walk-limit` | walk-limit error E4 on a corrupted dictionary (tb/README.rst) |
-| `make streams`, `make streams-short` | every bench run at 5, 6, 7 and 8 streams on the patched sources, with a table in build/GRADE/streams; test=errors at 5 and 8 streams for CI (tb/README.rst) |
+| `make streams`, `make streams-short`, `make streams-probe` | every bench run at 5, 6, 7 and 8 streams on the patched sources, with a table in build/GRADE/streams that gives the workload's throughput over its whole window and over the cycles with four or more streams holding work; test=errors at 5 and 8 streams for CI; the four-or-more count seen to fail on a faulty bench copy, for CI (tb/README.rst) |
 | `make synth-streams` | the patched RTL synthesized at 5 and 8 streams (STREAMS_SYNTH), each netlist proved equal to its RTL |
 | `make rc-fit RC_FIT_SOURCE=...` | the layer RC table fitted on a routed database |
 | `make check-rc`, `make check-hold-estimate`, `make check-margins` | layer RC correlation, hold estimate against extraction, stage margins |
