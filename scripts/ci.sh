@@ -92,5 +92,8 @@ for result in build/ci/*.result; do
     tail -25 "build/ci/$name.log" | sed 's/^/     | /'
   fi
 done
-echo "$passed passed, $failed failed"
-[ "$passed" -eq 22 ] && [ "$failed" -eq 0 ]
+# Seven steps of the function lane and eight of the layout lane for each of
+# the two grades. A step that did not leave its result counts as a failure.
+expected=23
+echo "$passed passed, $failed failed, $expected expected"
+[ "$passed" -eq "$expected" ] && [ "$failed" -eq 0 ]
