@@ -426,8 +426,8 @@ bytes per core cycle, lone stream   >= 0.25     ``test=lone``
 bytes per core cycle, long strings  reported    ``test=longstring``
 ==================================  ==========  ==========================================
 
-The figures at each stream count from run 14 (``make streams`` on a clean
-clone of commit 08c050d) are below in bytes per core cycle. The whole
+The figures at each stream count from run 14 (``make streams`` on clean
+clones of commits 08c050d and 7924f96, the same table) are below in bytes per core cycle. The whole
 window counts every core cycle from the first input beat taken to the last
 output beat delivered. The 4+ columns count only the core cycles in which
 four or more streams hold work (a stream holds work from the first input

@@ -27,6 +27,8 @@ which run 12 built again byte for byte, and 12b was stopped in sign-off.
 Run 13 is release 1.4.1 on the same layouts: 13a signed off the 850 MHz
 grade and failed the 1 GHz grade's frozen check (a setting crossed from
 the other grade), and 13b signed off the 1 GHz grade again after the fix.
+Run 14 is release 1.4.2 on the same layouts: one ``make signoff`` signed
+off both grades in turn on one commit.
 
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
 Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cells (um2)  Record
@@ -80,4 +82,6 @@ Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cell
 13a   27 Dec 09:47    sign-off    +178.3   0       +15.9   0         0      9,852        13_release_1_4_1.rst (850 MHz)
 13a   27 Dec 11:26    sign-off    +93.3    0       +15.3   0         0      9,893        13_release_1_4_1.rst (1 GHz, failed)
 13b   27 Dec 12:53    sign-off    +93.3    0       +15.3   0         0      9,893        13_release_1_4_1.rst (1 GHz)
+14    27 Dec 15:18    sign-off    +178.3   0       +15.9   0         0      9,852        14_release_1_4_2.rst (850 MHz)
+14    27 Dec 16:30    sign-off    +93.3    0       +15.3   0         0      9,893        14_release_1_4_2.rst (1 GHz)
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================

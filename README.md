@@ -19,38 +19,44 @@ were.
 
 ## Releases
 
-Release 1.4.1 is commit 656ea69. It changes tests and notes and no
-layout: both grades' final DEFs are run 12's byte for byte, and their views
-are the committed ones. The bench, model and case generator take 5 to 8
-streams (`make streams`), new phases answer the survivors of two review
-mutant draws, the walk-limit bench walks the longest legal string on two
-streams and the walk limit on every stream, and two reset runs reset one
-domain with `reverse_bits` set. The integration notes' clock latency and
-other figures now come from release 1.4's layouts, and the specification
-gives the cause of the layer RC correlation misses. Run 13
-(runs/13_release_1_4_1.rst) signed off both grades with
-`make signoff SIGNOFF_ARGS=--release` on clean clones. In its first run
-(13a, commit eb6b887) the 850 MHz grade passed and the 1 GHz grade failed
-its frozen check, because a setting of the 850 MHz grade reached the
-1 GHz grade's make and moved its sideband buffers. Commit 656ea69 fixes
-the grade loop, and run 13b signed off the 1 GHz grade alone on it. Both
-grades in one command on one commit were not run again for lack of time.
+Release 1.4.2 is commit 7924f96. It changes no RTL and no layout: both
+grades' final DEFs are run 12's byte for byte, and their views are the
+committed ones. Run 14 (runs/14_release_1_4_2.rst) signed off both grades
+with one command, `make signoff SIGNOFF_ARGS=--release`, on a clean clone
+of that commit, 850 MHz first and then 1 GHz, and the sign-off command
+gave SIGNOFF PASS for each. The bench and `make streams` now also give the
+workload's throughput over the core cycles in which four or more streams
+hold work, which is where the specification states its bound, beside the
+figure over the whole window; `make streams-probe` shows that count
+failing on a faulty copy of the bench. The run records no longer name the
+machine's folders.
 
 | Grade | Release run | Sign-off command, `--release` | Own checks | Signed off |
 |---|---|---|---|---|
-| 850 MHz | run 13a, commit eb6b887, 27 Dec 2026 | SIGNOFF PASS, 31 checks, record 20 of 20 | 9 of 10: layer RC correlation misses | **no** |
-| 1 GHz | run 13b, commit 656ea69, 27 Dec 2026 (run 13a's failed, see above) | SIGNOFF PASS, 31 checks, record 20 of 20 | 9 of 10: layer RC correlation misses | **no** |
+| 850 MHz | run 14, commit 7924f96, 27 Dec 2026, 14:09 to 15:36 UTC | SIGNOFF PASS, 31 checks, record 20 of 20 | 9 of 10: layer RC correlation misses | **no** |
+| 1 GHz | run 14, commit 7924f96, 27 Dec 2026, 15:36 to 16:48 UTC | SIGNOFF PASS, 31 checks, record 20 of 20 | 9 of 10: layer RC correlation misses | **no** |
 
 Neither grade is signed off, because in each one of the project's own
 checks misses its target: the layer RC correlation (1,000 worst setup
 paths within 5% of extraction). The 850 MHz grade has 6 paths outside
-(worst 9.26%) and the 1 GHz grade 8 (worst 7.44%). Both come from single
-nets whose neighbours a per-layer table cannot price (Kiviuq-LZWD
-Specification, section 12.2). Two verification items also miss and are
-listed with their cause in `signoff/pending`: the workload at five and
-six streams (0.933 and 0.947 bytes per core cycle, from the case's
-placement; spread over the streams it gives 1.210 and 1.087), and the
-review mutant draw of seed 2 (25 of 30, bar 26).
+(worst 9.26%) and the 1 GHz grade 8 (worst 7.44%), in run 14. Both come
+from single nets whose neighbours a per-layer table cannot price
+(Kiviuq-LZWD Specification, section 12.2). Two verification items also
+miss and are listed with their cause in `signoff/pending`: the workload at
+five and six streams over its whole window (0.933 and 0.947 bytes per core
+cycle, from the case's placement; over its cycles with four or more
+streams holding work it gives 1.415 and 1.653, and spread over the streams
+1.210 and 1.087 over the whole window), and the review mutant draw of seed
+2 (25 of 30 in run 14, bar 26).
+
+Release 1.4.1 (commit 656ea69, run 13) made the bench, model and case
+generator take 5 to 8 streams, answered the survivors of two review mutant
+draws with new phases, walked the longest legal string and the walk limit
+on every stream, reset one domain at a time with `reverse_bits` set, and
+rewrote the integration notes' figures from release 1.4's layouts. Its
+grades were signed off on two commits (run 13a, eb6b887, 850 MHz; run
+13b, 656ea69, 1 GHz), after a setting of one grade reached the other's
+make in run 13a.
 
 Release 1.4 (commit 213e21c, run 12) added `reverse_bits`, bit 2 of the
 configuration beat (Kiviuq-LZWD Interface, sections 3.4 and 4.1): with it
@@ -67,21 +73,20 @@ releases are frozen in this tree, so `make final` (or `make eco-base`,
 which also checks the final DEF's MD5 against the release run's) still
 builds them, and `make signoff-base` signs them off with their own
 configurations (signoff/kiviuq_lzwd.toml, signoff/kiviuq_lzwd_1ghz.toml),
-which run the frozen bench; it was not run for this release. Run 13
+which run the frozen bench; it was not run for this release. Run 14
 rebuilt both layouts byte for byte. The changes to the RTL, model, cases
 and bench since release 1.3 are the patches in eco/, which `make
 eco-source` applies to a copy in build/eco/src.
 
 The table below gives each target with the figure of each grade from run
-13 (run 13a for the 850 MHz grade, run 13b for the 1 GHz grade) and the
-check that measured it.
+14 and the check that measured it.
 
-| Target | Limit | 850 MHz, run 13a | 1 GHz, run 13b | Source |
+| Target | Limit | 850 MHz, run 14 | 1 GHz, run 14 | Source |
 |---|---|---|---|---|
 | Core clock at SS, both modes | 1.176 ns or 1.000 ns, setup and hold >= 0 | setup +178.3 ps (stack 5 `push_address[0]` to `stack_room`), hold +15.9 ps (FF) | setup +93.3 ps (stack 2 `push_address[9]` to packer `item_data[2][113]`), hold +15.3 ps (FF) | sign-off |
 | Fabric clock | 1.876 ns | met (slack, 42 of 42 items) | met (slack, 42 of 42 items) | sign-off |
 | Sustained throughput, 7 streams | >= 1.0 byte/cycle | 1.187; 1.193 with `reverse_bits` on four streams | 1.188; 1.193 with `reverse_bits` on four streams | sign-off bench |
-| Throughput at 5, 6 and 8 streams | >= 1.0, four streams >= 1.0, lone >= 0.25 | workload 0.933, 0.947, 1.200 (**miss** at 5 and 6, case placement; spread 1.210, 1.087, 1.361); four 1.320, 1.357, 1.325; lone 0.380 | not run at 1.000 ns | make streams (run 13, 850 MHz period) |
+| Throughput at 5, 6 and 8 streams | >= 1.0, four streams >= 1.0, lone >= 0.25 | workload over the whole window 0.933, 0.947, 1.200 (**miss** at 5 and 6, case placement; spread 1.210, 1.087, 1.361); over the cycles with four or more streams holding work 1.415, 1.653, 1.520 (41.7%, 42.4%, 68.6% of the window; spread 1.514, 1.554, 1.506); four 1.320, 1.357, 1.325; lone 0.380 | not run at 1.000 ns | make streams (run 14, 850 MHz period) |
 | Four streams active | >= 1.0 byte/cycle | 1.325 | 1.326 | sign-off bench |
 | Lone stream | >= 0.25 byte/cycle | 0.380 | 0.380 | sign-off bench |
 | Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass; port skew 38.9 ps | sdc, constrained, exceptions pass; port skew 30.1 ps | sign-off |
@@ -103,8 +108,8 @@ check that measured it.
 | Hand-off views | LEF ports, edges, die; arcs within 5 ps of flat timing | all pass; every arc within 0.6 ps | all pass; every arc within 0.7 ps | make check-views |
 | Cells at synthesis | about 48,000 | 49,935 (patched RTL) | 50,110 (patched RTL) | sign-off size |
 | Coverage, mutants | 90%, 85% and 70% | lines 99.79%, branches 99.58%, mutants 28 of 30 and 19 of 20 | lines 99.79%, branches 99.58%, mutants 28 of 30 and 19 of 20 | sign-off |
-| Review mutant draws | 85% and 70% | seed 2: 25 of 30 (**miss**) and 14 of 20; seed 3: 27 of 30 and 19 of 20 | not run | sign-off `--only coverage,mutants --seed N` (run 13) |
-| Patched RTL at 5 and 8 streams | synthesizes, equivalent | 37,604 and 56,673 cells, both proved | 37,674 and 57,299 cells, both proved | make synth-streams |
+| Review mutant draws | 85% and 70% | seed 2: 25 of 30 (**miss**) and 15 of 20 (run 14); seed 3: 27 of 30 and 19 of 20 (run 13) | not run | sign-off `--only coverage,mutants --seed N` |
+| Patched RTL at 5 and 8 streams | synthesizes, equivalent | 37,604 and 56,673 cells, both proved | 37,674 and 57,299 cells, both proved | make synth-streams (run 13) |
 
 The worst setup path of each functional class at SS in func mode on the
 1 GHz grade is given below against release 1.3 (slack from sign-off's SS
@@ -172,9 +177,9 @@ synthesis of the frozen RTL, the layout flow through placement, the
 placement, floorplan and scan checks, the equivalence proof of the placed
 netlist and sign-off's early run on the placed DEF. The ECO itself needs
 the routed release 1.3 layout, which CI does not build, so it runs only in
-`make signoff`. A run of `.ci/run` on a clean clone of commit 656ea69
-with an empty HOME passed 22 of 22 steps in 1,026 s, beside run 13b's
-sign-off on the same machine.
+`make signoff`. A run of `.ci/run` on a clean clone of commit 7924f96
+with an empty HOME passed 23 of 23 steps in 859 s, beside run 14's
+850 MHz layout stages on the same machine.
 
 | Target | Result |
 |---|---|
