@@ -318,9 +318,10 @@ carry these figures.
 
 - The 1 GHz grade's sign-off step ran again alone after the out-of-memory
   kill (section 5.1), not as part of one ``make signoff`` command.
-- The ECO's equivalence was run by eqcheck on round 12a's final netlists
-  (both equivalent to the patched RTL) and by sign-off's equiv and rtl
-  checks on run 12's; no other formal check of the patch was made.
+- The ECO's equivalence was run by the equivalence checker named in
+  ``tools/README.rst`` on round 12a's final netlists (both equivalent to
+  the patched RTL) and by sign-off's equiv and rtl checks on run 12's; no
+  other formal check of the patch was made.
 - The clock latency tables of the integration notes (section 4 and 11.2)
   were not written again in this run. They were written after it from
   run 12's layouts with ``make handoff-timing ECO=1`` and round 12a's
