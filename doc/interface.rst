@@ -43,7 +43,8 @@ m_axis_tdest         out    3             fab_clk    stream number
 m_axis_tvalid        out    1             fab_clk    beat valid
 m_axis_tready        in     1             fab_clk    sink takes the beat
 sb_enable            in     1             core_clk   input acceptance enable
-sb_idle              out    1             core_clk   nothing accepted is left undelivered
+sb_idle              out    1             core_clk   nothing accepted is left undelivered and
+                                                     no input packet is open
 sb_done              out    STREAMS       core_clk   one-cycle pulse per delivered job
 sb_error             out    STREAMS       core_clk   with sb_done, the job ended in error
 scan_en              in     1             both       scan shift enable
@@ -236,7 +237,8 @@ reversal stack has the least free space. This keeps a stack that is nearly
 full from waiting behind the drains of the others. A stream with a completed
 string or job end that has been passed over at 7 picks becomes overdue, and
 the lowest-numbered overdue stream is taken next, so no stream waits more
-than 7 + STREAMS - 1 picks (13 at seven streams).
+than 7 + STREAMS - 1 picks (13 at seven streams). A pick drains one
+completed string or passes one job end.
 
 5.3 Flow control
 ----------------
@@ -265,11 +267,12 @@ stream come in the order of its jobs.
 --------
 
 ``sb_idle`` is high when the block holds no accepted input beat, no
-undelivered output beat and no job whose done pulse is still to come. It
-falls within the crossing latency of the Kiviuq-LZWD Specification, section 7,
-after a beat is accepted at ``s_axis``, and rises only after the last output
-beat has been accepted at ``m_axis`` and its ``sb_done`` pulse has been given.
-It is low while either reset is asserted.
+undelivered output beat, no job whose done pulse is still to come and no
+input packet whose TLAST beat has not been taken, also one whose job has
+already ended. It falls within the crossing latency of the Kiviuq-LZWD
+Specification, section 7, after a beat is accepted at ``s_axis``, and rises
+only after the last output beat has been accepted at ``m_axis`` and its
+``sb_done`` pulse has been given. It is low while either reset is asserted.
 
 6.3 Input enable
 ----------------
@@ -282,7 +285,8 @@ After either reset, input stays disabled until ``sb_enable`` has been seen
 low and then high, so the controller can make sure that the fabric is ready
 before the first beat is accepted. Beats already accepted are decoded and
 delivered whatever ``sb_enable`` does. ``sb_done`` and ``sb_error`` are low
-while either reset is asserted.
+while either reset is asserted. A level of ``sb_enable`` held for less than
+two ``fab_clk`` cycles may be missed.
 
 7 Resets
 ========
@@ -316,7 +320,8 @@ A reset of either domain aborts everything in flight. Open input packets are
 lost, an output packet may be cut without TLAST, and every stream returns to
 its reset configuration. After a reset the controller must:
 
-1. keep ``sb_enable`` low;
+1. keep ``sb_enable`` low until at least the third ``core_clk`` edge after
+   both reset ports are high;
 2. have the source abandon its open packets on every stream and restart each
    from a packet's first beat;
 3. have the sink discard any output packet that was open at the reset;
@@ -333,7 +338,8 @@ With four or more streams active and a source that keeps to the room rule,
 the block decodes at least one byte per ``core_clk`` cycle in aggregate. A
 lone stream decodes at least one byte per four ``core_clk`` cycles. The
 output port can carry at most 8 bytes per ``fab_clk`` cycle, which is 5.0
-bytes per ``core_clk`` cycle.
+bytes per ``core_clk`` cycle. The figures are sustained rates on codes other
+than Clear and EOI, with a sink that keeps ``m_axis_tready`` high.
 
 9 Shared Resources
 ==================

@@ -488,12 +488,26 @@ input enable                   core to fab   two-flop synchronizer. TREADY and t
                                              room flags follow ``sb_enable`` at
                                              most 5 ``fab_clk`` cycles after the
                                              core edge that samples it
+idle rise                      both          ``sb_idle`` rises at most 20 core
+                                             cycles after the block holds nothing,
+                                             counted from the last done pulse, the
+                                             last dropped beat or the end of a reset
 reset                          both          reset synchronizers (section 8)
 =============================  ============  =====================================
 
 Each latency counts one cycle for a late capture, the two synchronizer
 stages, and the registers on either side. Beats accepted while a fall of
-``sb_enable`` is on its way are decoded and delivered as usual.
+``sb_enable`` is on its way are decoded and delivered as usual. A beat that
+yields no output (a configuration beat, or a beat dropped after its job has
+ended) keeps its FIFO slot busy on the fabric side until the read pointer
+has come back, so the rise after it counts three crossings: one ``fab_clk``
+cycle to the write pointer, four core cycles to the read side, five
+``fab_clk`` cycles to the returned read pointer and the fabric busy flag, and
+four core cycles through its synchronizer and the ``sb_idle`` register. The
+6 ``fab_clk`` and 8 core cycles take 19.3 ns with the 1.000 ns core clock,
+which is 20 core cycles, and 20.7 ns or 18 core cycles with the 1.176 ns
+one. After a done pulse or a reset only the ``sb_idle`` register is
+counted.
 
 8 Resets
 ========
@@ -520,8 +534,8 @@ port.
 
 While the core internal reset is asserted, the sideband drives
 ``sb_done``, ``sb_error`` and ``sb_idle`` low, from the first ``core_clk``
-edge of the reset on. ``sb_idle`` rises a few cycles after the reset ends,
-since the block then holds nothing.
+edge of the reset on. ``sb_idle`` rises within 20 core cycles after the
+reset ends (section 7), since the block then holds nothing.
 
 8.2 Minimum Length
 ------------------
