@@ -39,6 +39,12 @@ export NUM_CORES = 8
 TECH_CELLS ?= $(BUILD_DIR)/tech/cells.mk
 include $(TECH_CELLS)
 
+# The block's own removal, on top of the kit set-up's. The scan swap
+# converts DFFHQN flops only, and the positive-edge DFFHQx4 has no scan
+# twin, so it is kept out of synthesis and repair.
+BLOCK_DONT_USE_CELLS  = DFFHQx4_ASAP7_75t_*
+BLOCK_DONT_USE_REASON = no scan twin for the scan swap
+
 # LVT first, so that taps, fill, ties and hold buffers come from LVT
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC

@@ -5,10 +5,12 @@
 
 # Writes the make include cells.mk (don't-use and clock cell lists, Liberty
 # at the slow, typical and fast corners, LEF files) and dont_use.txt from
-# the kit as installed. It was written for Kiviuq-LZWD and last ran
-# unchanged for its run 07 layout (commit 9345692). A later block takes the
-# file as it is, names its own macros with --macro, and includes the
-# cells.mk that it writes in synthesis and in the layout settings.
+# the kit as installed. It removes the kit's own don't-use cells and every
+# SLVT sequential cell everywhere, and on clock nets every SLVT cell and
+# every buffer or inverter below drive 4. A later block takes the file as
+# it is, names its own macros with --macro and any removal of its own, with
+# its reason, with --dont-use, and includes the cells.mk that it writes in
+# synthesis and in the layout settings.
 
 import argparse
 import fnmatch
@@ -20,9 +22,6 @@ from pathlib import Path
 
 THRESHOLDS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
-
-# Flops must map to DFFHQN, the only plain flop with a scan twin (SDFH)
-OWN_DONT_USE = ["DFFHQx4_ASAP7_75t_*"]
 
 CLOCK_LEAST_DRIVE = 4.0
 
@@ -170,7 +169,7 @@ def library_files(config_text, template, library_dir, corner_tag):
 # Cell lists
 # -----------------------------------------------------------------------------
 
-def build(platform, out, macros):
+def build(platform, out, macros, block_removals):
     config_path = platform / "config.mk"
     library_dir = platform / "lib" / "NLDM"
     lef_dir = platform / "lef"
@@ -226,15 +225,15 @@ def build(platform, out, macros):
         unmatched += [pattern] if not hits else []
         for cell in hits:
             remove(cell, f"platform {pattern}")
-    for pattern in OWN_DONT_USE:
+    for cell, (sequential, _, _) in cells.items():
+        if sequential and threshold_of(cell) == "SLVT":
+            remove(cell, "SLVT sequential")
+    for pattern, reason in block_removals:
         hits = [cell for cell in cells if fnmatch.fnmatchcase(cell, pattern)]
         if not hits:
             raise SetupError(f"{pattern} matches no cell of the kit")
         for cell in hits:
-            remove(cell, "no scan twin")
-    for cell, (sequential, _, _) in cells.items():
-        if sequential and threshold_of(cell) == "SLVT":
-            remove(cell, "SLVT sequential")
+            remove(cell, f"block: {reason}")
     # A cell that the flow could pick but not place or time at another corner
     missing = sorted(cell for cell in cells
                      if cell not in placeable or cell not in fast_names or cell not in typical_names)
@@ -282,7 +281,8 @@ def build(platform, out, macros):
     }, unmatched)
 
     usable = len(cells) - len(dont_use)
-    print(f"tech_setup: {len(cells)} cells read, {len(dont_use)} removed, {usable} left, "
+    by_block = sum(reason.startswith("block: ") for reason in removed.values())
+    print(f"tech_setup: {len(cells)} cells read, {len(dont_use)} removed ({by_block} by the block), {usable} left, "
           f"{len(buffers)} clock buffers, {len(inverters)} clock inverters")
     for pattern in unmatched:
         print(f"tech_setup: note: the platform's pattern {pattern} matches no cell")
@@ -306,7 +306,7 @@ def write_make(path, platform, variables, unmatched):
     lines += [f"# The platform's pattern {pattern} matches no cell" for pattern in unmatched]
     lines += ["",
               "# The platform's config.mk sets DONT_USE_CELLS again after the design's",
-              "# settings, so the list is given with override to keep DFFHQx4 barred.",
+              "# settings, so the list is given with override to keep it as written.",
               ]
     for name, values in variables.items():
         head = f"override export {name} =" if name == "DONT_USE_CELLS" else f"export {name} ="
@@ -322,9 +322,17 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/tech"))
     parser.add_argument("--macro", action="append", required=True,
                         help="a macro of the block, by its name in the platform's lef/ and lib/NLDM/")
+    parser.add_argument("--dont-use", action="append", default=[], metavar="PATTERN:REASON",
+                        help="a removal of the block's own, everywhere, with its reason")
     arguments = parser.parse_args()
+    block_removals = []
+    for entry in arguments.dont_use:
+        pattern, _, reason = entry.partition(":")
+        if not pattern.strip() or not reason.strip():
+            parser.error(f"--dont-use {entry!r} needs PATTERN:REASON")
+        block_removals.append((pattern.strip(), reason.strip()))
     try:
-        build(arguments.platform, arguments.out, arguments.macro)
+        build(arguments.platform, arguments.out, arguments.macro, block_removals)
     except (SetupError, OSError) as error:
         for name in ("cells.mk", "dont_use.txt"):
             (arguments.out / name).unlink(missing_ok=True)

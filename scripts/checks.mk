@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk  Own checks: SLVT share, four-state reset, idle power, walk limit
+# checks.mk  Own checks of targets the sign-off does not measure
 # =============================================================================
 
 CHECKS_DIR         ?= $(BUILD)/checks
@@ -15,7 +15,7 @@ POWER_SPEF         ?=
 POWER_CORNER       ?= TT
 CHECKS_OPENROAD    ?= openroad
 
-.PHONY: check-slvt check-four-state check-idle-power check-walk-limit
+.PHONY: check-slvt check-four-state check-idle-power check-walk-limit check-cell-lists
 
 # The simulator's command line comes from the tool include
 define need_simulator
@@ -87,3 +87,16 @@ check-walk-limit: $(if $(filter $(ECO_SOURCE),$(WALK_SOURCE)),eco-source)
 	    grep -E '^(BENCH|walk of)' $(WALK_DIR)/sim.log; \
 	    test $$status -eq 0 && grep -q '^BENCH PASS$$' $(WALK_DIR)/sim.log \
 	    || { echo "check-walk-limit: simulator exit $$status, see $(WALK_DIR)/sim.log"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Cell lists
+# -----------------------------------------------------------------------------
+
+# The set-up script's own removals against the three kinds, and the block's
+# lists against those with the block's removals added
+CELLS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+
+check-cell-lists: $(TECH_DIR)/cells.mk
+	@$(PYTHON) scripts/check_cell_lists.py --platform $(CELLS_PLATFORM) $(addprefix --macro ,$(BLOCK_MACROS)) \
+	    $(foreach pattern,$(BLOCK_DONT_USE),--block-dont-use '$(pattern):$(BLOCK_DONT_USE_REASON)') \
+	    --block-lists $(TECH_DIR)/cells.mk

@@ -35,6 +35,7 @@ step() {
 function_lane() {
   step eco-source        make eco-source
   step walk-limit        make check-walk-limit
+  step cell-lists        make check-cell-lists
   step model             python3 -m pytest -q -p no:cacheprovider build/eco/src/model
   step streams           make streams-short
   step streams-probe     make streams-probe

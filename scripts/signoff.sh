@@ -46,6 +46,7 @@ step signoff        signoff run "$SIGNOFF_CONFIG" -j "${SIGNOFF_JOBS:-8}" --out 
 step scan           make check-scan GRADE=$GRADE SCAN_STAGE=final
 step four-state     make check-four-state GRADE=$GRADE FOUR_STATE_NETLIST=$final/kiviuq_lzwd.v
 step slvt           make check-slvt GRADE=$GRADE SLVT_NETLIST=$final/kiviuq_lzwd.v SLVT_DEF=$final/kiviuq_lzwd.def
+step cell-lists     make check-cell-lists GRADE=$GRADE
 step floorplan      python3 scripts/check_floorplan.py --def $final/kiviuq_lzwd.def --config flow/config.mk \
                       --streams 7 --outline $BUILD/flow/outline.txt --lef-dir "$FLOW_HOME/platforms/asap7/lef"
 step rc-correlation make check-rc GRADE=$GRADE RC_DB=$BUILD/flow/route/kiviuq_lzwd.odb
