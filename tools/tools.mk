@@ -41,12 +41,18 @@ SYNTH_NETLIST := $(SYNTH_DIR)/kiviuq_lzwd.v
 # elsewhere in the settings does not redo the cell lists and synthesis.
 BLOCK_MACROS := $(shell sed -n -e 's/^export DICT_MACRO *= *//p' -e 's/^export STACK_MACRO *= *//p' flow/config.mk)
 
+# So are the block's own removals and their reason.
+BLOCK_DONT_USE := $(shell sed -n -e 's/^BLOCK_DONT_USE_CELLS *= *//p' flow/config.mk)
+BLOCK_DONT_USE_REASON := $(shell sed -n -e 's/^BLOCK_DONT_USE_REASON *= *//p' flow/config.mk)
+BLOCK_CELLS := $(BLOCK_MACROS) $(foreach pattern,$(BLOCK_DONT_USE),$(pattern):$(BLOCK_DONT_USE_REASON))
+
 $(TECH_DIR)/macros.txt: FORCE
 	@mkdir -p $(@D)
-	@echo $(BLOCK_MACROS) | cmp -s - $@ || echo $(BLOCK_MACROS) > $@
+	@echo '$(BLOCK_CELLS)' | cmp -s - $@ || echo '$(BLOCK_CELLS)' > $@
 
 $(TECH_DIR)/cells.mk $(TECH_DIR)/dont_use.txt &: flow/tech_setup.py $(TECH_DIR)/macros.txt
-	$(PYTHON) flow/tech_setup.py --out $(TECH_DIR) $(addprefix --macro ,$(BLOCK_MACROS))
+	$(PYTHON) flow/tech_setup.py --out $(TECH_DIR) $(addprefix --macro ,$(BLOCK_MACROS)) \
+	  $(foreach pattern,$(BLOCK_DONT_USE),--dont-use '$(pattern):$(BLOCK_DONT_USE_REASON)')
 
 # -----------------------------------------------------------------------------
 # Synthesis
