@@ -13,8 +13,7 @@ import time
 
 # Table rows of each throughput run: label, the bench's FIGURE name, or
 # ("busy", phase) for the figure over the phase's cycles in which four or
-# more streams hold work, and the goal in bytes per core cycle. The
-# long-string figure is reported and has no goal.
+# more streams hold work, and the goal in bytes per core cycle.
 GOALS = {
     "workload": (("workload",       "bytes_per_cycle",             1.0),
                  ("workload, 4+",   ("busy", "workload"),          1.0),
@@ -26,7 +25,8 @@ GOALS = {
                  ("spread fill, 4+", ("busy", "fillload"),         1.0)),
     "four":     (("four",           "four_stream_bytes_per_cycle", 1.0),),
     "lone":     (("lone",           "lone_bytes_per_cycle",        0.25),),
-    "longstring": (("longstring",   "longstring_bytes_per_cycle",  None),),
+    "longstring": (("longstring",     "longstring_bytes_per_cycle",  1.0),
+                   ("longstring, 4+", ("busy", "longstring"),        1.0)),
 }
 
 # Runs of the bench under another name, with their case folder
