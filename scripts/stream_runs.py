@@ -145,8 +145,11 @@ def main(argv):
                     if rate_only and name in figures:
                         row_reason = "%.3f below %.2f" % (figures[name], goal)
                 rows.append((streams, label, row_verdict, figure, "%.0f" % seconds, row_reason))
+                # A probe counts a row only where the figure and the bench's own check fail
                 if isinstance(name, tuple):
-                    busy_rows.append((streams, label, row_verdict, name in figures))
+                    check = "%s over its cycles with 4 or more streams holding work decodes" % name[1]
+                    below = name in figures and figures[name] < goal and check in text
+                    busy_rows.append((streams, label, row_verdict, below))
             print("%d streams %-13s %s %s" % (streams, run, verdict, reason), flush=True)
 
     widths = (7, 15, 7, 14, 5)

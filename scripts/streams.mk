@@ -16,7 +16,7 @@ STREAMS_SHORT_RUNS   ?= errors
 
 STREAMS_GENERATOR := $(STREAMS_SOURCE)/model/gen_cases.py $(STREAMS_SOURCE)/model/lzw.py
 
-.PHONY: streams streams-short streams-probe
+.PHONY: streams streams-short streams-probe longstring-probe
 .PRECIOUS: $(STREAMS_DIR)/rtl_%/kiviuq_lzwd.sv
 
 # The source root is kept in a file that changes only when the root does
@@ -105,3 +105,31 @@ streams-probe: $(if $(filter $(ECO_SOURCE),$(STREAMS_SOURCE)),eco-source) $(call
                $(foreach count,$(STREAMS_PROBE_COUNTS),$(STREAMS_DIR)/probe_$(count).f)
 	$(need_simulator)
 	@$(call streams_run,$(STREAMS_PROBE_COUNTS),workload,probe.txt) --lists probe --probe
+
+# -----------------------------------------------------------------------------
+# Probe of the long-string rate
+# -----------------------------------------------------------------------------
+
+# A faulty copy of the bench whose sink takes a beat in 15% of the fabric
+# cycles of each throughput phase, so at most 0.75 bytes per core cycle can
+# leave the block. The long-string rate over four or more busy streams must
+# then fail at each count; the probe fails if it passes or has no figure.
+LONGSTRING_PROBE_COUNTS ?= 5 8
+LONGSTRING_PROBE_READY  := 15
+LONGSTRING_PROBE_SINK   := sink_mode = SINK_RANDOM; sink_percent = $(LONGSTRING_PROBE_READY);
+
+$(STREAMS_DIR)/longstring_probe/kiviuq_lzwd_tb.sv: $(STREAMS_SOURCE)/tb/kiviuq_lzwd_tb.sv $(STREAMS_DIR)/source.txt
+	mkdir -p $(@D)
+	sed '/task automatic measure_rate/,/endtask/s/^\( *\)sink_mode = SINK_ALWAYS;$$/\1$(LONGSTRING_PROBE_SINK)/' $< > $@
+	@test "$$(grep -c '^ *$(LONGSTRING_PROBE_SINK)$$' $@)" = 1 \
+	    || { echo "$@: the sink was not changed"; rm -f $@; exit 1; }
+
+$(STREAMS_DIR)/longstring_probe_%.f: $(STREAMS_DIR)/streams_%.f $(STREAMS_DIR)/longstring_probe/kiviuq_lzwd_tb.sv
+	sed 's#^$(STREAMS_SOURCE)/tb/kiviuq_lzwd_tb\.sv$$#$(abspath $(STREAMS_DIR))/longstring_probe/kiviuq_lzwd_tb.sv#' $< > $@
+	@test "$$(grep -c '/longstring_probe/kiviuq_lzwd_tb\.sv$$' $@)" = 1 \
+	    || { echo "$@: the bench was not replaced"; rm -f $@; exit 1; }
+
+longstring-probe: $(if $(filter $(ECO_SOURCE),$(STREAMS_SOURCE)),eco-source) $(call streams_inputs,$(LONGSTRING_PROBE_COUNTS)) \
+                  $(foreach count,$(LONGSTRING_PROBE_COUNTS),$(STREAMS_DIR)/longstring_probe_$(count).f)
+	$(need_simulator)
+	@$(call streams_run,$(LONGSTRING_PROBE_COUNTS),longstring,longstring_probe.txt) --lists longstring_probe --probe
