@@ -13,8 +13,7 @@ import time
 
 # Table rows of each throughput run: label, the bench's FIGURE name, or
 # ("busy", phase) for the figure over the phase's cycles in which four or
-# more streams hold work, and the goal in bytes per core cycle. The
-# long-string figure is reported and has no goal.
+# more streams hold work, and the goal in bytes per core cycle.
 GOALS = {
     "workload": (("workload",       "bytes_per_cycle",             1.0),
                  ("workload, 4+",   ("busy", "workload"),          1.0),
@@ -26,7 +25,8 @@ GOALS = {
                  ("spread fill, 4+", ("busy", "fillload"),         1.0)),
     "four":     (("four",           "four_stream_bytes_per_cycle", 1.0),),
     "lone":     (("lone",           "lone_bytes_per_cycle",        0.25),),
-    "longstring": (("longstring",   "longstring_bytes_per_cycle",  None),),
+    "longstring": (("longstring",     "longstring_bytes_per_cycle",  1.0),
+                   ("longstring, 4+", ("busy", "longstring"),        1.0)),
 }
 
 # Runs of the bench under another name, with their case folder
@@ -145,8 +145,11 @@ def main(argv):
                     if rate_only and name in figures:
                         row_reason = "%.3f below %.2f" % (figures[name], goal)
                 rows.append((streams, label, row_verdict, figure, "%.0f" % seconds, row_reason))
+                # A probe counts a row only where the figure and the bench's own check fail
                 if isinstance(name, tuple):
-                    busy_rows.append((streams, label, row_verdict, name in figures))
+                    check = "%s over its cycles with 4 or more streams holding work decodes" % name[1]
+                    below = name in figures and figures[name] < goal and check in text
+                    busy_rows.append((streams, label, row_verdict, below))
             print("%d streams %-13s %s %s" % (streams, run, verdict, reason), flush=True)
 
     widths = (7, 15, 7, 14, 5)
