@@ -155,7 +155,8 @@ export GRT_HOLD_MARGIN_PS     = 16
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_margin.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/route_margin.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_finish.tcl
 
 # Long nets on late paths get their layers before global routing. On run
 # 08 the detailed router put 47 to 69% of the wire of nets over 80 um with

@@ -3,6 +3,16 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] margins.tcl]
+source [file join [file dirname [info script]] clock_cells.tcl]
+
+# ----------------------------------------------------------------------------
+# Cells barred on clock nets
+# ----------------------------------------------------------------------------
+
+check_clock_cells "clock tree"
+if { $::env(CTS_MACRO_FEED_BUF) in $::env(CLOCK_DONT_USE_CELLS) } {
+  utl::error FLW 962 "Macro clock feed buffer $::env(CTS_MACRO_FEED_BUF) is barred on clock nets"
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -395,3 +405,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+check_clock_cells "repair after the tree"

@@ -99,3 +99,18 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "cts_prepare.tcl: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Cells barred on clock nets
+# ----------------------------------------------------------------------------
+
+# The tree builder takes its buffers from CTS_BUF_LIST, and the inverter
+# repair clones the clock inverters that are already there, so neither can
+# bring a barred cell while the list and the clock nets hold none.
+source [file join [file dirname [info script]] clock_cells.tcl]
+foreach name $::env(CTS_BUF_LIST) {
+  if { $name in $::env(CLOCK_DONT_USE_CELLS) } {
+    utl::error FLW 963 "Clock tree buffer $name is barred on clock nets"
+  }
+}
+check_clock_cells "before the tree"

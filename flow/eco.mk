@@ -97,7 +97,7 @@ eco_round = ECO_ROUND=$(1) ECO_IN_DB=$(abspath $(2)) ECO_OUT_DB=$(abspath $(FLOW
 # Patch round: edits, scan, clock, legalization, design and hold repair,
 # incremental routing. Saved as the ECO's routed stage.
 $(FLOW_DIR)/route/kiviuq_lzwd.odb: $(BASE_FINAL).odb $(BASE_FINAL).sdc $(BASE_CHAINS) $(ECO_DIR)/patch.tcl \
-                                    $(ECO_DIR)/base.spef flow/eco_reverse.tcl $(FLOW_SETTINGS)
+                                    $(ECO_DIR)/base.spef flow/eco_reverse.tcl flow/clock_cells.tcl $(FLOW_SETTINGS)
 	mkdir -p $(FLOW_RESULTS) $(dir $(ECO_CHAINS))
 	cp $(BASE_FLOW)/outline.txt $(BASE_FLOW)/macros.txt $(FLOW_DIR)/
 	cp $(BASE_FINAL).sdc $(FLOW_RESULTS)/5_route.sdc
@@ -111,7 +111,7 @@ $(FLOW_DIR)/route/kiviuq_lzwd.def: $(FLOW_DIR)/route/kiviuq_lzwd.odb
 # patched layout, as the release flow's hold ECO extracts. Saved as the
 # ECO's eco stage, which the final stage takes.
 $(FLOW_DIR)/eco/kiviuq_lzwd.odb: $(FLOW_DIR)/route/kiviuq_lzwd.odb $(FLOW_DIR)/route/kiviuq_lzwd.def \
-                                  flow/eco_extract.tcl flow/eco_reverse.tcl
+                                  flow/eco_extract.tcl flow/eco_reverse.tcl flow/clock_cells.tcl
 	mkdir -p $(@D)
 	ECO_SPEF=$(abspath $(@D))/route.spef ECO_DEF=$(abspath $(FLOW_DIR)/route/kiviuq_lzwd.def) \
 	  $(call flow_make,$(ECO_EXTRACTOR)) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) run > $(@D)/extract.log 2>&1 \

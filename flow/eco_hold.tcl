@@ -71,6 +71,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+source [file join [file dirname [info script]] clock_cells.tcl]
+check_clock_cells "hold repair on the routed database"
+
 puts $report [format "%-28s %10d" "cells after" [llength [$block getInsts]]]
 puts $report [format "%-28s %10s" "hold WNS after routing (ps)" \
   [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]]

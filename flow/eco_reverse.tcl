@@ -539,6 +539,9 @@ if { $round eq "repair" } {
   }
 }
 
+source [file join [file dirname [info script]] clock_cells.tcl]
+check_clock_cells "ECO $round round"
+
 estimate_parasitics -global_routing
 figure "cells after" [llength [$block getInsts]]
 figure "setup WNS after routing, estimate (ps)" [slack_ps max]

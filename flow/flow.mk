@@ -15,7 +15,7 @@ IMAGE_CONVERT ?= convert
 PYTHON       ?= python3
 
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
-                     flow/taps.tcl flow/pdn.tcl
+                     flow/taps.tcl flow/pdn.tcl flow/clock_cells.tcl
 FLOW_SETTINGS     := flow/config.mk flow/grade_$(GRADE).mk
 
 # The router's executable comes from the tool include, which names it.
@@ -93,7 +93,7 @@ $(FLOW_DIR)/floorplan/kiviuq_lzwd.def: $(FLOW_DIR)/floorplan/kiviuq_lzwd.odb
 # Placement
 # ----------------------------------------------------------------------------
 
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/margins.tcl flow/margins.mk
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/margins.tcl flow/margins.mk flow/clock_cells.tcl
 
 $(FLOW_DIR)/place/kiviuq_lzwd.odb: $(FLOW_DIR)/floorplan/kiviuq_lzwd.odb $(PLACE_SCRIPTS)
 	$(FLOW_MAKE) do-place
@@ -105,7 +105,8 @@ $(FLOW_DIR)/place/kiviuq_lzwd.def: $(FLOW_DIR)/place/kiviuq_lzwd.odb
 # Clock tree
 # ----------------------------------------------------------------------------
 
-CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/port_budgets.tcl flow/margins.tcl flow/margins.mk flow/layer_rc.tcl
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/port_budgets.tcl flow/margins.tcl flow/margins.mk flow/layer_rc.tcl \
+               flow/clock_cells.tcl
 
 $(FLOW_DIR)/cts/kiviuq_lzwd.odb: $(FLOW_DIR)/place/kiviuq_lzwd.odb $(CTS_SCRIPTS)
 	$(FLOW_MAKE) do-cts
@@ -122,7 +123,7 @@ $(FLOW_DIR)/cts/macro_clocks.txt: $(FLOW_DIR)/cts/kiviuq_lzwd.odb flow/clock_rep
 # ----------------------------------------------------------------------------
 
 $(FLOW_DIR)/grt/kiviuq_lzwd.odb: $(FLOW_DIR)/cts/kiviuq_lzwd.odb flow/route_margin.tcl flow/port_budgets.tcl flow/late_nets.tcl \
-                                  tools/net_layers.tcl flow/margins.tcl flow/margins.mk
+                                  tools/net_layers.tcl flow/margins.tcl flow/margins.mk flow/grt_finish.tcl flow/clock_cells.tcl
 	$(FLOW_MAKE) do-5_1_grt
 	$(call save_stage,grt,5_1_grt,5_1_grt)
 
@@ -144,7 +145,7 @@ ECO_HOLD_MARGIN_PS ?= 5
 ECO_EXTRACTOR      ?= openroad
 
 $(FLOW_DIR)/eco/kiviuq_lzwd.odb: $(FLOW_DIR)/route/kiviuq_lzwd.odb $(FLOW_DIR)/route/kiviuq_lzwd.def \
-                                  flow/eco_extract.tcl flow/eco_hold.tcl
+                                  flow/eco_extract.tcl flow/eco_hold.tcl flow/clock_cells.tcl
 	mkdir -p $(@D)
 	cp $(FLOW_DIR)/route/kiviuq_lzwd.odb $(FLOW_RESULTS)/5_route.odb
 	ECO_SPEF=$(abspath $(@D))/route.spef ECO_DEF=$(abspath $(FLOW_DIR)/route/kiviuq_lzwd.def) \

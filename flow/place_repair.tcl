@@ -66,3 +66,7 @@ if {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS) ne
 
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# Clock cells
+source [file join [file dirname [info script]] clock_cells.tcl]
+check_clock_cells "placement repair"

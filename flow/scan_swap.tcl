@@ -73,3 +73,7 @@ foreach inst [$block getInsts] {
     puts "Scan swap: kept [$inst getName] ([$master getName])"
   }
 }
+
+# Clock cells
+source [file join [file dirname [info script]] clock_cells.tcl]
+check_clock_cells "floorplan"

@@ -15,7 +15,7 @@ POWER_SPEF         ?=
 POWER_CORNER       ?= TT
 CHECKS_OPENROAD    ?= openroad
 
-.PHONY: check-slvt check-four-state check-idle-power check-walk-limit check-cell-lists
+.PHONY: check-slvt check-four-state check-idle-power check-walk-limit check-cell-lists check-clock-cells
 
 # The simulator's command line comes from the tool include
 define need_simulator
@@ -100,3 +100,40 @@ check-cell-lists: $(TECH_DIR)/cells.mk
 	@$(PYTHON) scripts/check_cell_lists.py --platform $(CELLS_PLATFORM) $(addprefix --macro ,$(BLOCK_MACROS)) \
 	    $(foreach pattern,$(BLOCK_DONT_USE),--block-dont-use '$(pattern):$(BLOCK_DONT_USE_REASON)') \
 	    --block-lists $(TECH_DIR)/cells.mk
+
+# -----------------------------------------------------------------------------
+# Clock cells
+# -----------------------------------------------------------------------------
+
+# Every cell on the clock nets of a DEF, none barred. The check then runs on
+# a copy with one clock gate made SLVT, and must fail on exactly that cell.
+# With CLOCK_GUARD_DB the flow's own guard is run on that database in the
+# router and must stop on one clock cell made SLVT.
+CLOCK_CELLS_DEF ?= $(BUILD)/flow/final/kiviuq_lzwd.def
+CLOCK_GUARD_DB  ?=
+CLOCK_CELLS_DIR := $(CHECKS_DIR)/clock_cells
+CLOCK_CELLS_RUN  = $(PYTHON) scripts/clock_cells.py --sdc $(FLOW_SDC) --platform $(CELLS_PLATFORM) \
+                   $(addprefix --macro-lef ,$(MACRO_LEF_FILES))
+
+check-clock-cells:
+	@test -f "$(CLOCK_CELLS_DEF)" || { echo "check-clock-cells: no DEF $(CLOCK_CELLS_DEF)"; exit 1; }
+	@mkdir -p $(CLOCK_CELLS_DIR)
+	@$(CLOCK_CELLS_RUN) --def $(CLOCK_CELLS_DEF) --report $(CLOCK_CELLS_DIR)/report.txt
+	@sed -E '0,/^(\s*- \S+ ICG\S*_ASAP7_75t_)(L|R) /s//\1SL /' $(CLOCK_CELLS_DEF) > $(CLOCK_CELLS_DIR)/probe.def
+	@test "$$(cmp -l $(CLOCK_CELLS_DEF) $(CLOCK_CELLS_DIR)/probe.def 2>/dev/null | wc -l)" -gt 0 \
+	    && test "$$(diff $(CLOCK_CELLS_DEF) $(CLOCK_CELLS_DIR)/probe.def | grep -c '^>')" = 1 \
+	    || { echo "check-clock-cells: the probe copy does not differ in exactly one clock gate"; exit 1; }
+	@if $(CLOCK_CELLS_RUN) --def $(CLOCK_CELLS_DIR)/probe.def > $(CLOCK_CELLS_DIR)/probe.txt 2>&1; then \
+	    echo "check-clock-cells: PROBE FAIL, the check passed a clock gate made SLVT"; exit 1; \
+	  elif grep -q '^CLOCK CELLS FAIL: 1 barred cells on the clock nets$$' $(CLOCK_CELLS_DIR)/probe.txt; then \
+	    echo "check-clock-cells: PROBE PASS, $$(grep '^  barred:' $(CLOCK_CELLS_DIR)/probe.txt | sed 's/^  //')"; \
+	  else \
+	    echo "check-clock-cells: PROBE FAIL, the check failed for another reason:"; tail -3 $(CLOCK_CELLS_DIR)/probe.txt; exit 1; \
+	  fi
+	@if [ -n "$(CLOCK_GUARD_DB)" ]; then \
+	    GUARD_DB=$(CLOCK_GUARD_DB) GUARD_SCRIPT=flow/clock_cells.tcl \
+	      $(PNR_EXE) -no_init -exit scripts/clock_guard_probe.tcl > $(CLOCK_CELLS_DIR)/guard.log 2>&1; status=$$?; \
+	    grep '^GUARD PROBE' $(CLOCK_CELLS_DIR)/guard.log; \
+	    test $$status -eq 0 && grep -q '^GUARD PROBE PASS' $(CLOCK_CELLS_DIR)/guard.log \
+	      || { echo "check-clock-cells: guard probe exit $$status, see $(CLOCK_CELLS_DIR)/guard.log"; exit 1; }; \
+	fi

@@ -39,6 +39,7 @@ function_lane() {
   step model             python3 -m pytest -q -p no:cacheprovider build/eco/src/model
   step streams           make streams-short
   step streams-probe     make streams-probe
+  step longstring-probe  make longstring-probe
   step function          signoff run signoff/kiviuq_lzwd_eco.toml --only lock,design,bench,coverage,mutants \
                            --out build/ci/signoff/function -j 8
   step function-1ghz     signoff run signoff/kiviuq_lzwd_1ghz_eco.toml --only lock,design,bench \
@@ -66,6 +67,8 @@ layout_lane() {
     step place-$grade        make place GRADE=$grade
     step place-checks-$grade make check-place GRADE=$grade
     step floorplan-$grade    make check-floorplan GRADE=$grade
+    step clock-cells-$grade  make check-clock-cells GRADE=$grade CLOCK_CELLS_DEF=build/$grade/flow/place/kiviuq_lzwd.def \
+                               CLOCK_GUARD_DB=build/$grade/flow/place/kiviuq_lzwd.odb
     step equiv-$grade        make equiv-place GRADE=$grade
     step early-$grade        signoff run $config --early build/$grade/flow/place/kiviuq_lzwd.def \
                                --out build/ci/signoff/early_$grade
@@ -93,8 +96,8 @@ for result in build/ci/*.result; do
     tail -25 "build/ci/$name.log" | sed 's/^/     | /'
   fi
 done
-# Seven steps of the function lane and eight of the layout lane for each of
+# Nine steps of the function lane and nine of the layout lane for each of
 # the two grades. A step that did not leave its result counts as a failure.
-expected=23
+expected=27
 echo "$passed passed, $failed failed, $expected expected"
 [ "$passed" -eq "$expected" ] && [ "$failed" -eq 0 ]

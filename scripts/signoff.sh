@@ -47,6 +47,8 @@ step scan           make check-scan GRADE=$GRADE SCAN_STAGE=final
 step four-state     make check-four-state GRADE=$GRADE FOUR_STATE_NETLIST=$final/kiviuq_lzwd.v
 step slvt           make check-slvt GRADE=$GRADE SLVT_NETLIST=$final/kiviuq_lzwd.v SLVT_DEF=$final/kiviuq_lzwd.def
 step cell-lists     make check-cell-lists GRADE=$GRADE
+step clock-cells    make check-clock-cells GRADE=$GRADE CLOCK_CELLS_DEF=$final/kiviuq_lzwd.def \
+                      CLOCK_GUARD_DB=$final/kiviuq_lzwd.odb
 step floorplan      python3 scripts/check_floorplan.py --def $final/kiviuq_lzwd.def --config flow/config.mk \
                       --streams 7 --outline $BUILD/flow/outline.txt --lef-dir "$FLOW_HOME/platforms/asap7/lef"
 step rc-correlation make check-rc GRADE=$GRADE RC_DB=$BUILD/flow/route/kiviuq_lzwd.odb
