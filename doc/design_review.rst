@@ -209,7 +209,8 @@ results.
      - serious
      - The packer drains one completed string to its end and then picks the
        stack with the least free space (Kiviuq-LZWD Specification, section 5).
-     - testbench run ``test=longstring``, figure recorded.
+     - testbench run ``test=longstring``, held to 1.0 byte per core cycle
+       over its cycles with four or more streams holding work.
    * - 16
      - Two beats of room did not cover the delay of a source that registers
        the flag. TREADY then fell, and one full stream blocked every other.

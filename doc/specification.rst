@@ -388,10 +388,10 @@ by the wait. Their strings then complete at different times, and from then
 on the engine issues a read in every cycle.
 
 Note that a long string yields only 3,839 bytes for 3,838 reads, so this case
-has almost no margin over one byte per cycle. A short run of long strings
-also counts the first walks, during which nothing can drain, and the last
-drains after the engine has finished, so its figure (``test=longstring``)
-is recorded beside the targets of section 6 rather than judged against them.
+has almost no margin over one byte per cycle. Its testbench run
+(``test=longstring``, four streams with strings of up to 273 bytes decoded
+in step) is held to the aggregate target of section 6 over its cycles with
+four or more streams holding work, as the workload is.
 
 6 Throughput
 ============
@@ -423,7 +423,7 @@ Figure                              Target      Testbench run
 bytes per core cycle, all streams   >= 1.0      ``test=workload``, whole window and 4+
 bytes per core cycle, four streams  >= 1.0      ``test=four``
 bytes per core cycle, lone stream   >= 0.25     ``test=lone``
-bytes per core cycle, long strings  reported    ``test=longstring``
+bytes per core cycle, long strings  >= 1.0      ``test=longstring``, whole window and 4+
 ==================================  ==========  ==========================================
 
 The figures at each stream count from run 14 (``make streams`` on clean
@@ -1127,7 +1127,8 @@ setup and hold                  no negative slack in either mode at the slow and
 SLVT cells                      at most 25% of all cells
 cell lists                      built from the installed kit at build time, removing only every
                                 SLVT sequential cell, on clock nets every SLVT cell and every
-                                buffer or inverter below drive 4, and the kit's don't-use cells
+                                buffer or inverter below drive 4, and the kit's don't-use cells,
+                                with the block's own removals added in its settings
 idle power                      section 9.3
 static drop                     section 12
 layer RC                        the per-layer R and C for M2 to M7 and vias, used before routing,
@@ -1140,7 +1141,22 @@ sign-off                        zero WNS with no guard band
 ==============================  ================================================================
 
 The guard bands and the layer RC table are kept with the flow's settings,
-each with its reason, and are handed on unchanged to later blocks.
+each with its reason, and are handed on unchanged to later blocks. So is the
+technology set-up script, which a later block runs with its own macros and
+its own removals. This block removes one cell of its own everywhere,
+DFFHQx4, because the scan swap converts only DFFHQN flops and DFFHQx4 has
+no scan twin.
+
+The cells barred on clock nets are set as don't-use while the tree is
+built, so the tree builder, its repair of long clock nets and the inverter
+repair cannot choose them, and the macro clock feeds take their buffers
+from the clock buffer list. Every stage that can change a cell
+(floorplan, placement repair, clock tree, the repair after the tree,
+global-route repair, hold repair on the routed database and both ECO
+rounds) ends with a walk of the clock nets from the clock ports that stops
+the stage on a barred cell. The final layout of each grade is checked again
+at sign-off by a walk of its own, which derives the barred cells from the
+kit's Liberty files.
 
 15 The 1 GHz Grade
 ==================
