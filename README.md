@@ -167,19 +167,17 @@ machine's 47 GB in run 12. `make signoff-grade GRADE=...` does one grade.
 
 The test command is `make test`. In two lanes side by side it writes the
 patched sources and runs the reference model's tests on them (at 5, 6, 7
-and 8 streams), the walk-limit bench, `test=errors` at 5 and 8 streams,
-the probe of the four-or-more throughput count,
-sign-off's lock, design, bench, coverage and mutant
+and 8 streams), the walk-limit bench, the cell-list check, `test=errors`
+at 5 and 8 streams, the probes of the four-or-more throughput count and of
+the long-string rate, sign-off's lock, design, bench, coverage and mutant
 checks on the 850 MHz ECO configuration and its lock, design and bench
 checks on the 1 GHz ECO configuration, and, for each grade in turn (1 GHz
 first), synthesis of the patched RTL with its equivalence proof, then
 synthesis of the frozen RTL, the layout flow through placement, the
-placement, floorplan and scan checks, the equivalence proof of the placed
-netlist and sign-off's early run on the placed DEF. The ECO itself needs
-the routed release 1.3 layout, which CI does not build, so it runs only in
-`make signoff`. A run of `.ci/run` on a clean clone of commit 7924f96
-with an empty HOME passed 23 of 23 steps in 859 s, beside run 14's
-850 MHz layout stages on the same machine.
+placement, floorplan, clock-cell and scan checks, the equivalence proof of
+the placed netlist and sign-off's early run on the placed DEF, 27 steps in
+all. The ECO itself needs the routed release 1.3 layout, which CI does not
+build, so it runs only in `make signoff`.
 
 | Target | Result |
 |---|---|
@@ -188,8 +186,9 @@ with an empty HOME passed 23 of 23 steps in 859 s, beside run 14's
 | `make eco` | hold repair on the routed database, on sign-off's extraction, ahead of the final stage |
 | `make check-floorplan`, `make equiv-place` | floorplan, scan and equivalence checks |
 | `make check-slvt`, `make check-four-state`, `make check-idle-power` | own target checks |
+| `make check-cell-lists`, `make check-clock-cells` | the kit set-up's removals against the three kinds of cell it may remove, and the block's lists; every cell on the clock nets of a DEF (`CLOCK_CELLS_DEF`), none barred, with the check and the flow's own clock-net walk (`CLOCK_GUARD_DB`) each seen to fail on a faulty copy |
 | `make check-walk-limit` | walk-limit error E4 on a corrupted dictionary (tb/README.rst) |
-| `make streams`, `make streams-short`, `make streams-probe` | every bench run at 5, 6, 7 and 8 streams on the patched sources, with a table in build/GRADE/streams that gives the workload's throughput over its whole window and over the cycles with four or more streams holding work; test=errors at 5 and 8 streams for CI; the four-or-more count seen to fail on a faulty bench copy, for CI (tb/README.rst) |
+| `make streams`, `make streams-short`, `make streams-probe`, `make longstring-probe` | every bench run at 5, 6, 7 and 8 streams on the patched sources, with a table in build/GRADE/streams that gives the workload's throughput over its whole window and over the cycles with four or more streams holding work; test=errors at 5 and 8 streams for CI; the four-or-more count and the long-string rate each seen to fail on a faulty bench copy, for CI (tb/README.rst) |
 | `make synth-streams` | the patched RTL synthesized at 5 and 8 streams (STREAMS_SYNTH), each netlist proved equal to its RTL |
 | `make rc-fit RC_FIT_SOURCE=...` | the layer RC table fitted on a routed database |
 | `make check-rc`, `make check-hold-estimate`, `make check-margins` | layer RC correlation, hold estimate against extraction, stage margins |
