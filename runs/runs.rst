@@ -28,7 +28,10 @@ Run 13 is release 1.4.1 on the same layouts: 13a signed off the 850 MHz
 grade and failed the 1 GHz grade's frozen check (a setting crossed from
 the other grade), and 13b signed off the 1 GHz grade again after the fix.
 Run 14 is release 1.4.2 on the same layouts: one ``make signoff`` signed
-off both grades in turn on one commit.
+off both grades in turn on one commit. Run 15 is release 1.4.3 on the same
+layouts, signed off the same way. Trial 15a built the 850 MHz grade's base
+with the cells barred on clock nets set as don't-use around the tree,
+which gave another tree, and was dropped. Its figures were not kept.
 
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================
 Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cells (um2)  Record
@@ -84,4 +87,7 @@ Run   Date (UTC)      Stage       WNS      TNS     Hold    Overflow  DRC    Cell
 13b   27 Dec 12:53    sign-off    +93.3    0       +15.3   0         0      9,893        13_release_1_4_1.rst (1 GHz)
 14    27 Dec 15:18    sign-off    +178.3   0       +15.9   0         0      9,852        14_release_1_4_2.rst (850 MHz)
 14    27 Dec 16:30    sign-off    +93.3    0       +15.3   0         0      9,893        14_release_1_4_2.rst (1 GHz)
+15a   28 Dec 00:21    final       n/k      n/k     n/k     n/k       n/k    n/k          15_release_1_4_3.rst (850 MHz, trial)
+15    28 Dec 01:49    sign-off    +178.3   0       +15.9   0         0      9,852        15_release_1_4_3.rst (850 MHz)
+15    28 Dec 03:07    sign-off    +93.3    0       +15.3   0         0      9,893        15_release_1_4_3.rst (1 GHz)
 ====  ==============  ==========  =======  ======  ======  ========  =====  ===========  ============================

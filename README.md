@@ -19,27 +19,28 @@ were.
 
 ## Releases
 
-Release 1.4.2 is commit 7924f96. It changes no RTL and no layout: both
+Release 1.4.3 is commit 0932b7c. It changes no RTL and no layout: both
 grades' final DEFs are run 12's byte for byte, and their views are the
-committed ones. Run 14 (runs/14_release_1_4_2.rst) signed off both grades
+committed ones. Run 15 (runs/15_release_1_4_3.rst) signed off both grades
 with one command, `make signoff SIGNOFF_ARGS=--release`, on a clean clone
 of that commit, 850 MHz first and then 1 GHz, and the sign-off command
-gave SIGNOFF PASS for each. The bench and `make streams` now also give the
-workload's throughput over the core cycles in which four or more streams
-hold work, which is where the specification states its bound, beside the
-figure over the whole window; `make streams-probe` shows that count
-failing on a faulty copy of the bench. The run records no longer name the
-machine's folders.
+gave SIGNOFF PASS for each. The technology set-up script that later
+blocks inherit now removes only the three kinds of cell that the
+requirements allow, and this block's own removal (DFFHQx4, which has no
+scan twin) stands in its layout settings. The cells barred on clock nets
+are checked at the end of every stage that can change a cell and on each
+final layout, and the long-string throughput is held to 1.0 byte per core
+cycle over its cycles with four or more streams holding work.
 
 | Grade | Release run | Sign-off command, `--release` | Own checks | Signed off |
 |---|---|---|---|---|
-| 850 MHz | run 14, commit 7924f96, 27 Dec 2026, 14:09 to 15:36 UTC | SIGNOFF PASS, 31 checks, record 20 of 20 | 9 of 10: layer RC correlation misses | **no** |
-| 1 GHz | run 14, commit 7924f96, 27 Dec 2026, 15:36 to 16:48 UTC | SIGNOFF PASS, 31 checks, record 20 of 20 | 9 of 10: layer RC correlation misses | **no** |
+| 850 MHz | run 15, commit 0932b7c, 28 Dec 2026, 00:52 to 02:07 UTC | SIGNOFF PASS, 31 checks, record 20 of 20 | 11 of 12: layer RC correlation misses | **no** |
+| 1 GHz | run 15, commit 0932b7c, 28 Dec 2026, 02:07 to 03:29 UTC | SIGNOFF PASS, 31 checks, record 20 of 20 | 11 of 12: layer RC correlation misses | **no** |
 
 Neither grade is signed off, because in each one of the project's own
 checks misses its target: the layer RC correlation (1,000 worst setup
 paths within 5% of extraction). The 850 MHz grade has 6 paths outside
-(worst 9.26%) and the 1 GHz grade 8 (worst 7.44%), in run 14. Both come
+(worst 9.26%) and the 1 GHz grade 8 (worst 7.44%), in run 15. Both come
 from single nets whose neighbours a per-layer table cannot price
 (Kiviuq-LZWD Specification, section 12.2). Two verification items also
 miss and are listed with their cause in `signoff/pending`: the workload at
@@ -47,7 +48,12 @@ five and six streams over its whole window (0.933 and 0.947 bytes per core
 cycle, from the case's placement; over its cycles with four or more
 streams holding work it gives 1.415 and 1.653, and spread over the streams
 1.210 and 1.087 over the whole window), and the review mutant draw of seed
-2 (25 of 30 in run 14, bar 26).
+2 (25 of 30 in run 15, bar 26).
+
+Release 1.4.2 (commit 7924f96, run 14) added the workload's throughput
+over the core cycles in which four or more streams hold work to the bench
+and `make streams`, with `make streams-probe`, and took both grades' sign-off
+with one command for the first time.
 
 Release 1.4.1 (commit 656ea69, run 13) made the bench, model and case
 generator take 5 to 8 streams, answered the survivors of two review mutant
@@ -69,27 +75,29 @@ pins. The 850 MHz grade's picture is doc/images/eco_850mhz.png.
 
 Release 1.3 (commit 12df909) and release 1.2 (commit 67afee5) built the
 layouts that the ECO starts from. The RTL, bench and flow of those
-releases are frozen in this tree, so `make final` (or `make eco-base`,
-which also checks the final DEF's MD5 against the release run's) still
-builds them, and `make signoff-base` signs them off with their own
+releases are frozen in this tree, and the flow's later changes (the
+clock-net walks and the cell lists' new form, release 1.4.3) leave their
+layouts as they were, so `make final` (or `make eco-base`, which also
+checks the final DEF's MD5 against the release run's) still builds them, and `make signoff-base` signs them off with their own
 configurations (signoff/kiviuq_lzwd.toml, signoff/kiviuq_lzwd_1ghz.toml),
-which run the frozen bench; it was not run for this release. Run 14
+which run the frozen bench; it was not run for this release. Run 15
 rebuilt both layouts byte for byte. The changes to the RTL, model, cases
 and bench since release 1.3 are the patches in eco/, which `make
 eco-source` applies to a copy in build/eco/src.
 
 The table below gives each target with the figure of each grade from run
-14 and the check that measured it.
+15 and the check that measured it.
 
-| Target | Limit | 850 MHz, run 14 | 1 GHz, run 14 | Source |
+| Target | Limit | 850 MHz, run 15 | 1 GHz, run 15 | Source |
 |---|---|---|---|---|
 | Core clock at SS, both modes | 1.176 ns or 1.000 ns, setup and hold >= 0 | setup +178.3 ps (stack 5 `push_address[0]` to `stack_room`), hold +15.9 ps (FF) | setup +93.3 ps (stack 2 `push_address[9]` to packer `item_data[2][113]`), hold +15.3 ps (FF) | sign-off |
 | Fabric clock | 1.876 ns | met (slack, 42 of 42 items) | met (slack, 42 of 42 items) | sign-off |
 | Sustained throughput, 7 streams | >= 1.0 byte/cycle | 1.187; 1.193 with `reverse_bits` on four streams | 1.188; 1.193 with `reverse_bits` on four streams | sign-off bench |
-| Throughput at 5, 6 and 8 streams | >= 1.0, four streams >= 1.0, lone >= 0.25 | workload over the whole window 0.933, 0.947, 1.200 (**miss** at 5 and 6, case placement; spread 1.210, 1.087, 1.361); over the cycles with four or more streams holding work 1.415, 1.653, 1.520 (41.7%, 42.4%, 68.6% of the window; spread 1.514, 1.554, 1.506); four 1.320, 1.357, 1.325; lone 0.380 | not run at 1.000 ns | make streams (run 14, 850 MHz period) |
+| Throughput at 5, 6 and 8 streams | >= 1.0, four streams >= 1.0, lone >= 0.25 | workload over the whole window 0.933, 0.947, 1.200 (**miss** at 5 and 6, case placement; spread 1.210, 1.087, 1.361); over the cycles with four or more streams holding work 1.415, 1.653, 1.520 (41.7%, 42.4%, 68.6% of the window; spread 1.514, 1.554, 1.506); four 1.320, 1.357, 1.325; lone 0.380 | not run at 1.000 ns | make streams (run 15, 850 MHz period) |
 | Four streams active | >= 1.0 byte/cycle | 1.325 | 1.326 | sign-off bench |
 | Lone stream | >= 0.25 byte/cycle | 0.380 | 0.380 | sign-off bench |
-| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass; port skew 38.9 ps | sdc, constrained, exceptions pass; port skew 30.1 ps | sign-off |
+| Long strings, four streams in step | >= 1.0 byte/cycle | 1.014 over the whole window; 1.012 over the cycles with four or more streams holding work (make streams, 5 to 8 streams) | 1.014 over the whole window | sign-off bench, make streams |
+| Port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions pass; port skew 42.6 ps | sdc, constrained, exceptions pass; port skew 30.1 ps | sign-off |
 | Static IR drop | <= 2.5% per rail | VDD 2.36%, VSS 2.34% | VDD 1.79%, VSS 1.82% | sign-off |
 | Power, workload at TT | reported | 130.2 mW | 152.4 mW | sign-off |
 | DRC, LVS, routing | clean | drc, lvs and routing pass | drc, lvs and routing pass | sign-off |
@@ -99,6 +107,8 @@ The table below gives each target with the figure of each grade from run
 | Pin edges, macro orientation, layers, stack plan | as specified | all pass | all pass | check_floorplan.py |
 | Global route before detailed routing | no overflow | 0 edges (release 1.2 route; the ECO's incremental routes reported no new congestion) | 0 edges (release 1.3 route; the same for the ECO) | global-route stage |
 | SLVT share | <= 25% of cells | 2.68% | 3.78% | make check-slvt |
+| Cell lists | only the kit's don't-use cells, SLVT sequential cells and, on clock nets, SLVT cells and buffers or inverters below drive 4; the block's own removal in its settings | pass: 258 removed by the set-up script, 260 with DFFHQx4 | the same lists | make check-cell-lists |
+| Cells on clock nets | no SLVT cell, no buffer or inverter below drive 4 | 1,358 tree cells and 14,859 sinks on 1,360 clock nets, none barred | 1,153 tree cells and 14,859 sinks on 1,155 clock nets, none barred | make check-clock-cells |
 | Idle standard-cell power | <= 15% of full load | 10.89% (TT, extracted) | 10.19% (TT, extracted) | make check-idle-power |
 | Scan | every chain shifts | 32 chains, 1,704 cycles | 32 chains, 1,704 cycles | make check-scan |
 | Four-state reset | no unknown control output | 0 | 0 | make check-four-state |
@@ -108,7 +118,7 @@ The table below gives each target with the figure of each grade from run
 | Hand-off views | LEF ports, edges, die; arcs within 5 ps of flat timing | all pass; every arc within 0.6 ps | all pass; every arc within 0.7 ps | make check-views |
 | Cells at synthesis | about 48,000 | 49,935 (patched RTL) | 50,110 (patched RTL) | sign-off size |
 | Coverage, mutants | 90%, 85% and 70% | lines 99.79%, branches 99.58%, mutants 28 of 30 and 19 of 20 | lines 99.79%, branches 99.58%, mutants 28 of 30 and 19 of 20 | sign-off |
-| Review mutant draws | 85% and 70% | seed 2: 25 of 30 (**miss**) and 15 of 20 (run 14); seed 3: 27 of 30 and 19 of 20 (run 13) | not run | sign-off `--only coverage,mutants --seed N` |
+| Review mutant draws | 85% and 70% | seed 2: 25 of 30 (**miss**) and 15 of 20 (run 15); seed 3: 27 of 30 and 19 of 20 (run 13) | not run | sign-off `--only coverage,mutants --seed N` |
 | Patched RTL at 5 and 8 streams | synthesizes, equivalent | 37,604 and 56,673 cells, both proved | 37,674 and 57,299 cells, both proved | make synth-streams (run 13) |
 
 The worst setup path of each functional class at SS in func mode on the
@@ -177,7 +187,9 @@ synthesis of the frozen RTL, the layout flow through placement, the
 placement, floorplan, clock-cell and scan checks, the equivalence proof of
 the placed netlist and sign-off's early run on the placed DEF, 27 steps in
 all. The ECO itself needs the routed release 1.3 layout, which CI does not
-build, so it runs only in `make signoff`.
+build, so it runs only in `make signoff`. A run of `.ci/run` on a clean
+clone of commit 53f6d2c (the release but for the tool notes) with an empty
+HOME passed 27 of 27 steps in 566 s (run 15).
 
 | Target | Result |
 |---|---|
