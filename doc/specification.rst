@@ -1147,16 +1147,14 @@ its own removals. This block removes one cell of its own everywhere,
 DFFHQx4, because the scan swap converts only DFFHQN flops and DFFHQx4 has
 no scan twin.
 
-The cells barred on clock nets are set as don't-use while the tree is
-built, so the tree builder, its repair of long clock nets and the inverter
-repair cannot choose them, and the macro clock feeds take their buffers
-from the clock buffer list. Every stage that can change a cell
-(floorplan, placement repair, clock tree, the repair after the tree,
-global-route repair, hold repair on the routed database and both ECO
-rounds) ends with a walk of the clock nets from the clock ports that stops
-the stage on a barred cell. The final layout of each grade is checked again
-at sign-off by a walk of its own, which derives the barred cells from the
-kit's Liberty files.
+The tree builder takes its buffers from the clock buffer list, which holds
+no barred cell, and so does the macro clock feed. Every stage that can
+change a cell (floorplan, placement repair, clock tree, the repair after
+the tree, global-route repair, hold repair on the routed database and both
+ECO rounds) ends with a walk of the clock nets from the clock ports that
+stops the stage on a barred cell. The final layout of each grade is
+checked again at sign-off by a walk of its own, which derives the barred
+cells from the kit's Liberty files.
 
 15 The 1 GHz Grade
 ==================
